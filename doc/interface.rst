@@ -1,0 +1,256 @@
+..
+   --------------------------------------------------------------------------
+   interface.rst  Ports, registers and behaviour seen at them
+   --------------------------------------------------------------------------
+
+==============================
+brx interface specification
+==============================
+
+1. Ports
+========
+
+The block has the ports below. Every input is registered at the port before
+use, and every output is driven by a register. Budgets count from the mean
+clock arrival at the registers. Inputs are driven by a BUFx2_ASAP7_75t_L and
+outputs carry 5 fF.
+
+====================  =====  =====  ========  ===============  =====================================
+Port                  Dir    Bits   Clock     Budget           Function
+====================  =====  =====  ========  ===============  =====================================
+clk                   in     1                                 core clock, 709 ps
+axi_clk               in     1                                 clk divided by two, edge aligned
+rst_n                 in     1      async                      core reset, active low
+axi_rst_n             in     1      async                      AXI reset, active low
+llr_data              in     64     clk       250 ps input     16 LLRs
+llr_valid             in     1      clk       250 ps input     llr_data holds a word
+mac_data              out    128    clk       355 ps output    information bits
+mac_valid             out    1      clk       355 ps output    beat valid
+mac_last              out    1      clk       355 ps output    last beat of a codeword
+mac_status            out    16     clk       355 ps output    codeword status, with mac_last
+mac_ready             in     1      clk       355 ps input     MAC takes the beat
+mac_burst_valid       in     1      clk       355 ps input     burst descriptor valid
+mac_burst_count       in     8      clk       355 ps input     codewords in the burst, 1 to 255
+mac_burst_ready       out    1      clk       355 ps output    descriptor can be taken
+s_axi_awaddr          in     12     axi_clk   640 ps input     write address
+s_axi_awprot          in     3      axi_clk   640 ps input     ignored
+s_axi_awvalid         in     1      axi_clk   640 ps input
+s_axi_awready         out    1      axi_clk   640 ps output
+s_axi_wdata           in     32     axi_clk   640 ps input
+s_axi_wstrb           in     4      axi_clk   640 ps input     ignored, whole words are written
+s_axi_wvalid          in     1      axi_clk   640 ps input
+s_axi_wready          out    1      axi_clk   640 ps output
+s_axi_bresp           out    2      axi_clk   640 ps output    OKAY (0) or SLVERR (2)
+s_axi_bvalid          out    1      axi_clk   640 ps output
+s_axi_bready          in     1      axi_clk   640 ps input
+s_axi_araddr          in     12     axi_clk   640 ps input     read address
+s_axi_arprot          in     3      axi_clk   640 ps input     ignored
+s_axi_arvalid         in     1      axi_clk   640 ps input
+s_axi_arready         out    1      axi_clk   640 ps output
+s_axi_rdata           out    32     axi_clk   640 ps output
+s_axi_rresp           out    2      axi_clk   640 ps output    OKAY (0) or SLVERR (2)
+s_axi_rvalid          out    1      axi_clk   640 ps output
+s_axi_rready          in     1      axi_clk   640 ps input
+irq                   out    1      axi_clk   640 ps output    interrupt, level, active high
+scan_en               in     1                                 0 in mode func, 1 in mode shift
+scan_in               in     16     shift     section 7        chain inputs, 0 to 14 on clk, 15 on
+                                                               axi_clk
+scan_out              out    16     shift     section 7        chain outputs
+====================  =====  =====  ========  ===============  =====================================
+
+2. LLR input
+============
+
+Each cycle with llr_valid high carries 16 LLRs. LLR n of the word lies in bits
+4n + 3 to 4n as 4-bit two's complement, and LLR 0 comes first in stream order.
+A positive LLR favours bit 0, and the hard decision of an LLR is its sign bit.
+The input is ignored while the core is in reset. Every valid word is recorded in
+the alignment buffer, whether a burst is expected or not.
+
+A burst consists of a preamble, the 64-bit delimiter and the burst's codewords,
+each of 17,280 LLRs in the order of mother bits 384 to 17,663. Delimiter bit j
+is compared with the hard decision of LLR p - 64 + j, where p is the first LLR
+of the first codeword.
+
+3. Burst descriptor
+===================
+
+The MAC announces each burst with a descriptor. A descriptor is taken at a clk
+edge at which mac_burst_valid and mac_burst_ready are both high, and
+mac_burst_count gives the burst's codewords (1 to 255). A descriptor with count
+0 is taken and has no effect.
+
+mac_burst_ready is high when the core is out of reset, CTRL.enable is 1, no
+burst is in progress and the loader can queue another burst. A burst is in
+progress from its descriptor until its last LLR has been received, or until its
+window closes with no candidate.
+
+The search window opens WINDOW.delay valid words after the descriptor is taken
+and lasts WINDOW.length valid words. The first valid word after the edge that
+takes the descriptor is word 0 of that count. A candidate position p counts when
+the word holding LLR p - 1 lies in the window and its score reaches
+THRESHOLD.score. The settings of CTRL, DELIMITER, WINDOW and THRESHOLD in force
+when the descriptor is taken apply to the whole burst, including after an AXI
+reset or a change of the registers.
+
+4. Output stream
+================
+
+A beat is transferred at a clk edge at which mac_valid and mac_ready are both
+high. mac_data, mac_last and mac_status hold their values while mac_valid is
+high and mac_ready low. mac_ready may fall in any cycle, also for a single
+cycle and on a mac_last beat, and no beat is lost or repeated.
+
+A decoded codeword is sent as 114 beats. Bit b of beat w is information bit
+128w + b, which is element (128w + b) mod 256 of column floor(w / 2). Beat 113
+has mac_last high and carries the status. A discarded or missing codeword is
+sent as one beat with mac_data 0, mac_last high and its status. Codewords leave
+in the order of their arrival, discarded and missing ones included, so the MAC
+receives exactly one mac_last beat for every codeword of every descriptor.
+
+The status word has the fields below. It is valid on mac_last beats and 0 on
+other beats.
+
+=======  ==========  ================================================================
+Bits     Field       Meaning
+=======  ==========  ================================================================
+2:0      iterations  iterations run, 1 to 6; 0 for a discarded or missing codeword
+3        converged   the last iteration passed the early-termination check
+4        backlog     decoding was stopped by the backlog rule
+5        dropped     discarded before loading, because the alignment buffer would
+                     have overflowed
+6        missing     the burst's delimiter was not found in the window
+7        second      decoded from the second candidate
+15:8     index       codeword index within its burst, 0 to count - 1
+=======  ==========  ================================================================
+
+A codeword decoded without the backlog rule runs exactly the iterations that
+the reference model gives for its settings: the first passing iteration with
+early termination on, or the iteration limit. With the backlog bit set it runs
+fewer, and its data equal the model's decoding with exactly that many.
+
+5. Registers
+============
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. The low two
+address bits are ignored, and so is s_axi_wstrb. The registers are given below.
+Reserved bits read 0 and ignore writes.
+
+======  ================  =======  ====================================================  ==============
+Offset  Name              Access   Fields                                                Reset
+======  ================  =======  ====================================================  ==============
+0x000   ID                RO       block identifier                                      0x4252_5801
+0x004   CTRL              RW       [0] enable, [1] early termination,                    0x0000_0062
+                                   [6:4] iteration limit (1 to 6)
+0x008   DELIMITER_LO      RW       delimiter bits 31:0                                   0xB2C5_0FA1
+0x00C   DELIMITER_HI      RW       delimiter bits 63:32                                  0x5AE3_C1D6
+0x010   WINDOW            RW       [15:0] delay in words, [24:16] length in words        0x0180_0000
+                                   (1 to 384)
+0x014   THRESHOLD         RW       [6:0] score (0 to 64), [27:16] syndrome weight        0x04B0_0038
+                                   limit
+0x018   STATUS            RO       [0] core in reset, [1] burst in progress,             0
+                                   [4:2] slots loaded or decoding,
+                                   [5] command pending
+0x01C   IRQ_STATUS        RW1C     [0] decoded, [1] failed, [2] dropped, [3] missing     0
+0x020   IRQ_ENABLE        RW       [3:0] enables of the IRQ_STATUS bits                  0
+0x024   COMMAND           WO       [0] clear the core's counters                         reads 0
+0x030   DECODED_COUNT     RO       decoded codewords sent                                0
+0x034   FAILED_COUNT      RO       decoded codewords sent not converged                  0
+0x038   DROPPED_COUNT     RO       discarded codewords sent                              0
+0x03C   MISSING_COUNT     RO       missing codewords sent                                0
+0x040   SECOND_COUNT      RO       codewords sent decoded from candidate 2               0
+0x044   ITERATION_CYCLES  RO       longest iteration, in clk cycles                      0
+0x048   CODEWORD_CYCLES   RO       sum of codeword times, in clk cycles                  0
+0x04C   CODEWORD_COUNT    RO       codewords in CODEWORD_CYCLES                          0
+======  ================  =======  ====================================================  ==============
+
+The counters count at the transfer of each mac_last beat, by the kind of its
+codeword, and wrap at 2^32. IRQ_STATUS bits are set by the same events, and irq
+is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An iteration lasts
+from the first read of layer 0 to the first read of layer 0 of the codeword's
+next iteration, and a codeword time from its first read to its last posterior
+write. The counters, STATUS[4:2] and the performance registers read 0 while the
+core is in reset, and the COMMAND clears the counters and the performance
+registers.
+
+The responses are given below. A write with SLVERR has no effect.
+
+=======================================================  ==============================
+Access                                                   Response
+=======================================================  ==============================
+read or write of an address not in the table             SLVERR, read data 0
+write to an RO register                                  SLVERR
+read of COMMAND                                          OKAY, data 0
+write of CTRL with iteration limit 0 or 7                SLVERR
+write of WINDOW with length 0 or above 384               SLVERR
+write of THRESHOLD with score above 64                   SLVERR
+write of COMMAND while the core is in reset              SLVERR at once
+write of COMMAND, core acknowledges                      OKAY when the core has acted
+write of COMMAND, core reset before it acknowledges      SLVERR when the reset is seen
+any other access                                         OKAY
+=======================================================  ==============================
+
+The slave handles one write and one read at a time. The response to a write of
+COMMAND waits for the core, and no further write is taken until it has been
+sent.
+
+6. Resets
+=========
+
+Both resets are active low and asynchronous at the pins, and each must be held
+for at least 16 cycles of its own clock. Internally each takes effect two
+cycles after the pin falls and ends four cycles after it rises. No port takes a
+transfer while the logic behind it is in reset. The outcome of each case is
+given below.
+
+=========================  ============================================================
+Case                       Outcome
+=========================  ============================================================
+rst_n alone                every codeword and buffered LLR is dropped and the core
+                           counters and performance registers are cleared; llr input
+                           ignored, mac_valid and mac_burst_ready low until the core
+                           has left reset; the configuration is kept; COMMAND writes
+                           answer SLVERR, and a pending command completes with SLVERR
+axi_rst_n alone            every s_axi ready and valid output and irq are low; the
+                           registers return to their reset values, which disable the
+                           receiver, so no new descriptor is taken; the core completes
+                           the burst in progress with its captured settings and sends
+                           its codewords; no event or command is raised by the reset
+                           itself
+both                       the block returns to its reset state
+=========================  ============================================================
+
+After either reset the two sides realign their event counts and command
+toggles without raising an event. An AXI access in the first axi_clk cycle after
+axi_rst_n has taken effect to its end is accepted normally. Events of the core
+that fall during an AXI reset are counted by the core, but do not set
+IRQ_STATUS.
+
+7. Scan
+=======
+
+In mode shift (scan_en = 1) both clocks run at 10 ns. scan_in[14:0] and
+scan_out[14:0] belong to the 15 chains on clk, and scan_in[15] and scan_out[15]
+to the chain on axi_clk. The scan ports carry an input delay of 2 ns and an
+output delay of 2 ns against their chain's clock. In mode func scan_en is 0 and
+scan_out is not used.
+
+8. Order where requests meet
+============================
+
+The outcome where two requests meet on one address or resource is given below.
+
+===================================================  ==================================================
+Requests                                             Outcome
+===================================================  ==================================================
+AXI write and read taken in the same cycle           the write takes effect first; the read returns the
+                                                     new value
+IRQ_STATUS write of 1 and an event on the same bit   the bit stays set
+in one cycle
+COMMAND written, clear and a counting beat in the    the beat is counted after the clear
+same core cycle
+register write during a burst                        applies from the next descriptor
+decoder and loader on one posterior bank             the decoder; the loader waits for an idle cycle
+decoder write and packer read on the output buffer   the write; the packer waits
+input word and loader on the alignment buffer        the input; the loader waits
+===================================================  ==================================================

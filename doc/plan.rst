@@ -1,0 +1,515 @@
+..
+   --------------------------------------------------------------------------
+   plan.rst  Specification of the brx burst receiver and decoder
+   --------------------------------------------------------------------------
+
+=====================================================
+brx: upstream burst receiver and layered LDPC decoder
+=====================================================
+
+1. Design
+=========
+
+The block ``brx`` is the upstream receiver of one 50G-PON OLT port. It finds
+the burst delimiter in the LLR stream from the SerDes gearbox, loads each
+codeword into posterior memory, decodes it with a layered offset min-sum decoder
+of 128 check-node lanes, and streams the information bits to the PON MAC with a
+status word for each codeword. Control is an AXI4-Lite slave on a clock of half
+the core rate.
+
+The block is one flat hard macro in ASAP7 with 20 fakeram macros, closed at
+709 ps (1.41 GHz) at the SS corner (0.63 V, 100 C), with hold met at FF. The
+OLT chip places it 16 times. Ports, registers and every behaviour seen at them
+are given in the interface specification (*brx interface specification*); this
+document covers the function, the micro-architecture, the floorplan and the
+clocking.
+
+Results equal those of a strictly sequential layered decoder. The pipeline
+never reads a posterior that an earlier layer has not yet written back, so the
+reference model (``model/brx_model.py``) is a plain sequential decoder and the
+cycle schedule changes only the timing. The one exception is the backlog rule
+of section 4.6, which can end a codeword's decoding early. Its status word then
+gives the iterations run, and the model decodes that codeword with exactly that
+many.
+
+2. Code
+=======
+
+2.1 Structure
+-------------
+
+The code is quasi-cyclic with the parameters in the table below.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+Base matrix                12 rows (layers) x 69 columns, lifting size 256
+Nonzero blocks             220, four rows of 19 blocks and eight of 18
+Information columns        0 to 56 (14,592 bits)
+Parity columns             57 to 68, dual diagonal
+Column weights             columns 0 and 1: 3; columns 2 to 56: 3 or 4
+Girth                      no 4-cycles
+Mother codeword            17,664 bits, bit 256c + e is element e of column c
+Punctured bits             mother bits 0 to 383 (column 0, elements 0 to 127
+                           of column 1), not sent, loaded as LLR 0
+Sent codeword              17,280 LLRs, mother bits 384 to 17,663 in order
+Output                     114 words of 128 bits
+=========================  ==================================================
+
+Row i (0 to 255) of a block with shift s in column c checks element
+(i + s) mod 256 of column c. Column 57 has three blocks, in rows 0, m and 11,
+with shifts a, 0 and a. Column 57 + j (j = 1 to 11) has blocks of shift 0 in
+rows j - 1 and j, so the encoder solves the parity in linear time.
+
+2.2 Base matrix
+---------------
+
+The block positions and shifts are produced once by the seeded generator
+``model/base_matrix.py``, chosen together with the schedule of section 4.7, and
+committed. The full table of every block is in *brx base matrix*, which the
+generator writes.
+
+3. Arithmetic
+=============
+
+Posteriors P are 6-bit two's complement (-32 to 31). The loader sign-extends
+each 4-bit LLR, and punctured elements start at 0. A check message R has a sign
+and a 3-bit magnitude (-7 to 7). sat6 clamps to the posterior range. The sign of
+a value is 1 when it is negative, and a hard decision is its sign.
+
+Phase 1 of a layer reads each edge's posterior P and forms Q = sat6(P - R_old).
+R_old is 0 in the first iteration of a codeword. Otherwise its magnitude is
+min2 of the row's previous state if the edge is that state's idx, else min1,
+and its sign is the previous parity XOR the edge's stored sign of Q.
+
+For each edge, c = min(max(\|Q\| - 1, 0), 7). A row's new state holds min1 (the
+smallest c), idx (the position of the first edge with that c), min2 (the second
+smallest, equal to min1 on a tie) and the parity of the row's Q signs, 12 bits
+in all, as the table below gives.
+
+=========  ======  =========================================
+Bits       Field   Content
+=========  ======  =========================================
+2:0        min1    smallest offset magnitude
+5:3        min2    second smallest offset magnitude
+10:6       idx     block position of min1 in the layer
+11         parity  XOR of the row's Q signs
+=========  ======  =========================================
+
+Phase 2 forms R_new with magnitude min2 for the edge at idx and min1 for every
+other edge, and sign parity XOR sign(Q), then P_new = sat6(Q + R_new). Because
+the offset map is monotone, the order of edges within a layer changes nothing.
+
+An iteration passes when, in every layer, every row's posterior signs read in
+phase 1 have even parity and no edge has a sign of Q unlike that of P. R_new
+then has the sign of Q on every edge, so no hard decision changes within that
+iteration and the hard decisions form a codeword. The check runs in every
+iteration whatever the settings, and its last result is reported as converged.
+
+4. Decoder
+==========
+
+4.1 Element interleave
+----------------------
+
+A block takes two cycles. In cycle k (0 or 1) of a block with shift s, lane i
+handles row 2i + k, which needs element 2i + k + s. Each column is stored as two
+half words, even elements in half 0 and odd elements in half 1, with element
+2j + h at position j of half h. Cycle k reads half h = (k + s) mod 2, rotated
+so that lane i receives position (i + r) mod 128 with r = floor((k + s) / 2)
+mod 128. One half is 128 x 6 = 768 bits.
+
+4.2 Phases
+----------
+
+Phase 1 of a layer reads each block, forms Q, writes Q to the Q buffer and
+updates each row's state. Phase 2 reads Q back, forms P_new and writes it
+through the inverse rotator. Phase 2 of layer L runs beside phase 1 of layer
+L + 1. Each lane keeps four 12-bit states for each of its two rows, as listed
+below.
+
+=====  ==========================================================
+Set    Use
+=====  ==========================================================
+A      previous iteration's state of the layer in phase 1 (R_old)
+B      state being formed by phase 1
+C      final state of the layer in phase 2 (R_new)
+D      prefetch of the next layer's previous state
+=====  ==========================================================
+
+4.3 Pipeline
+------------
+
+Every stage is one clock cycle. The phase-1 stages of an edge read at cycle t
+and the phase-2 stages of an edge issued at cycle u are given below. Cycle
+numbers are the cycles in which the macro pins hold the values.
+
+=========  ====================================================================
+Cycle      Stage
+=========  ====================================================================
+t          posterior and sign reads
+t + 1      read data, E/O pair mux, read register beside the banks
+t + 2      forward rotator stage 1
+t + 3      forward rotator stage 2 (lane input)
+t + 4      Q, state B, early-termination flags
+t + 5      Q buffer write
+u          Q buffer read
+u + 1      read register beside the Q buffer
+u + 2      R_new and P_new from state C; sign write of sign(Q)
+u + 3      inverse rotator stage 1
+u + 4      inverse rotator stage 2 (write data register)
+u + 5      posterior write, output buffer write of information columns
+=========  ====================================================================
+
+State B starts from min1 = min2 = 7 at a layer's first edge. At the end of the
+last edge's t + 4, A takes D. In the next cycle C takes B, so C is valid from
+t_last + 6. The layer's early-termination result leaves the lane array in cycle
+t_last + 7.
+
+4.4 Layer turnaround
+--------------------
+
+The turnaround is counted from the read of a layer's last block to that block's
+writeback. Q of the last block is written at t_last + 5 and read back at
+t_last + 6 at the earliest, so its two halves are written at t_last + 10 and
+t_last + 11. The schedule writes the last-read block first, so the turnaround
+is 11 cycles against a limit of 12.
+
+4.5 Stop rules
+--------------
+
+At the end of each iteration the codeword stops when early termination is on
+and the iteration passed, or when the iteration count reaches the limit (1 to
+6), or when the backlog rule applies. The decision for an iteration is known
+before the next iteration's first read, because the schedule leaves at least
+9 cycles after the last read of layer 11.
+
+4.6 Backlog rule
+----------------
+
+When both codeword slots behind the decoder are loaded, the codeword in decode
+stops at the end of its current iteration, and its status says so. A backlog
+then drains at about one iteration a codeword, so slow codewords alone never
+overflow the alignment buffer. If the MAC holds mac_ready low long enough that
+the buffer would still overflow, the loader discards whole codewords, never
+parts of one (section 5.4).
+
+4.7 Schedule
+------------
+
+The committed generator ``model/schedule.py`` computes, from the base matrix,
+the cycle of every phase-1 read, every phase-2 issue and every row-state
+transfer of one iteration, and writes the schedule ROM ``brx_schedule_rom``.
+The schedule is periodic, and the last layers' phase 2 runs in the first cycles
+of the next period. The generator checks the rules below over two consecutive
+iterations, so the wrap from layer 11 to layers 0, 1 and 2 is included.
+
+1. No half word of a column is read before every earlier write of that column
+   has completed, against every layer in flight (review item R2).
+2. No phase-1 read and phase-2 write use the same posterior bank in a cycle.
+3. No cycle has two accesses to one Q, sign or row-state macro, and no access
+   of layer L + 2 reaches a Q or sign bank before phase 2 of L has left it.
+4. Phase 2 of an edge follows its own Q write and the layer's final state, and
+   phase 2 of layer L ends before state C is taken by layer L + 1.
+5. Each layer's prefetch completes before the layer's first edge, and each
+   layer's write-out of state C completes before C is overwritten.
+6. At least 9 cycles separate the last read of layer 11 from the next
+   iteration's first read.
+
+A scoreboard of pending column writes in the sequencer stalls any read that
+would break rule 1, as a backstop. The schedule makes it unnecessary, so an
+assertion in the sequencer fires if it ever stalls. The generator prints the
+iteration length, which must be at most 600 cycles (section 9).
+
+4.8 Slots and output regions
+----------------------------
+
+Three posterior slots hold the codeword in decode and the two behind it. A
+codeword starts decoding only at the first cycle of a schedule period, when it
+is the oldest loaded codeword and an output-buffer region is free (review item
+R7). The region is released when the packer has read its last word.
+
+5. Burst reception
+==================
+
+5.1 Bursts
+----------
+
+The MAC announces each burst with a descriptor (codeword count, 1 to 255)
+before its preamble arrives. The burst's settings (delimiter, window,
+thresholds, iteration limit and early termination) are captured when the
+descriptor is accepted, and the burst is completed with them even if the AXI
+domain is reset or the receiver disabled meanwhile. A burst carries whole
+codewords only. After its last codeword the aligner returns to idle, and a new
+descriptor can be accepted (review item R4).
+
+5.2 Search window and candidates
+--------------------------------
+
+The search window opens WINDOW.delay valid input words after the descriptor is
+accepted and lasts WINDOW.length words (at most 384, section 9). The aligner
+scores every stream position p of the window, p being the first LLR after the
+delimiter. The score is the number of the 64 delimiter bits that equal the hard
+decisions of LLRs p - 64 to p - 1, delimiter bit 0 first. A position counts
+when its score reaches THRESHOLD.score. The aligner keeps the two best
+positions, the earlier one winning a tie.
+
+With no candidate, every codeword of the burst is reported missing. Otherwise
+the block decodes from candidate 1, unless candidate 1's initial syndrome
+weight exceeds THRESHOLD.syndrome and a candidate 2 exists.
+
+5.3 Initial syndrome weight
+---------------------------
+
+The syndrome unit computes the 12 x 256 checks of candidate 1's first codeword
+from the hard decisions of the live stream, with punctured bits taken as 0, and
+restarts whenever candidate 1 changes. The weight counts only the rows that
+check no punctured element (review item R8). Every row of a layer with a block
+in column 0 is left out, and so is each row of a column-1 block whose element
+lies below 128. The decision is ready at most 20 cycles after the codeword's
+last LLR.
+
+5.4 Loader and discards
+-----------------------
+
+Every valid input word is recorded in the alignment buffer. Codeword n of a
+burst starts at p + 17,280 n, which is 180 buffer words on from codeword
+n - 1. The loader reads a codeword's words once they have been written, shifts
+them to the codeword's offset, sign-extends the LLRs, inserts the punctured
+zeros and writes each column's two half words into a free slot, in cycles that
+the decoder leaves a bank idle.
+
+A codeword is discarded when the input has written 23,808 LLRs (24,576 less
+eight buffer words) past its start before the loader has begun reading it. A
+discarded or missing codeword still yields one status beat, so the MAC can
+account for every codeword of every descriptor, and the drop and missing
+counters and their interrupts report it too (review item R3).
+
+6. Memories
+===========
+
+Every memory is a single-port ASAP7 fakeram macro. Their Liberty views are
+typical only, so their timing is an estimate with a 10% derate. The
+organisation and port use of each memory are given below.
+
+=================  =========================  ==================================  ===========================================
+Memory             Macros                     Organisation                        Access
+=================  =========================  ==================================  ===========================================
+Posterior bank E   3 x fakeram7_256x256       even column c at slot x 70 +        decoder read and write use opposite
+                                              c + half (210 words)                banks in a cycle; the loader writes only
+                                                                                  into an idle bank
+Posterior bank O   3 x fakeram7_256x256       odd column c at slot x 68 +         as bank E
+                                              c - 1 + half (204 words)
+Q buffer           6 x fakeram7_64x256,       word 2 x position + k, at most      phase 1 of layer L writes bank L mod 2,
+                   two banks by layer parity  38 words a layer                    phase 2 reads it
+Row state          2 x fakeram_256x128,       12 words of 128 bits a layer        12 prefetch reads and 12 write-outs a
+                   one per row parity         and row parity, 144 words           layer
+Signs              2 x fakeram_256x128,       one word per layer, block and       phase 1 of L reads the previous signs,
+                   banked by layer parity     half, 220 words a bank              phase 2 of L writes sign(Q)
+Alignment buffer   3 x fakeram_256x128 as     circular, 96 LLRs a word,           one write per 6 valid input words, with
+                   one 384-bit word           24,576 LLRs (1.42 codewords)        priority; the loader reads 180 words a
+                                                                                  codeword
+Output buffer      1 x fakeram_256x128        two regions of 114 words, one       each phase-2 writeback of an information
+                                              word per half column                column writes its hard decisions; the
+                                                                                  packer reads in cycles without a write
+=================  =========================  ==================================  ===========================================
+
+The read data of every macro is registered within 20 um of its pins. The
+fakeram hold time is 50 ps at every corner, 55 ps with the derate, and 4,284
+macro inputs are involved. Each macro's clock pin is therefore clocked about
+50 ps early, ahead of the registers that drive its inputs, instead of padding
+every input with hold buffers (review item R1). The write and address paths
+keep about 500 ps from a register beside the macro.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are given below.
+
+=========  ========  ==============================================================
+Clock      Period    Source
+=========  ========  ==============================================================
+clk        709 ps    port clk
+axi_clk    1,418 ps  port axi_clk, divided from the core clock outside the block,
+                     edge aligned with clk at the pins
+shift      10 ns     both ports in mode shift
+=========  ========  ==============================================================
+
+The constraints declare axi_clk with the same origin as clk and twice its
+period, so paths between the domains are timed as synchronous paths. Core
+status is copied into AXI-domain shadow registers every axi_clk cycle, and
+configuration is read by the core directly.
+
+Events cross to the AXI domain as 2-bit event counts, one for each kind, which
+the AXI side compares with their previous value every axi_clk cycle. A count is
+exact for up to three events a period, and at most two core events of one kind
+fall in an axi_clk period, so no event is lost (review item S5). A command to the core stays pending in the AXI domain until the core
+returns an acknowledge toggle.
+
+7.2 Resets
+----------
+
+rst_n resets the core domain and axi_rst_n the AXI domain. Both are active low.
+Each is asserted asynchronously into two kit reset flops, which stay off the
+scan chains, and passes two more plain flops of its clock. All other logic
+takes the last flop's output synchronously, so both edges of the internal reset
+are synchronous and every register of a domain enters and leaves reset at the
+same edge (review item S1). The internal reset follows the pin
+by two cycles on assertion and four on release.
+
+Each reset must be held for at least 16 cycles of its own clock. The longest
+pipeline of the core is 12 cycles and is cleared by one cycle of synchronous
+reset. The other domain must see the in-reset flag for at least one of its
+cycles, and a core reset of 16 cycles lasts eight axi_clk cycles. The figure
+leaves a wide margin over both.
+
+The outcome of each reset alone and of both together is given in the interface
+specification (section 6). In short, rst_n alone drops every codeword and
+buffered LLR and keeps the configuration, axi_rst_n alone returns the
+configuration to its reset values while the core completes the burst in
+progress, and both together return the block to its reset state.
+
+7.3 Modes
+---------
+
+The modes are func (scan_en = 0) and shift (scan_en = 1, both clocks at
+100 MHz). Clock gates (``brx_clock_gate``, an ASAP7 ICG with its test enable on
+scan_en) stop the lane array, the rotators, the syndrome unit and the loader's
+staging when idle. There are 16 scan chains, 15 on clk and one on axi_clk, so
+that no chain changes clock. The 15 core chains are balanced to 1%, and the AXI
+chain holds the AXI domain's flops, whatever their number (review item R10).
+Chains are stitched by location after global placement.
+
+8. Floorplan, power and clock tree
+==================================
+
+8.1 Outline
+-----------
+
+The outline is a W x H rectangle with W = 2.2 H, notched at its south-west
+corner by 0.35 W x 0.45 H for the SerDes PMA. The utilization of cells and
+macros over the notched core starts at 56%. The figures are derived in
+section 9 and fixed at RTL freeze.
+
+8.2 Regions
+-----------
+
+The data flow sets the regions. The aligner, syndrome unit, loader, registers
+and alignment buffer sit above the notch, next to the LLR pins. The posterior
+banks form a band along the north edge east of them, as three facing pairs
+(E_k beside O_k, one of each pair mirrored), so that each pair's read data
+meets at one mux. The rotators fill the band under the banks, and the lane array
+runs west to east below, with each Q-buffer pair under the lanes whose bits it
+holds. The row-state and sign macros sit at the array's east end, and the output
+buffer and packer at the east edge next to the MAC pins.
+
+A cyclic shift by d sends d elements across any cut of the ring, and its
+wrap-around wires span the array. Across the middle of the array each rotator
+has 2 x 127 x 6 = 1,524 wires, and the two have 3,048, more than M2 and M4 in
+an 87 um band give at 90% (review item R9). The upper levels (shifts of 32 and
+64) are routed on M6 and M7, over the posterior macros where those layers are
+free.
+
+The fakeram pins all lie on one edge in M4, so macros are placed in R0 or MY
+only, which keeps their pins in M4's direction. The pins are placed by edge:
+LLR input on the notch's top edge, MAC output and burst descriptor on the east
+edge, and AXI4-Lite, interrupt, scan, clocks and resets on the north edge.
+
+8.3 Power
+---------
+
+Signals use M1 to M7. The power mesh is on M8 and M9, with the block's supply
+pins on M9. Below it, power uses only the M1 and M2 followpin rails, the
+macros' M4 pins and the via stacks that join them. Static IR drop must stay at
+or below 3% per rail, with the SRAMs at 8 mW per 256x256, 4 mW per 256x128 and
+3 mW per 64x256. The block is one level of the chip, so its share of the chip's
+drop budget is the figure that the chip integration sets for it.
+
+8.4 Clock tree
+--------------
+
+Each macro's clock pin joins the register tree at a leaf beside its read
+registers, about 50 ps ahead of the registers that drive it (section 6). Clock
+gates are balanced with the free branches. The constraints are read again after
+the tree, so that port budgets count from the mean clock arrival.
+
+9. Sizes and margins
+====================
+
+9.1 Throughput
+--------------
+
+The line rate of 12.44 Gb/s is 8.82 LLRs per core cycle. A codeword of
+17,280 LLRs then arrives every 1,958 cycles, with llr_valid high in 55% of
+cycles. The budgets derived from it are given below.
+
+===================  ==========================================================
+Item                 Budget
+===================  ==========================================================
+Iteration            220 blocks x 2 cycles = 440 cycles, plus at most 160 stall
+                     cycles: 600 cycles
+Codeword             3 iterations plus at most 158 cycles of overhead:
+                     1,958 cycles
+Layer turnaround     at most 12 cycles (section 4.4)
+===================  ==========================================================
+
+The schedule generator gives the iteration length, and the testbench's
+workload run measures the longest iteration and the mean codeword time from
+the block's performance registers. Both figures are recorded in the README with
+the run that made them.
+
+9.2 Alignment buffer and search window
+--------------------------------------
+
+The buffer holds 24,576 LLRs. Candidate 1's syndrome is known 17,280 LLRs after
+its start plus at most 20 cycles, which is 320 LLRs at the full input rate of
+16 LLRs a cycle. Candidate 2 may lie up to the window's span earlier, and the
+loader needs eight buffer words (768 LLRs) of margin to start. The span may
+therefore reach 24,576 - 17,280 - 320 - 768 = 6,208 LLRs. A window of at most
+384 words spans at most 6,144 LLRs, and the register refuses longer windows
+(review item S3).
+
+9.3 Outline
+-----------
+
+The macros take 37,330 um2 (6 x 2,793, 8 x 1,404 and 6 x 1,556). The first
+estimate of 12,000 um2 of cells gives a core of about 88,000 um2 at 56%. The
+notched core is 1 - 0.35 x 0.45 = 0.8425 of the rectangle, so H is about
+218 um and W about 480 um. The figures are recomputed from the first synthesis
+in the run records and fixed at RTL freeze.
+
+9.4 Size and Vt
+---------------
+
+The lane count is the parameter LANES, 128 as built. 64 lies in the accepted
+range but cannot meet the throughput, so a cell count off the planned 80,000
+corrects the planned size rather than the lane count, unless synthesis passes
+the 110,000 cells that sign-off fits on this machine. Cells are LVT, with SLVT
+on at most 25% of them, on the paths that need it.
+
+10. Targets measured by the project
+===================================
+
+The sign-off command does not measure the targets below, so the project's own
+scripts do.
+
+==========================================  ========================================
+Target                                      Script
+==========================================  ========================================
+Utilization over the notched core           floorplan check (``make check-floorplan``)
+Outline, notch, pin edges, macro             floorplan check
+orientation, keep-outs, routing layers
+Scan chain count and balance                floorplan check
+Scan shift through every chain              scan shift simulation
+SLVT share (at most 25% of cells)           Vt share check
+Rotate region peak global-route usage       congestion record of each run
+(at most 90% on M2 to M5)
+Layer turnaround (at most 12 cycles)        schedule generator
+No control output unknown after reset       four-state simulation
+==========================================  ========================================
+
+The block is one level, so there is no flat timing across a hierarchy to
+check.

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# frontend.sh  Unit benches of the front end, packer and registers
+# ----------------------------------------------------------------------------
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD:-$root/build}/unit/frontend
+jobs=${JOBS:-4}
+
+run_bench() {
+    local bench=$1
+    shift
+    mkdir -p "$build/$bench"
+    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+        --top-module "$bench" -Mdir "$build/$bench" \
+        "$root/tests/unit/$bench.v" "$@" > "$build/$bench/build.log" 2>&1 \
+        || { cat "$build/$bench/build.log"; return 1; }
+    "$build/$bench/V$bench" | tee "$build/$bench/run.log" | grep -E "^(PASS|FAIL)"
+    grep -q "^PASS" "$build/$bench/run.log"
+}
+
+bench_axi() {
+    run_bench axi_tb \
+        "$root/rtl/brx_axi_slave.v" \
+        "$root/rtl/brx_registers.v" \
+        "$root/rtl/brx_core_status.v" \
+        "$root/rtl/brx_reset_sync.v" \
+        "$root/tb/models/kit_cells.v"
+}
+
+case "${1:-all}" in
+    axi)      bench_axi ;;
+    all)      bench_axi ;;
+    *)        echo "usage: $0 [axi|all]" >&2
+              exit 2 ;;
+esac

@@ -30,9 +30,18 @@ bench_axi() {
         "$root/tb/models/kit_cells.v"
 }
 
+bench_packer() {
+    run_bench packer_tb \
+        "$root/rtl/brx_output_packer.v" \
+        "$root/rtl/brx_sram_256x128.v" \
+        "$root/tb/models/fakeram_256x128.v"
+}
+
 case "${1:-all}" in
     axi)      bench_axi ;;
-    all)      bench_axi ;;
-    *)        echo "usage: $0 [axi|all]" >&2
+    packer)   bench_packer ;;
+    all)      bench_axi
+              bench_packer ;;
+    *)        echo "usage: $0 [axi|packer|all]" >&2
               exit 2 ;;
 esac

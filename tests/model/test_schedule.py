@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# test_schedule.py  Tests of the base matrix and schedule generators
+# ----------------------------------------------------------------------------
+
+import subprocess
+import sys
+
+import pytest
+
+import base_matrix
+import schedule
+
+
+@pytest.fixture(scope="module")
+def blocks():
+    return base_matrix.load()
+
+
+@pytest.fixture(scope="module")
+def built(blocks):
+    return schedule.build(blocks)
+
+
+def test_base_matrix_structure(blocks):
+    assert base_matrix.structure_errors(blocks) == []
+    columns = {}
+    for layer, column, _ in blocks:
+        columns.setdefault(column, []).append(layer)
+    for column in range(base_matrix.INFORMATION_COLUMNS):
+        for first in columns[column]:
+            assert (first + 1) % base_matrix.LAYERS not in columns[column]
+
+
+def test_four_cycle_check_sees_a_four_cycle(blocks):
+    shifts = {(layer, column): shift for layer, column, shift in blocks}
+    layers = sorted(layer for layer, column, _ in blocks if column == 2)
+    other = [c for l, c, _ in blocks if l == layers[0] and c not in (2,) and (layers[1], c) in shifts][0]
+    top, bottom = layers[0], layers[1]
+    shifts[(bottom, other)] = (shifts[(top, other)] - shifts[(top, 2)] + shifts[(bottom, 2)]) % 256
+    broken = [(layer, column, shifts[(layer, column)]) for layer, column, _ in blocks]
+    assert (min(2, other), max(2, other), top, bottom) in base_matrix.four_cycles(broken)
+
+
+def test_schedule_meets_every_rule(blocks, built):
+    assert built is not None
+    assert schedule.check(built, blocks) == []
+    assert built.period <= 600
+    assert schedule.turnaround(built) <= 12
+
+
+def test_check_rejects_a_read_two_layers_after_a_late_write(blocks, built):
+    broken = schedule.break_rule_2(built, blocks)
+    rules = {rule for rule, _ in schedule.check(broken, blocks)}
+    assert 2 in rules
+
+
+def test_check_rejects_a_bank_clash(blocks, built):
+    reads = schedule.block_order(built.reads, 3)
+    first = reads[4]
+    second = [column for column in reads[5:-1] if column % 2 != first % 2][0]
+    swapped = schedule.swap_blocks(built.reads, 3, first, second, reads=True)
+    position = {edge.column: edge.position for edge in swapped if edge.layer == 3}
+    writes = [edge if edge.layer != 3 else schedule.dataclasses.replace(edge, position=position[edge.column])
+              for edge in built.writes]
+    broken = schedule.Schedule(built.period, swapped, writes, built.states, built.gaps)
+    assert 3 in {rule for rule, _ in schedule.check(broken, blocks)}
+
+
+def test_check_command_fails_on_a_bad_schedule():
+    good = subprocess.run([sys.executable, "model/schedule.py", "--check"], cwd=base_matrix.ROOT,
+                          capture_output=True, text=True)
+    bad = subprocess.run([sys.executable, "model/schedule.py", "--check", "--break-rule", "r2"],
+                         cwd=base_matrix.ROOT, capture_output=True, text=True)
+    assert good.returncode == 0 and "iteration cycles" in good.stdout
+    assert bad.returncode != 0 and "rule 2" in bad.stdout
+
+
+def test_committed_roms_match_the_generator(blocks, built):
+    assert schedule.SCHEDULE_ROM.read_text() == schedule.schedule_rom_text(built, blocks)
+    assert schedule.CODE_ROM.read_text() == schedule.code_rom_text(blocks)

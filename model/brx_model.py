@@ -287,6 +287,45 @@ def saturate(values):
 class Iteration:
     passed: bool
     information: np.ndarray
+    posterior: np.ndarray = None
+
+
+def phase_1(p, old, positions):
+    """Q, new row state and the check result of one layer.
+
+    p holds the posteriors seen by each edge (blocks x rows), old the row
+    state of the previous iteration or None in the first iteration, and
+    positions the block position of each edge.
+    """
+    if old is None:
+        r_old = np.zeros_like(p)
+    else:
+        magnitude = np.where(positions == old["idx"], old["min2"], old["min1"])
+        sign = old["parity"] ^ old["sign_q"]
+        r_old = np.where(sign == 1, -magnitude, magnitude)
+    q = saturate(p - r_old)
+    offset = np.minimum(np.maximum(np.abs(q) - 1, 0), 7)
+    ordered = np.sort(offset, axis=0)
+    sign_q = (q < 0).astype(np.int64)
+    new = {
+        "min1": ordered[0],
+        "min2": ordered[1],
+        "idx": positions[np.argmin(offset, axis=0), 0],
+        "parity": np.bitwise_xor.reduce(sign_q, axis=0),
+        "sign_q": sign_q,
+    }
+
+    sign_p = (p < 0).astype(np.int64)
+    failed = bool(np.bitwise_xor.reduce(sign_p, axis=0).any() or (sign_p != sign_q).any())
+    return q, new, failed
+
+
+def phase_2(q, new, positions):
+    """Corrected posteriors of one layer."""
+    magnitude = np.where(positions == new["idx"], new["min2"], new["min1"])
+    sign = new["parity"] ^ new["sign_q"]
+    r_new = np.where(sign == 1, -magnitude, magnitude)
+    return saturate(q + r_new)
 
 
 def decode(code, posterior, iterations=MAXIMUM_ITERATIONS):
@@ -294,50 +333,19 @@ def decode(code, posterior, iterations=MAXIMUM_ITERATIONS):
     posterior = np.array(posterior, dtype=np.int64)
     state = [None] * LAYERS
     results = []
-    for iteration in range(iterations):
+    for _ in range(iterations):
         passed = True
         for layer, blocks in enumerate(code.layers):
-            columns = [column for column, _ in blocks]
-            shifts = [shift for _, shift in blocks]
             positions = np.arange(len(blocks))[:, None]
-
-            # Phase 1
-            p = np.stack([rotate(posterior[c], s) for c, s in zip(columns, shifts)])
-            if state[layer] is None:
-                r_old = np.zeros_like(p)
-            else:
-                old = state[layer]
-                magnitude = np.where(positions == old["idx"], old["min2"], old["min1"])
-                sign = old["parity"] ^ old["sign_q"]
-                r_old = np.where(sign == 1, -magnitude, magnitude)
-            q = saturate(p - r_old)
-            offset = np.minimum(np.maximum(np.abs(q) - 1, 0), 7)
-            ordered = np.sort(offset, axis=0)
-            sign_q = (q < 0).astype(np.int64)
-            new = {
-                "min1": ordered[0],
-                "min2": ordered[1],
-                "idx": np.argmin(offset, axis=0),
-                "parity": np.bitwise_xor.reduce(sign_q, axis=0),
-                "sign_q": sign_q,
-            }
-
-            # Early-termination check
-            sign_p = (p < 0).astype(np.int64)
-            if np.bitwise_xor.reduce(sign_p, axis=0).any() or (sign_p != sign_q).any():
-                passed = False
-
-            # Phase 2
-            magnitude = np.where(positions == new["idx"], new["min2"], new["min1"])
-            sign = new["parity"] ^ sign_q
-            r_new = np.where(sign == 1, -magnitude, magnitude)
-            p_new = saturate(q + r_new)
-            for index, (c, s) in enumerate(zip(columns, shifts)):
-                posterior[c] = unrotate(p_new[index], s)
-            state[layer] = new
+            p = np.stack([rotate(posterior[column], shift) for column, shift in blocks])
+            q, state[layer], failed = phase_1(p, state[layer], positions)
+            passed = passed and not failed
+            p_new = phase_2(q, state[layer], positions)
+            for index, (column, shift) in enumerate(blocks):
+                posterior[column] = unrotate(p_new[index], shift)
 
         information = hard(posterior[:INFORMATION_COLUMNS].reshape(-1))
-        results.append(Iteration(passed, information))
+        results.append(Iteration(passed, information, posterior.copy()))
     return results
 
 

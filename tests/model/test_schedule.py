@@ -5,9 +5,11 @@
 import subprocess
 import sys
 
+import numpy as np
 import pytest
 
 import base_matrix
+import brx_model as model
 import schedule
 
 
@@ -78,3 +80,72 @@ def test_check_command_fails_on_a_bad_schedule():
 def test_committed_roms_match_the_generator(blocks, built):
     assert schedule.SCHEDULE_ROM.read_text() == schedule.schedule_rom_text(built, blocks)
     assert schedule.CODE_ROM.read_text() == schedule.code_rom_text(blocks)
+
+
+# ----------------------------------------------------------------------------
+# Decoding in schedule time
+# ----------------------------------------------------------------------------
+
+def timed_decode(code, plan, posterior, iterations):
+    """Decode with every read and writeback at its schedule cycle.
+
+    A read sees the posterior memory as it is in that cycle, before the
+    writebacks of the same cycle, so any hazard shows as a different result.
+    """
+    memory = np.array(posterior, dtype=np.int64)
+    weights = [len(blocks) for blocks in code.layers]
+    last_read = [max(edge.cycle for edge in plan.reads if edge.layer == layer) for layer in range(model.LAYERS)]
+    events = []
+    for iteration in range(iterations):
+        offset = iteration * plan.period
+        for edge in plan.reads:
+            events.append((edge.cycle + offset, 0, iteration, edge))
+        for edge in plan.writes:
+            events.append((edge.cycle + 5 + offset, 1, iteration, edge))
+    events.sort(key=lambda event: (event[0], event[1]))
+
+    state = [None] * model.LAYERS
+    seen = {}
+    corrected = {}
+    passed = [True] * iterations
+    rows = np.arange(model.Z)
+    for _, kind, iteration, edge in events:
+        key = (iteration, edge.layer)
+        half = rows[rows % 2 == edge.row]
+        elements = (half + edge.shift) % model.Z
+        if kind == 0:
+            p = seen.setdefault(key, np.zeros((weights[edge.layer], model.Z), dtype=np.int64))
+            p[edge.position, half] = memory[edge.column, elements]
+            if edge.cycle == last_read[edge.layer]:
+                positions = np.arange(weights[edge.layer])[:, None]
+                q, state[edge.layer], failed = model.phase_1(p, state[edge.layer], positions)
+                passed[iteration] = passed[iteration] and not failed
+                corrected[key] = model.phase_2(q, state[edge.layer], positions)
+        else:
+            memory[edge.column, elements] = corrected[key][edge.position, half]
+    return memory, passed
+
+
+@pytest.fixture(scope="module")
+def noisy_codeword():
+    code = model.Code()
+    rng = np.random.default_rng(12)
+    information = rng.integers(0, 2, model.INFORMATION_BITS, dtype=np.uint8)
+    mother = model.encode(code, information)
+    llrs = model.channel(mother[model.PUNCTURED_BITS:], 0.42, rng)
+    return code, model.load(llrs)
+
+
+def test_schedule_timing_gives_the_sequential_result(built, noisy_codeword):
+    code, posterior = noisy_codeword
+    results = model.decode(code, posterior, iterations=3)
+    memory, passed = timed_decode(code, built, posterior, 3)
+    assert np.array_equal(memory, results[-1].posterior)
+    assert passed == [result.passed for result in results]
+
+
+def test_broken_schedule_changes_the_result(blocks, built, noisy_codeword):
+    code, posterior = noisy_codeword
+    results = model.decode(code, posterior, iterations=2)
+    memory, _ = timed_decode(code, schedule.break_rule_2(built, blocks), posterior, 2)
+    assert not np.array_equal(memory, results[-1].posterior)

@@ -60,7 +60,8 @@ def write_table(blocks, seed, path=TABLE_FILE):
     columns = column_weights(blocks)
     middle = [layer for layer, column, _ in blocks if column == INFORMATION_COLUMNS and layer not in (0, LAYERS - 1)][0]
     shift_a = [shift for layer, column, shift in blocks if column == INFORMATION_COLUMNS and layer == 0][0]
-    heavy = ", ".join(str(layer) for layer in range(LAYERS) if weights[layer] == 19)
+    heavy = [str(layer) for layer in range(LAYERS) if weights[layer] == 19]
+    heavy = ", ".join(heavy[:-1]) + " and " + heavy[-1]
 
     rule = "=" * 7
     lines = [

@@ -177,7 +177,6 @@ def attempt(layers, gaps, rng):
     read_order = [[] for _ in range(LAYERS)]
     write_order = [[] for _ in range(LAYERS)]
     write_slot = {}
-    read_slot = {}
 
     def reader_at(slot):
         for layer in range(LAYERS):
@@ -227,6 +226,8 @@ def attempt(layers, gaps, rng):
             read_options = [column]
         elif reader is not None:
             left = [column for column in columns[reader] if column not in read_order[reader]]
+            # The column shared with the next layer is read last, so that it
+            # is written back first and the next layer can read it early.
             reserved = shared_parity_column(reader)
             if len(left) > 1:
                 left = [column for column in left if column != reserved]
@@ -255,15 +256,14 @@ def attempt(layers, gaps, rng):
                     return None
 
         # Pair choice
-        write_deadline = {}
         write_bias = {}
         if writer is not None:
             left = [c % 2 for c in columns[writer] if c not in write_order[writer]]
             for column in write_options:
-                write_deadline[column] = deadline(writer, column)
+                limit = deadline(writer, column)
                 bias = 3 * (left.count(column % 2) - left.count(1 - column % 2))
-                if write_deadline[column] is not None:
-                    bias += 1000 - 10 * (write_deadline[column] - slot)
+                if limit is not None:
+                    bias += 1000 - 10 * (limit - slot)
                 if column in columns[(writer + 1) % LAYERS]:
                     bias += 40
                 if column in columns[(writer + 2) % LAYERS]:
@@ -295,7 +295,6 @@ def attempt(layers, gaps, rng):
             virtual_used[virtual] += 1
         if read_column is not None and iteration == 0:
             read_order[reader].append(read_column)
-            read_slot[(reader, read_column)] = slot
         if write_column is not None:
             write_order[writer].append(write_column)
             write_slot[(writer, write_column)] = slot
@@ -780,28 +779,91 @@ def code_rom_text(blocks):
     return "\n".join(lines)
 
 
+def read_schedule_rom(path, blocks):
+    """Return the schedule held in a schedule ROM file.
+
+    ROM cycles are taken back to the cycles of the entries' own period: a
+    phase-2 entry before its layer's first read and a write-out before its
+    layer's last read belong to the next period, a prefetch after its layer's
+    first read to the previous one.
+    """
+    period = None
+    rows = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        line = line.strip()
+        if line.startswith("assign period"):
+            period = int(line.split("'d")[1].rstrip(";"))
+        elif line.startswith("10'd") and "entry" in line:
+            cycle = int(line.split(":")[0].split("'d")[1])
+            rows[cycle] = int(line.split("'h")[1].rstrip(";"), 16)
+    if period is None:
+        raise ValueError(f"{path}: no period")
+
+    def side(value):
+        fields = {}
+        for name, width in (("sign", 8), ("shift", 8), ("column", 7), ("row", 1), ("position", 5),
+                            ("layer", 4), ("last", 1), ("first", 1), ("valid", 1)):
+            fields[name] = value & ((1 << width) - 1)
+            value >>= width
+        return fields
+
+    reads, writes, states = [], [], []
+    for cycle, value in sorted(rows.items()):
+        read = side(value >> 46)
+        if read["valid"]:
+            reads.append(Edge(cycle, read["layer"], read["position"], read["row"], read["column"], read["shift"]))
+        write = side((value >> 10) & ((1 << 36) - 1))
+        if write["valid"]:
+            writes.append(Edge(cycle, write["layer"], write["position"], write["row"], write["column"],
+                               write["shift"]))
+        state = value & 0x3FF
+        if state >> 8:
+            states.append(StateEntry(cycle, bool(state & 0x100), (state >> 4) & 0xF, state & 0xF))
+
+    first = {layer: min((edge.cycle for edge in reads if edge.layer == layer), default=0) for layer in range(LAYERS)}
+    last = {layer: max((edge.cycle for edge in reads if edge.layer == layer), default=0) for layer in range(LAYERS)}
+    writes = [dataclasses.replace(edge, cycle=edge.cycle + period) if edge.cycle < first[edge.layer] else edge
+              for edge in writes]
+    unwrapped = []
+    for entry in states:
+        cycle = entry.cycle
+        if entry.write and cycle <= last[entry.layer]:
+            cycle += period
+        if not entry.write and cycle >= first[entry.layer]:
+            cycle -= period
+        unwrapped.append(dataclasses.replace(entry, cycle=cycle))
+    return Schedule(period, reads, writes, unwrapped)
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Build, check and write the decoder schedule.")
-    parser.add_argument("--check", action="store_true", help="check only, write nothing")
-    parser.add_argument("--break-rule", choices=["r2"], help="check a schedule broken on purpose")
+    parser.add_argument("--check", action="store_true", help="check the schedule ROM file, write nothing")
+    parser.add_argument("--rom", type=pathlib.Path, default=SCHEDULE_ROM, help="schedule ROM file to check")
+    parser.add_argument("--break-rule", choices=["r2"], help="break the schedule on purpose before the check")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
     blocks = base_matrix.load()
-    schedule = build(blocks, seed=arguments.seed)
-    if schedule is None:
-        print("no valid schedule found")
-        return 1
+    if arguments.check:
+        schedule = read_schedule_rom(arguments.rom, blocks)
+    else:
+        schedule = build(blocks, seed=arguments.seed)
+        if schedule is None:
+            print("no valid schedule found")
+            return 1
     if arguments.break_rule == "r2":
         schedule = break_rule_2(schedule, blocks)
 
     errors = check(schedule, blocks)
+    if arguments.check and CODE_ROM.read_text() != code_rom_text(blocks):
+        errors.append((0, f"{CODE_ROM.name} does not match the base matrix"))
     print(f"iteration cycles {schedule.period}")
-    print(f"layer turnaround {turnaround(schedule)}")
+    if not any(rule == 0 for rule, _ in errors):
+        print(f"layer turnaround {turnaround(schedule)}")
     for rule, text in errors:
         print(f"rule {rule}: {text}")
     if errors:

@@ -77,6 +77,25 @@ def test_check_command_fails_on_a_bad_schedule():
     assert bad.returncode != 0 and "rule 2" in bad.stdout
 
 
+def test_rom_file_holds_the_schedule(blocks, built):
+    read_back = schedule.read_schedule_rom(schedule.SCHEDULE_ROM, blocks)
+    assert read_back.period == built.period
+    assert sorted(read_back.reads, key=str) == sorted(built.reads, key=str)
+    assert sorted(read_back.writes, key=str) == sorted(built.writes, key=str)
+    assert sorted(read_back.states, key=str) == sorted(built.states, key=str)
+
+
+def test_check_command_fails_on_a_damaged_rom(tmp_path):
+    lines = schedule.SCHEDULE_ROM.read_text().splitlines()
+    damaged = [line for line in lines if not line.strip().startswith("10'd100 ")]
+    assert len(damaged) == len(lines) - 1
+    rom = tmp_path / "brx_schedule_rom.v"
+    rom.write_text("\n".join(damaged) + "\n")
+    result = subprocess.run([sys.executable, "model/schedule.py", "--check", "--rom", str(rom)],
+                            cwd=base_matrix.ROOT, capture_output=True, text=True)
+    assert result.returncode != 0 and "rule 0" in result.stdout
+
+
 def test_committed_roms_match_the_generator(blocks, built):
     assert schedule.SCHEDULE_ROM.read_text() == schedule.schedule_rom_text(built, blocks)
     assert schedule.CODE_ROM.read_text() == schedule.code_rom_text(blocks)

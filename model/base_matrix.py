@@ -63,6 +63,10 @@ def write_table(blocks, seed, path=TABLE_FILE):
     heavy = [str(layer) for layer in range(LAYERS) if weights[layer] == 19]
     heavy = ", ".join(heavy[:-1]) + " and " + heavy[-1]
 
+    punctured = {layer for layer, column, _ in blocks if column == 0}
+    half = {layer for layer, column, _ in blocks if column == 1}
+    counted = f"{Z * (LAYERS - len(punctured)) - (Z // 2) * len(half - punctured):,}"
+
     rule = "=" * 7
     lines = [
         "..",
@@ -83,6 +87,9 @@ def write_table(blocks, seed, path=TABLE_FILE):
         f"{sum(1 for c in range(2, INFORMATION_COLUMNS) if columns[c] == 4)} have weight 4 "
         f"and {sum(1 for c in range(2, INFORMATION_COLUMNS) if columns[c] == 3)} weight 3.",
         f"Column 57 has blocks in layers 0, {middle} and 11 with shifts {shift_a}, 0 and {shift_a}.",
+        "",
+        f"Columns 0 and 1 lie in different layers, so {counted} of the 3,072 rows check",
+        "no punctured element and count in the initial syndrome weight.",
         "",
         "No information column has blocks in two adjacent layers, counting layer 11 as",
         "adjacent to layer 0. Adjacent layers then share only their dual-diagonal",

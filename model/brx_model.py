@@ -3,6 +3,7 @@
 # brx_model.py  Bit-exact reference model of the receiver
 # ----------------------------------------------------------------------------
 
+import argparse
 import dataclasses
 import os
 import pathlib
@@ -444,3 +445,71 @@ def receive(code, llrs, bursts, settings):
             iterations, converged = stop(results, settings.early_termination, settings.limit)
             beats.append(Beat(False, index, alignment.second, iterations, converged, results, start))
     return beats, alignments
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def read_hex(path):
+    return [int(line, 16) for line in pathlib.Path(path).read_text().split()]
+
+
+def settings_from_registers(delimiter, window, threshold, control):
+    return Settings(delimiter=delimiter, window_delay=window & 0xFFFF, window_length=(window >> 16) & 0x1FF,
+                    score_threshold=threshold & 0x7F, syndrome_threshold=(threshold >> 16) & 0xFFF,
+                    early_termination=bool(control & 2), limit=(control >> 4) & 7)
+
+
+def expected_lines(beat):
+    """The 691 lines of a beat's record in expect.hex."""
+    lines = [(1 if beat.missing else 0) | (beat.index << 8) | (int(beat.second) << 16)
+             | (beat.iterations << 20) | (int(beat.converged) << 24)]
+    for n in range(MAXIMUM_ITERATIONS):
+        if beat.missing:
+            lines += [0] * (1 + OUTPUT_WORDS)
+        else:
+            lines.append(int(beat.results[n].passed))
+            lines += pack_output(beat.results[n].information)
+    return lines
+
+
+def run_case(code, folder):
+    """Run the model on a case folder; return (beats, expected records that differ)."""
+    values = read_hex(folder / "case.hex")
+    settings = settings_from_registers(*values[1:5])
+    bursts = [(values[6 + 3 * b], values[7 + 3 * b]) for b in range(values[5])]
+    llrs = unpack_stream(read_hex(folder / "stream.hex"))
+    beats, _ = receive(code, llrs, bursts, settings)
+
+    expected = read_hex(folder / "expect.hex")
+    record = 1 + MAXIMUM_ITERATIONS * (1 + OUTPUT_WORDS)
+    differing = [number for number, beat in enumerate(beats)
+                 if expected[number * record:(number + 1) * record] != expected_lines(beat)]
+    if len(expected) != record * len(beats):
+        differing.append(len(beats))
+    return beats, differing
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the model on test vector cases.")
+    parser.add_argument("folders", nargs="+", type=pathlib.Path, help="case folders (tests/cases/NAME)")
+    arguments = parser.parse_args()
+
+    code = Code()
+    failed = False
+    for folder in arguments.folders:
+        beats, differing = run_case(code, folder)
+        print(f"{folder.name}: {len(beats)} beats")
+        for beat in beats:
+            status = status_word(beat.iterations, beat.converged, missing=beat.missing, second=beat.second,
+                                 index=beat.index)
+            print(f"  status {status:04x}")
+        if differing:
+            failed = True
+            print(f"  expect.hex differs from the model in records {differing}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

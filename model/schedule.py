@@ -18,6 +18,7 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import base_matrix  # noqa: E402
+import brx_model  # noqa: E402
 
 LAYERS = base_matrix.LAYERS
 COLUMNS = base_matrix.COLUMNS
@@ -708,20 +709,8 @@ def side_value(edge, first, last, bases):
     return value
 
 
-def counted_rows(blocks):
-    """Bit 256 L + i set when row i of layer L checks no punctured element."""
-    mask = np.ones((LAYERS, Z), dtype=bool)
-    for layer, column, shift in blocks:
-        if column == 0:
-            mask[layer, :] = False
-        elif column == 1:
-            elements = (np.arange(Z) + shift) % Z
-            mask[layer, elements < 128] = False
-    return mask
-
-
 def code_rom_text(blocks):
-    mask = counted_rows(blocks).reshape(-1)
+    mask = brx_model.counted_rows(blocks).reshape(-1)
     value = 0
     for bit in np.flatnonzero(mask):
         value |= 1 << int(bit)

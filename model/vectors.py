@@ -228,12 +228,6 @@ def make(code, builder, first_seed, attempts=40):
 # Files
 # ----------------------------------------------------------------------------
 
-def header(beat):
-    value = (1 if beat.missing else 0) | (beat.index << 8) | (int(beat.second) << 16)
-    value |= (beat.iterations << 20) | (int(beat.converged) << 24)
-    return value
-
-
 def write_case(case, folder):
     folder.mkdir(parents=True, exist_ok=True)
     words = model.pack_stream(case.llrs)
@@ -248,14 +242,7 @@ def write_case(case, folder):
 
     lines = []
     for beat in case.beats:
-        lines.append(header(beat))
-        for n in range(model.MAXIMUM_ITERATIONS):
-            if beat.missing:
-                lines += [0] * (1 + model.OUTPUT_WORDS)
-                continue
-            result = beat.results[n]
-            lines.append(int(result.passed))
-            lines += model.pack_output(result.information)
+        lines += model.expected_lines(beat)
     (folder / "expect.hex").write_text("".join(f"{value:032x}\n" for value in lines))
 
 

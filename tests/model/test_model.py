@@ -124,3 +124,25 @@ def test_output_words_and_status():
     assert len(words) == 114
     assert words[0] == 1 and words[1] == 2 and words[113] == 1 << 127
     assert model.status_word(iterations=3, converged=True, second=True, index=5) == 0x058B
+
+
+# ----------------------------------------------------------------------------
+# Committed vectors
+# ----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("name", ["second_candidate", "near_limit", "no_delimiter"])
+def test_committed_vectors_match_the_model(code, name):
+    folder = model.base_matrix.ROOT / "tests" / "cases" / name
+    beats, differing = model.run_case(code, folder)
+    assert beats and differing == []
+
+
+def test_vector_comparison_sees_a_changed_word(code, tmp_path):
+    folder = model.base_matrix.ROOT / "tests" / "cases" / "near_limit"
+    for name in ("case.hex", "stream.hex", "expect.hex"):
+        (tmp_path / name).write_text((folder / name).read_text())
+    lines = (tmp_path / "expect.hex").read_text().splitlines()
+    lines[200] = f"{int(lines[200], 16) ^ 1:032x}"
+    (tmp_path / "expect.hex").write_text("\n".join(lines) + "\n")
+    _, differing = model.run_case(code, tmp_path)
+    assert differing == [0]

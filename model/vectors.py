@@ -61,7 +61,11 @@ def control_register(settings):
 # ----------------------------------------------------------------------------
 
 def lead_in(builder, words):
-    """Idle words before the first burst; the descriptor goes out with the first."""
+    """Idle line before the first burst; returns the descriptor word.
+
+    The idle part is five LLRs short of whole words, so that the delimiter
+    and the codewords do not start on a word boundary.
+    """
     descriptor = builder.word()
     builder.idle(words * WORD - 5, IDLE_SIGMA)
     return descriptor
@@ -215,11 +219,23 @@ BUILDERS = [case_basic, case_workload, case_second_candidate, case_near_limit, c
             case_no_delimiter, case_failing, case_slow_fast]
 
 
+def correct(case):
+    """Every converged codeword must be a sent one, decoded without error."""
+    sent = {start: information for start, information, _ in case.sent}
+    for beat in decoded(case):
+        if beat.converged:
+            if beat.start not in sent:
+                return False
+            if (beat.results[beat.iterations - 1].information != sent[beat.start]).any():
+                return False
+    return True
+
+
 def make(code, builder, first_seed, attempts=40):
     for seed in range(first_seed, first_seed + attempts):
         case = builder(code, seed)
         case.beats, case.alignments = model.receive(code, case.llrs, case.bursts, case.settings)
-        if intended(case):
+        if intended(case) and correct(case):
             return case, seed
     raise RuntimeError(f"{builder.__name__}: no seed gives the intended outcome")
 

@@ -1,0 +1,148 @@
+// ----------------------------------------------------------------------------
+// brx_posterior_store.v  Posterior banks E and O with read register
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module brx_posterior_store (
+    input  wire         clk,
+    input  wire         reset,
+
+    input  wire         read_enable,
+    input  wire         read_bank,
+    input  wire [7:0]   read_address,
+    output reg  [767:0] read_data,
+
+    input  wire         write_enable,
+    input  wire         write_bank,
+    input  wire [7:0]   write_address,
+    input  wire [767:0] write_data,
+
+    input  wire         load_request,
+    input  wire         load_bank,
+    input  wire [7:0]   load_address,
+    input  wire [767:0] load_data,
+    output wire         load_grant
+);
+
+    // ------------------------------------------------------------------------
+    // Bank arbitration
+    // ------------------------------------------------------------------------
+
+    wire read_even  = read_enable & ~read_bank;
+    wire read_odd   = read_enable & read_bank;
+    wire write_even = write_enable & ~write_bank;
+    wire write_odd  = write_enable & write_bank;
+    wire even_busy  = read_even | write_even;
+    wire odd_busy   = read_odd | write_odd;
+
+    assign load_grant = load_request & (load_bank ? ~odd_busy : ~even_busy);
+
+    wire load_even = load_grant & ~load_bank;
+    wire load_odd  = load_grant & load_bank;
+
+    // Bank E
+    wire         even_enable  = even_busy | load_even;
+    wire         even_write   = write_even | load_even;
+    wire [7:0]   even_address = write_even ? write_address : (load_even ? load_address : read_address);
+    wire [767:0] even_data    = write_even ? write_data : load_data;
+    wire [767:0] even_read_data;
+
+    // Bank O
+    wire         odd_enable   = odd_busy | load_odd;
+    wire         odd_write    = write_odd | load_odd;
+    wire [7:0]   odd_address  = write_odd ? write_address : (load_odd ? load_address : read_address);
+    wire [767:0] odd_data     = write_odd ? write_data : load_data;
+    wire [767:0] odd_read_data;
+
+    // ------------------------------------------------------------------------
+    // Macros
+    // ------------------------------------------------------------------------
+
+    brx_sram_256x256 u_bank_e0 (
+        .clk        (clk),
+        .enable     (even_enable),
+        .write      (even_write),
+        .address    (even_address),
+        .write_data (even_data[255:0]),
+        .read_data  (even_read_data[255:0])
+    );
+
+    brx_sram_256x256 u_bank_e1 (
+        .clk        (clk),
+        .enable     (even_enable),
+        .write      (even_write),
+        .address    (even_address),
+        .write_data (even_data[511:256]),
+        .read_data  (even_read_data[511:256])
+    );
+
+    brx_sram_256x256 u_bank_e2 (
+        .clk        (clk),
+        .enable     (even_enable),
+        .write      (even_write),
+        .address    (even_address),
+        .write_data (even_data[767:512]),
+        .read_data  (even_read_data[767:512])
+    );
+
+    brx_sram_256x256 u_bank_o0 (
+        .clk        (clk),
+        .enable     (odd_enable),
+        .write      (odd_write),
+        .address    (odd_address),
+        .write_data (odd_data[255:0]),
+        .read_data  (odd_read_data[255:0])
+    );
+
+    brx_sram_256x256 u_bank_o1 (
+        .clk        (clk),
+        .enable     (odd_enable),
+        .write      (odd_write),
+        .address    (odd_address),
+        .write_data (odd_data[511:256]),
+        .read_data  (odd_read_data[511:256])
+    );
+
+    brx_sram_256x256 u_bank_o2 (
+        .clk        (clk),
+        .enable     (odd_enable),
+        .write      (odd_write),
+        .address    (odd_address),
+        .write_data (odd_data[767:512]),
+        .read_data  (odd_read_data[767:512])
+    );
+
+    // ------------------------------------------------------------------------
+    // Read register
+    // ------------------------------------------------------------------------
+
+    reg read_pending;
+    reg read_bank_pending;
+
+    always @(posedge clk) begin
+        if (reset)
+            read_pending <= 1'b0;
+        else
+            read_pending <= read_enable;
+        read_bank_pending <= read_bank;
+    end
+
+    // E and O of each pair meet at this mux beside the macros
+    always @(posedge clk) begin
+        if (read_pending)
+            read_data <= read_bank_pending ? odd_read_data : even_read_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Schedule check
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!reset)
+            assert (!(read_enable && write_enable && read_bank == write_bank));
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,98 @@
+# ------------------------------------------------------------------
+# floorplan.tcl  Outline, macros, pins, taps, grid and scan cells
+# ------------------------------------------------------------------
+# Environment: NETLIST (synthesized brx), STAGE_DIR (output folder).
+
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_verilog $::env(NETLIST)
+link_design brx
+read_sdc constraints/brx_func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set stage_dir $::env(STAGE_DIR)
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# The core is the die less the margin, notch included, so its area is
+# (W - 2m)(H - 2m) - aW bH with W = rH. That is solved for H at the
+# starting utilization, and both sides are rounded to whole steps.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
+
+set r $aspect_ratio
+set m $core_margin
+set quadratic [expr {$r - $notch_width_share * $notch_height_share * $r}]
+set linear    [expr {-2.0 * $m * ($r + 1.0)}]
+set constant  [expr {4.0 * $m * $m - $core_target}]
+set height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
+
+set die_height   [expr {round($height / $height_step) * $height_step}]
+set die_width    [expr {ceil($r * $die_height / $width_step) * $width_step}]
+set notch_width  [expr {round($notch_width_share * $die_width / $width_step) * $width_step}]
+set notch_height [expr {round($notch_height_share * $die_height / 0.27) * 0.27}]
+
+set W  $die_width
+set H  $die_height
+set NW $notch_width
+set NH $notch_height
+set die_polygon  [list $NW 0 $W 0 $W $H 0 $H 0 $NH $NW $NH]
+set core_polygon [list [expr {$NW + $m}] $m [expr {$W - $m}] $m [expr {$W - $m}] [expr {$H - $m}] \
+                       $m [expr {$H - $m}] $m [expr {$NH + $m}] [expr {$NW + $m}] [expr {$NH + $m}]]
+set core_area [expr {($W - 2 * $m) * ($H - 2 * $m) - $NW * $NH}]
+
+initialize_floorplan -site $site_name -die_area $die_polygon -core_area $core_polygon
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers
+
+# ------------------------------------------------------------------
+# Macros, keep-outs, pins, taps and grid
+# ------------------------------------------------------------------
+
+source flow/macros.tcl
+source flow/pins.tcl
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/power.tcl
+
+# ------------------------------------------------------------------
+# Scan cells and clock gates
+# ------------------------------------------------------------------
+
+source flow/scan_swap.tcl
+source flow/clock_gates.tcl
+
+# ------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------
+
+set report [open $stage_dir/floorplan.txt w]
+puts $report [format "%-22s %10.3f" die_width_um $W]
+puts $report [format "%-22s %10.3f" die_height_um $H]
+puts $report [format "%-22s %10.3f" notch_width_um $NW]
+puts $report [format "%-22s %10.3f" notch_height_um $NH]
+puts $report [format "%-22s %10.1f" core_area_um2 $core_area]
+puts $report [format "%-22s %10.1f" synth_cell_area_um2 $cell_area]
+puts $report [format "%-22s %10.1f" macro_area_um2 $macro_area]
+puts $report [format "%-22s %10.4f" start_utilization [expr {($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-22s %10d" scan_flops $scan_flop_count]
+puts $report [format "%-22s %10d" clock_gates $clock_gate_count]
+close $report
+
+write_db $stage_dir/brx.odb

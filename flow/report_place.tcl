@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------
+# report_place.tcl  Timing, utilization and rotate region congestion
+# ------------------------------------------------------------------
+# Timing is at the slow corner with the derates and uncertainty of the
+# constraints, on estimated wires and ideal clocks.
+
+# ------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $stage_dir/paths.txt
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+
+# ------------------------------------------------------------------
+# Utilization over the notched core
+# ------------------------------------------------------------------
+
+# The core is the die polygon inset by the margin: for a polygon of five
+# convex corners and one concave one that is A - mP + 4m^2.
+set points [[$block getDieAreaPolygon] getPoints]
+set twice_area 0
+set perimeter 0
+foreach here $points next [concat [lrange $points 1 end] [list [lindex $points 0]]] {
+    lassign $here x0 y0
+    lassign $next x1 y1
+    set twice_area [expr {$twice_area + $x0 * $y1 - $x1 * $y0}]
+    set perimeter [expr {$perimeter + abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+set margin [expr {[[$block getCoreArea] xMin] - [[$block getDieArea] xMin]}]
+set core_area [expr {(abs($twice_area) / 2.0 - $margin * $perimeter + 4.0 * $margin * $margin)
+                     / pow([$block getDbUnitsPerMicron], 2)}]
+
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cell_count
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_count
+        }
+    }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+
+# ------------------------------------------------------------------
+# Rotate region congestion
+# ------------------------------------------------------------------
+
+# The region is the box that holds the middle 90% of the rotator cells in
+# each direction, so a few stray cells do not widen it.
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_rotate_(forward|inverse)[./]} [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+}
+if {[llength $xs] == 0} {
+    error "no rotator cells found"
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set low  [expr {int(0.05 * [llength $xs])}]
+set high [expr {int(0.95 * [llength $xs])}]
+set region [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+
+global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
+
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+lassign $region region_x0 region_y0 region_x1 region_y1
+set columns [lmap x $grid_x { if {$x >= $region_x0 && $x < $region_x1} { lsearch -exact $grid_x $x } else continue }]
+set rows    [lmap y $grid_y { if {$y >= $region_y0 && $y < $region_y1} { lsearch -exact $grid_y $y } else continue }]
+
+# A gcell is 0.57 um wide and holds a dozen tracks, so single gcells fill
+# up at every pin cluster. Usage is therefore taken over blocks of 8 x 8
+# gcells (about 4.6 um square): the peak is the fullest block, and the
+# map holds every block, one line per block and layer.
+set map [open $stage_dir/congestion_map.csv w]
+puts $map "layer,x_um,y_um,usage"
+set tech [[ord::get_db] getTech]
+set peaks {}
+set means {}
+foreach layer_name {M2 M3 M4 M5} {
+    set layer [$tech findLayer $layer_name]
+    set used {}
+    set capacity {}
+    foreach column $columns {
+        foreach row $rows {
+            set key [list [expr {$column / 8}] [expr {$row / 8}]]
+            dict incr capacity $key [expr {int([$grid getCapacity $layer $column $row])}]
+            dict incr used $key [expr {int([$grid getUsage $layer $column $row])}]
+        }
+    }
+    set peak 0.0
+    set total_used 0
+    set total_capacity 0
+    dict for {key block_capacity} $capacity {
+        if {$block_capacity == 0} {
+            continue
+        }
+        set usage [expr {double([dict get $used $key]) / $block_capacity}]
+        set peak [expr {max($peak, $usage)}]
+        incr total_used [dict get $used $key]
+        incr total_capacity $block_capacity
+        lassign $key column row
+        puts $map [format "%s,%.1f,%.1f,%.3f" $layer_name \
+            [ord::dbu_to_microns [lindex $grid_x [expr {$column * 8}]]] \
+            [ord::dbu_to_microns [lindex $grid_y [expr {$row * 8}]]] $usage]
+    }
+    dict set peaks $layer_name $peak
+    dict set means $layer_name [expr {double($total_used) / $total_capacity}]
+}
+close $map
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+
+set figures [open $stage_dir/place.txt w]
+puts $figures [format "%-28s %12.1f" setup_wns_ps $setup_wns]
+puts $figures [format "%-28s %12.1f" setup_tns_ps $setup_tns]
+puts $figures [format "%-28s %12.1f" core_area_um2 $core_area]
+puts $figures [format "%-28s %12.1f" cell_area_um2 $cell_area]
+puts $figures [format "%-28s %12.1f" macro_area_um2 $macro_area]
+puts $figures [format "%-28s %12.4f" utilization $utilization]
+puts $figures [format "%-28s %12d" cells $cell_count]
+puts $figures [format "%-28s %12.4f" slvt_share [expr {double($slvt_count) / $cell_count}]]
+puts $figures [format "%-28s %s" rotate_region_um [lmap value $region { format %.1f [ord::dbu_to_microns $value] }]]
+dict for {layer_name peak} $peaks {
+    puts $figures [format "%-28s %12.3f  %s" rotate_peak_usage_$layer_name $peak \
+        [expr {$peak <= $congestion_limit ? "" : "over $congestion_limit"}]]
+    puts $figures [format "%-28s %12.3f" rotate_mean_usage_$layer_name [dict get $means $layer_name]]
+}
+close $figures

@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------
+# settings.tcl  Layout settings by stage of the flow
+# ------------------------------------------------------------------
+# Lengths are in um.
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set aspect_ratio       2.2   ;# die width over height
+set notch_width_share  0.35  ;# south-west notch, share of the die width
+set notch_height_share 0.45  ;# and of the die height
+set start_utilization  0.56  ;# cells and macros over the notched core
+set core_margin        2.16  ;# die edge to core, eight rows
+set height_step        2.16  ;# eight rows and 45 M4 tracks
+set width_step         0.432 ;# eight sites and nine M5 tracks
+set site_name          asap7sc7p5t
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+# A facing pair has the pins of both macros on one channel, which holds
+# their read registers and the pair's parity mux.
+set macro_halo           2.16  ;# rows are cut this far round each macro
+set posterior_channel    12.096
+set q_buffer_channel     10.368
+set message_channel      8.64
+set macro_gap            4.32  ;# back to back, two halos
+set front_end_gap        8.64  ;# front end to the first posterior pair
+set macro_step_x         0.432
+set macro_step_y         2.16
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pin_corner_keepout   10.0
+set llr_pin_inset        12.0  ;# from each end of the notch top edge
+
+# ------------------------------------------------------------------
+# Taps and power grid
+# ------------------------------------------------------------------
+
+set tap_cell     TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Every channel between facing macros is at least 4.32 um wide between
+# halos and must be crossed by a strap of each net, or its rails stay
+# unconnected. The M9 straps are therefore narrow and that far apart.
+set m9_width   0.4
+set m9_pitch   4.32
+set m9_offset  1.08
+
+# M8 runs along the rows, and a strap over a rail would cut that rail off
+# from its via stacks. Each M8 strap therefore lies midway between two
+# rails and joins only the M9 straps.
+set m8_width   0.04
+set m8_pitch   22.14   ;# 41 pairs of rows
+set m8_offset  5.515   ;# lower edge of the first strap, from the core
+set m8_spacing 11.03
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+set core_chain_count 15    ;# on clk, the sixteenth takes axi_clk
+set chain_balance    0.01
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+set routing_layers    M2-M7
+set top_signal_layer  M7
+set placement_density 0.70
+set placement_seed    1
+set max_utilization   0.66  ;# placed cells, taps and macros
+set congestion_limit  0.90  ;# peak global-route usage, M2 to M5

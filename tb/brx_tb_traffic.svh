@@ -1,0 +1,512 @@
+// ----------------------------------------------------------------------------
+// brx_tb_traffic.svh  LLR stream driver and MAC output checker
+// ----------------------------------------------------------------------------
+
+localparam int LLR_IDLE      = 0;
+localparam int LLR_STREAM    = 1;
+localparam int LLR_NOISE     = 2;
+localparam int LLR_RANDOM    = 3;
+
+localparam int READY_HIGH    = 0;
+localparam int READY_DROPS   = 1;
+localparam int READY_STRETCH = 2;
+localparam int READY_HOLD    = 3;
+
+// ----------------------------------------------------------------------------
+// LLR input and burst descriptors
+// ----------------------------------------------------------------------------
+
+int llr_mode             = LLR_IDLE;
+int stream_position      = 0;
+int stream_stop          = 0;
+bit stream_done          = 1'b1;
+int burst_next           = 0;
+int burst_total          = 0;
+int burst_word  [0:BURST_CAPACITY-1];
+int burst_count [0:BURST_CAPACITY-1];
+int duty_numerator       = 1;
+int duty_denominator     = 1;
+int duty_accumulator     = 0;
+int noise_requests       = 0;
+int noise_count          = 1;
+int descriptors_accepted = 0;
+int descriptor_wait      = 0;
+int descriptor_limit     = 20000;
+
+function automatic bit duty_step();
+    duty_accumulator += duty_numerator;
+    if (duty_accumulator >= duty_denominator) begin
+        duty_accumulator -= duty_denominator;
+        return 1'b1;
+    end
+    return 1'b0;
+endfunction
+
+// The stream pauses while a descriptor waits for mac_burst_ready, because
+// the stream position counts valid words only.
+function automatic void stream_cycle();
+    if (burst_next < burst_total && stream_position == burst_word[burst_next]) begin
+        mac_burst_valid = 1'b1;
+        mac_burst_count = burst_count[burst_next][7:0];
+        descriptor_wait++;
+        if (descriptor_wait == descriptor_limit)
+            fail($sformatf("case %s: descriptor of burst %0d not accepted within %0d cycles (stream word %0d)",
+                           case_name, burst_next, descriptor_limit, stream_position));
+        if (mac_burst_ready) begin
+            burst_next++;
+            descriptors_accepted++;
+            descriptor_wait = 0;
+        end
+    end else if (duty_step()) begin
+        llr_valid = 1'b1;
+        llr_data  = stream_memory[stream_position];
+        stream_position++;
+        if (stream_position >= stream_stop) begin
+            llr_mode    = LLR_IDLE;
+            stream_done = 1'b1;
+        end
+    end
+endfunction
+
+// Noise words are all zero, so every candidate scores the number of zero
+// bits of the delimiter, far below any threshold the runs program.
+function automatic void noise_cycle();
+    llr_valid = 1'b1;
+    llr_data  = 64'd0;
+    if (noise_requests > 0) begin
+        mac_burst_valid = 1'b1;
+        mac_burst_count = noise_count[7:0];
+        if (mac_burst_ready) begin
+            noise_requests--;
+            descriptors_accepted++;
+        end
+    end
+endfunction
+
+initial begin : llr_driver
+    forever begin
+        clk_tick();
+        mac_burst_valid = 1'b0;
+        llr_valid       = 1'b0;
+        llr_data        = {$urandom, $urandom};
+        case (llr_mode)
+            LLR_STREAM: stream_cycle();
+            LLR_NOISE:  noise_cycle();
+            LLR_RANDOM: llr_valid = $urandom_range(0, 1) == 1;
+            default:    ;
+        endcase
+    end
+end
+
+// ----------------------------------------------------------------------------
+// Expected codewords and the counter model
+// ----------------------------------------------------------------------------
+
+localparam int EXPECT_RECORD  = 0;
+localparam int EXPECT_MISSING = 1;
+localparam int EXPECT_ZERO    = 2;
+
+// A record is a codeword of expect.hex. A missing codeword comes from a
+// noise burst, and a zero codeword from a burst of all-zero LLRs, which
+// passes the early-termination check in every iteration and decodes to 0.
+int expected_kind       [$];
+int expected_number     [$];
+int expected_iterations [$];
+bit drops_allowed       = 1'b0;
+int minimum_iterations  = 1;
+
+int model_decoded       = 0;
+int model_failed        = 0;
+int model_dropped       = 0;
+int model_missing       = 0;
+int model_second        = 0;
+int model_iterations    = 0;
+int model_multiple      = 0;
+logic [3:0] irq_model   = 4'd0;
+
+int status_beats        = 0;
+int backlog_beats       = 0;
+int last_status_cycle   = 0;
+int last_status_axi     = 0;
+
+function automatic bit converged_after(input int record, input int iterations);
+    return expect_memory[record * LINES_PER_RECORD + 1 + (iterations - 1) * LINES_PER_SET][0];
+endfunction
+
+// Iterations of a record under a given CTRL value: the first converged
+// iteration with early termination, else the limit.
+function automatic int iterations_for(input int record, input logic [31:0] ctrl);
+    int limit;
+    limit = int'(ctrl[6:4]);
+    if (ctrl[1]) begin
+        for (int n = 1; n < limit; n++)
+            if (converged_after(record, n))
+                return n;
+    end
+    return limit;
+endfunction
+
+function automatic void push_expected(input int kind, input int number, input int iterations);
+    expected_kind.push_back(kind);
+    expected_number.push_back(number);
+    expected_iterations.push_back(iterations);
+endfunction
+
+function automatic void expect_codeword(input int record, input logic [31:0] ctrl);
+    logic [127:0] header;
+    int           iterations;
+
+    header = expect_memory[record * LINES_PER_RECORD];
+    iterations = header[7:0] == 8'd0 ? iterations_for(record, ctrl) : 0;
+    if (ctrl == case_ctrl && header[7:0] == 8'd0) begin
+        if (int'(header[23:20]) != iterations || header[24] != converged_after(record, iterations))
+            fail($sformatf("case %s record %0d: header %h does not match its converged flags",
+                           case_name, record, header[31:0]));
+    end
+    push_expected(EXPECT_RECORD, record, iterations);
+endfunction
+
+function automatic void expect_noise_burst(input int count);
+    for (int i = 0; i < count; i++)
+        push_expected(EXPECT_MISSING, i, 0);
+endfunction
+
+function automatic void expect_zero_burst(input int count, input logic [31:0] ctrl);
+    for (int i = 0; i < count; i++)
+        push_expected(EXPECT_ZERO, i, ctrl[1] ? 1 : int'(ctrl[6:4]));
+endfunction
+
+function automatic void clear_expected();
+    expected_kind.delete();
+    expected_number.delete();
+    expected_iterations.delete();
+endfunction
+
+function automatic void clear_model_counters();
+    model_decoded    = 0;
+    model_failed     = 0;
+    model_dropped    = 0;
+    model_missing    = 0;
+    model_second     = 0;
+    model_iterations = 0;
+    model_multiple   = 0;
+endfunction
+
+// ----------------------------------------------------------------------------
+// MAC output
+// ----------------------------------------------------------------------------
+
+bit           monitor_enable       = 1'b0;
+int           ready_mode           = READY_HIGH;
+int           ready_release_cycle  = -1;
+int           stretch_cycles       = 0;
+int           stretch_end          = 0;
+bit           stretch_started      = 1'b0;
+int           slow_period          = 1;
+bit           ready_was_low        = 1'b0;
+int           beats_in_codeword    = 0;
+logic [127:0] codeword_words [0:WORDS_PER_CODEWORD-1];
+bit           held_valid           = 1'b0;
+logic [127:0] held_data            = 128'd0;
+logic         held_last            = 1'b0;
+logic [15:0]  held_status          = 16'd0;
+
+function automatic bit choose_ready();
+    case (ready_mode)
+        READY_DROPS: begin
+            if (ready_was_low)
+                return 1'b1;
+            if (mac_valid && mac_last)
+                return $urandom_range(0, 1) == 1;
+            return $urandom_range(0, 5) != 0;
+        end
+        READY_STRETCH: begin
+            if (!stretch_started && mac_valid) begin
+                stretch_started = 1'b1;
+                stretch_end     = clk_cycle + stretch_cycles;
+            end
+            if (!stretch_started)
+                return 1'b1;
+            if (clk_cycle < stretch_end)
+                return 1'b0;
+            return clk_cycle % slow_period == 0;
+        end
+        READY_HOLD:
+            return clk_cycle == ready_release_cycle;
+        default:
+            return 1'b1;
+    endcase
+endfunction
+
+function automatic void check_status_beat();
+    logic [15:0]  status;
+    logic [127:0] header;
+    logic [127:0] wanted_word;
+    int           iterations;
+    int           index;
+    bit           converged;
+    bit           backlog;
+    bit           dropped;
+    bit           missing;
+    bit           second;
+    int           source;
+    int           number;
+    int           kind;
+    int           expected_index;
+    bit           expected_second;
+    bit           expected_converged;
+    int           wanted;
+    int           base;
+    int           mismatches;
+    int           first_mismatch;
+    string        where;
+
+    status     = mac_status;
+    iterations = int'(status[2:0]);
+    converged  = status[3];
+    backlog    = status[4];
+    dropped    = status[5];
+    missing    = status[6];
+    second     = status[7];
+    index      = int'(status[15:8]);
+    where      = $sformatf("status beat %0d (status %04h after %0d beats)", status_beats, status,
+                           beats_in_codeword);
+    status_beats++;
+    last_status_cycle = clk_cycle;
+    last_status_axi   = axi_cycle;
+
+    if (expected_kind.size() == 0) begin
+        fail({where, ": no codeword expected"});
+        return;
+    end
+    source = expected_kind.pop_front();
+    number = expected_number.pop_front();
+    wanted = expected_iterations.pop_front();
+    base   = 0;
+    case (source)
+        EXPECT_RECORD: begin
+            base            = number * LINES_PER_RECORD;
+            header          = expect_memory[base];
+            kind            = int'(header[7:0]);
+            expected_index  = int'(header[15:8]);
+            expected_second = header[16];
+        end
+        EXPECT_MISSING: begin
+            kind            = 1;
+            expected_index  = number;
+            expected_second = 1'b0;
+        end
+        default: begin
+            kind            = 0;
+            expected_index  = number;
+            expected_second = 1'b0;
+        end
+    endcase
+
+    if (index != expected_index)
+        fail($sformatf("%s: codeword index %0d, expected %0d", where, index, expected_index));
+    if (second != expected_second)
+        fail($sformatf("%s: second candidate bit %0d, expected %0d", where, second, expected_second));
+    if (missing != (kind == 1))
+        fail($sformatf("%s: missing bit %0d, expected %0d", where, missing, kind == 1));
+
+    if (kind == 1 || dropped) begin
+        if (dropped && kind == 1)
+            fail({where, ": dropped in place of a missing codeword"});
+        if (dropped && !drops_allowed)
+            fail({where, ": codeword dropped in a run that must not drop"});
+        if (beats_in_codeword != 1)
+            fail($sformatf("%s: %0d beats for a codeword without data", where, beats_in_codeword));
+        if (codeword_words[0] != 128'd0)
+            fail($sformatf("%s: data %h on a codeword without data", where, codeword_words[0]));
+        if (iterations != 0)
+            fail($sformatf("%s: %0d iterations on a codeword without data", where, iterations));
+        if (dropped) begin
+            model_dropped++;
+            irq_model[2] = 1'b1;
+        end else begin
+            model_missing++;
+            irq_model[3] = 1'b1;
+        end
+        return;
+    end
+
+    if (beats_in_codeword != WORDS_PER_CODEWORD)
+        fail($sformatf("%s: %0d beats, expected %0d", where, beats_in_codeword, WORDS_PER_CODEWORD));
+    if (iterations < 1 || iterations > 6) begin
+        fail($sformatf("%s: %0d iterations", where, iterations));
+        return;
+    end
+    if (backlog) begin
+        backlog_beats++;
+        if (iterations >= wanted)
+            fail($sformatf("%s: backlog stop after %0d iterations, expected fewer than %0d", where,
+                           iterations, wanted));
+    end else if (iterations != wanted) begin
+        fail($sformatf("%s: %0d iterations, expected %0d", where, iterations, wanted));
+    end
+    if (iterations < minimum_iterations)
+        fail($sformatf("%s: %0d iterations, the run needs at least %0d", where, iterations, minimum_iterations));
+    expected_converged = source == EXPECT_RECORD ? converged_after(number, iterations) : 1'b1;
+    if (converged != expected_converged)
+        fail($sformatf("%s: converged %0d, the model gives %0d after %0d iterations", where, converged,
+                       expected_converged, iterations));
+
+    mismatches     = 0;
+    first_mismatch = -1;
+    base           = base + 2 + (iterations - 1) * LINES_PER_SET;
+    for (int w = 0; w < WORDS_PER_CODEWORD && w < beats_in_codeword; w++) begin
+        wanted_word = source == EXPECT_RECORD ? expect_memory[base + w] : 128'd0;
+        if (codeword_words[w] != wanted_word) begin
+            mismatches++;
+            if (first_mismatch < 0)
+                first_mismatch = w;
+        end
+    end
+    if (mismatches > 0)
+        fail($sformatf("%s: %0d of %0d words differ after %0d iterations, first word %0d is %h, expected %h",
+                       where, mismatches, WORDS_PER_CODEWORD, iterations, first_mismatch,
+                       codeword_words[first_mismatch],
+                       source == EXPECT_RECORD ? expect_memory[base + first_mismatch] : 128'd0));
+
+    model_decoded++;
+    model_iterations += iterations;
+    irq_model[0] = 1'b1;
+    if (iterations > 1)
+        model_multiple++;
+    if (!converged) begin
+        model_failed++;
+        irq_model[1] = 1'b1;
+    end
+    if (second)
+        model_second++;
+endfunction
+
+function automatic void take_beat();
+    if (!mac_last && mac_status != 16'd0)
+        fail($sformatf("status beat %0d: mac_status %04h on beat %0d without mac_last", status_beats,
+                       mac_status, beats_in_codeword));
+    if (beats_in_codeword < WORDS_PER_CODEWORD)
+        codeword_words[beats_in_codeword] = mac_data;
+    beats_in_codeword++;
+    if (mac_last) begin
+        check_status_beat();
+        beats_in_codeword = 0;
+    end else if (beats_in_codeword == WORDS_PER_CODEWORD) begin
+        fail($sformatf("status beat %0d: beat %0d of a codeword without mac_last", status_beats,
+                       WORDS_PER_CODEWORD));
+    end
+endfunction
+
+// A beat offered without ready must stay as it is until it is taken. A core
+// reset may withdraw it.
+initial begin : mac_monitor
+    bit ready;
+    forever begin
+        clk_tick();
+        if (core_guard && (mac_valid || mac_burst_ready))
+            fail($sformatf("core in reset: mac_valid %0d, mac_burst_ready %0d", mac_valid, mac_burst_ready));
+        if (!monitor_enable) begin
+            mac_ready = 1'b0;
+        end else begin
+            if (held_valid && rst_n && (!mac_valid || mac_data != held_data || mac_last != held_last
+                                        || mac_status != held_status))
+                fail($sformatf("status beat %0d: beat %0d changed while waiting for mac_ready (valid %0d, last %0d, status %04h)",
+                               status_beats, beats_in_codeword, mac_valid, mac_last, mac_status));
+            ready         = choose_ready();
+            mac_ready     = ready;
+            ready_was_low = !ready;
+            held_valid    = mac_valid && !ready;
+            held_data     = mac_data;
+            held_last     = mac_last;
+            held_status   = mac_status;
+            if (mac_valid && ready)
+                take_beat();
+        end
+    end
+end
+
+// ----------------------------------------------------------------------------
+// Reset bookkeeping
+// ----------------------------------------------------------------------------
+
+// A core reset drops every codeword in flight and clears the core counters.
+function automatic void core_reset_released();
+    clear_expected();
+    beats_in_codeword = 0;
+    held_valid        = 1'b0;
+    clear_model_counters();
+endfunction
+
+function automatic void axi_reset_released();
+    irq_model = 4'd0;
+endfunction
+
+// ----------------------------------------------------------------------------
+// Waiting for results
+// ----------------------------------------------------------------------------
+
+task automatic wait_codewords(input int timeout_cycles, input string what);
+    int start;
+    start = clk_cycle;
+    while (expected_kind.size() != 0 || beats_in_codeword != 0) begin
+        clk_tick();
+        if (clk_cycle - start > timeout_cycles) begin
+            fail($sformatf("%s: %0d codewords still expected after %0d cycles, %0d beats of one received, %0d status beats so far",
+                           what, expected_kind.size(), timeout_cycles, beats_in_codeword, status_beats));
+            return;
+        end
+    end
+endtask
+
+// The output stays quiet for a while after the last expected codeword, so
+// that a repeated or extra beat is caught.
+task automatic wait_quiet(input int cycles);
+    repeat (cycles)
+        clk_tick();
+    if (beats_in_codeword != 0)
+        fail($sformatf("%0d beats of an unexpected codeword", beats_in_codeword));
+endtask
+
+// ----------------------------------------------------------------------------
+// Stream control
+// ----------------------------------------------------------------------------
+
+// count_override > 0 sends only the first burst, with that codeword count.
+task automatic start_stream(input int first_word, input int numerator, input int denominator,
+                            input int count_override);
+    if (count_override > 0) begin
+        burst_total    = 1;
+        burst_word[0]  = case_burst_word[0];
+        burst_count[0] = count_override;
+    end else begin
+        burst_total = case_bursts;
+        for (int b = 0; b < case_bursts; b++) begin
+            burst_word[b]  = case_burst_word[b];
+            burst_count[b] = case_burst_count[b];
+        end
+    end
+    burst_next = 0;
+    while (burst_next < burst_total && burst_word[burst_next] < first_word)
+        burst_next++;
+    stream_position  = first_word;
+    stream_stop      = case_words;
+    duty_numerator   = numerator;
+    duty_denominator = denominator;
+    duty_accumulator = 0;
+    descriptor_wait  = 0;
+    stream_done      = 1'b0;
+    llr_mode         = LLR_STREAM;
+endtask
+
+task automatic stop_stream();
+    llr_mode    = LLR_IDLE;
+    stream_done = 1'b1;
+endtask
+
+task automatic noise_burst(input int count);
+    expect_noise_burst(count);
+    noise_count    = count;
+    noise_requests = 1;
+    llr_mode       = LLR_NOISE;
+endtask

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run.sh  Build and run the top-level testbench in Verilator
+# ----------------------------------------------------------------------------
+#
+# tb/run.sh all             every run of the sign-off list, one after another
+# tb/run.sh NAME [ARGS...]  one run, for example: tb/run.sh resets +seed=7
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+# Runs, as listed for sign-off
+runs=(
+    "+test=basic"
+    "+test=workload"
+    "+test=second_candidate"
+    "+test=near_limit"
+    "+test=bursts"
+    "+test=failing"
+    "+test=ready_low"
+    "+test=ready_drops +seed=3"
+    "+test=registers"
+    "+test=resets +seed=5"
+)
+
+build=build/bench
+mkdir -p "$build"
+
+# Build
+verilator --binary --timing --timescale 1ns/1ps \
+    -j 4 --build-jobs 4 -Wno-fatal --quiet-build \
+    --top-module brx_tb -Mdir "$build/obj" \
+    tb/brx_tb.sv rtl/*.v tb/models/*.v \
+    > "$build/build.log" 2>&1 || {
+        grep -E '^%Error' "$build/build.log" | head -20
+        echo "bench build failed, see $build/build.log"
+        exit 1
+    }
+
+# One run: the last line must be BENCH PASS, with no failure anywhere.
+run_one() {
+    local args="$1"
+    local name log start end result
+    name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+    log="$build/$name.log"
+    start=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    "$build/obj/Vbrx_tb" $args +period_ns=0.709 +verilator+quiet > "$log" 2>&1 || true
+    end=$(date +%s.%N)
+    result=FAIL
+    if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] \
+            && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+        result=PASS
+    fi
+    printf '%-26s %6.1f s  %s\n' "$name" "$(echo "$end - $start" | bc)" "$result"
+    [ "$result" = PASS ]
+}
+
+failed=0
+total_start=$(date +%s.%N)
+if [ "${1:-all}" = all ]; then
+    for args in "${runs[@]}"; do
+        run_one "$args" || failed=1
+    done
+else
+    name="$1"
+    shift
+    run_one "+test=$name $*" || failed=1
+fi
+total_end=$(date +%s.%N)
+printf '%-26s %6.1f s\n' "total" "$(echo "$total_end - $total_start" | bc)"
+exit "$failed"

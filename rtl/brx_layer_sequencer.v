@@ -1,0 +1,894 @@
+// ----------------------------------------------------------------------------
+// brx_layer_sequencer.v  Decoder schedule, codeword slots and stop rules
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module brx_layer_sequencer (
+    input  wire        clk,
+    input  wire        reset,
+
+    // Posterior store
+    output reg         posterior_read_enable,
+    output reg         posterior_read_bank,
+    output reg  [7:0]  posterior_read_address,
+    output wire        posterior_write_enable,
+    output wire        posterior_write_bank,
+    output wire [7:0]  posterior_write_address,
+
+    // Rotators, with copies a cycle ahead for their select registers
+    output wire        forward_valid,
+    output wire [6:0]  forward_amount,
+    output wire        forward_valid_early,
+    output wire [6:0]  forward_amount_early,
+    output wire        inverse_valid,
+    output wire [6:0]  inverse_amount,
+    output wire        inverse_valid_early,
+    output wire [6:0]  inverse_amount_early,
+
+    // Q buffer
+    output wire        q_write_enable,
+    output wire        q_write_bank,
+    output wire [5:0]  q_write_address,
+    output reg         q_read_enable,
+    output reg         q_read_bank,
+    output reg  [5:0]  q_read_address,
+
+    // Message store
+    output reg         sign_read_enable,
+    output reg         sign_read_bank,
+    output reg  [7:0]  sign_read_address,
+    output wire        sign_write_enable,
+    output wire        sign_write_bank,
+    output wire [7:0]  sign_write_address,
+    output reg         state_read,
+    output reg         state_write,
+    output reg  [7:0]  state_address,
+
+    // Lane array, with copies a cycle ahead for the old and final states
+    output wire        p1_valid,
+    output wire        p1_row,
+    output wire [4:0]  p1_position,
+    output wire        p1_first,
+    output wire        p1_last,
+    output wire        p1_iteration0,
+    output wire        p1_valid_early,
+    output wire        p1_row_early,
+    output wire [4:0]  p1_position_early,
+    output wire        p1_iteration0_early,
+    output wire        p2_valid,
+    output wire        p2_row,
+    output wire [4:0]  p2_position,
+    output wire        p2_valid_early,
+    output wire        p2_row_early,
+    output wire [4:0]  p2_position_early,
+    output reg  [3:0]  writeout_word,
+    input  wire        check_valid,
+    input  wire        check_failed,
+
+    // Loader
+    output reg         slot_free,
+    output reg  [1:0]  slot_id,
+    input  wire        load_start,
+    input  wire [2:0]  load_limit,
+    input  wire        load_early_termination,
+    input  wire        load_done,
+    input  wire [1:0]  load_done_slot,
+
+    // Output packer
+    output reg         decode_done,
+    output reg         decode_region,
+    output reg  [2:0]  decode_iterations,
+    output reg         decode_converged,
+    output reg         decode_backlog,
+    input  wire        region_release,
+    input  wire        release_region,
+    output wire        out_write_enable,
+    output wire [7:0]  out_write_address,
+
+    // Status
+    output reg  [2:0]  slots_busy,
+    output reg  [31:0] iteration_cycles_max,
+    output reg  [31:0] codeword_cycles_sum,
+    output reg  [31:0] codeword_count,
+    input  wire        clear_counters
+);
+
+    // ------------------------------------------------------------------------
+    // Encodings
+    // ------------------------------------------------------------------------
+
+    localparam [1:0] SLOT_FREE      = 2'd0;
+    localparam [1:0] SLOT_LOADING   = 2'd1;
+    localparam [1:0] SLOT_LOADED    = 2'd2;
+    localparam [1:0] SLOT_DECODING  = 2'd3;
+
+    localparam [1:0] REGION_FREE    = 2'd0;
+    localparam [1:0] REGION_WRITING = 2'd1;
+    localparam [1:0] REGION_FULL    = 2'd2;
+
+    localparam [3:0] LAST_LAYER     = 4'd11;
+    localparam [6:0] LAST_INFO      = 7'd56;
+    localparam [7:0] REGION_WORDS   = 8'd114;
+
+    // Phase-1 pipeline fields, stage s is macro cycle t + s
+    localparam RP_VALID      = 0;
+    localparam RP_ROW        = 1;
+    localparam RP_POSITION   = 2;
+    localparam RP_FIRST      = 7;
+    localparam RP_LAST       = 8;
+    localparam RP_ITERATION0 = 9;
+    localparam RP_AMOUNT     = 10;
+    localparam RP_BANK       = 17;
+    localparam RP_CHECK      = 18;
+    localparam RP_START      = 19;
+    localparam RP_WIDTH      = 20;
+    localparam RP_STAGES     = 8;
+
+    // Phase-2 pipeline fields, stage s is macro cycle u + s
+    localparam WP_VALID        = 0;
+    localparam WP_ROW          = 1;
+    localparam WP_POSITION     = 2;
+    localparam WP_AMOUNT       = 7;
+    localparam WP_BANK         = 14;
+    localparam WP_ADDRESS      = 15;
+    localparam WP_OUT          = 23;
+    localparam WP_OUT_ADDRESS  = 24;
+    localparam WP_SIGN_BANK    = 32;
+    localparam WP_SIGN_ADDRESS = 33;
+    localparam WP_FINAL        = 41;
+    localparam WP_SLOT         = 42;
+    localparam WP_COLUMN       = 44;
+    localparam WP_WIDTH        = 51;
+    localparam WP_STAGES       = 6;
+
+    integer slot_index;
+    integer stage_index;
+    integer column_index;
+
+    // ------------------------------------------------------------------------
+    // Schedule ROM
+    // ------------------------------------------------------------------------
+
+    reg  [9:0] rom_cycle;
+    wire [9:0] period;
+
+    wire       rom_read_valid;
+    wire       rom_read_first;
+    wire       rom_read_last;
+    wire [3:0] rom_read_layer;
+    wire [4:0] rom_read_position;
+    wire       rom_read_row;
+    wire [6:0] rom_read_column;
+    wire [7:0] rom_read_shift;
+    wire [7:0] rom_read_sign_address;
+    wire       rom_write_valid;
+    wire       rom_write_first;
+    wire       rom_write_last;
+    wire [3:0] rom_write_layer;
+    wire [4:0] rom_write_position;
+    wire       rom_write_row;
+    wire [6:0] rom_write_column;
+    wire [7:0] rom_write_shift;
+    wire [7:0] rom_write_sign_address;
+    wire       rom_state_read;
+    wire       rom_state_write;
+    wire [3:0] rom_state_layer;
+    wire [3:0] rom_state_word;
+
+    brx_schedule_rom u_schedule_rom (
+        .cycle              (rom_cycle),
+        .read_valid         (rom_read_valid),
+        .read_first         (rom_read_first),
+        .read_last          (rom_read_last),
+        .read_layer         (rom_read_layer),
+        .read_position      (rom_read_position),
+        .read_row           (rom_read_row),
+        .read_column        (rom_read_column),
+        .read_shift         (rom_read_shift),
+        .read_sign_address  (rom_read_sign_address),
+        .write_valid        (rom_write_valid),
+        .write_first        (rom_write_first),
+        .write_last         (rom_write_last),
+        .write_layer        (rom_write_layer),
+        .write_position     (rom_write_position),
+        .write_row          (rom_write_row),
+        .write_column       (rom_write_column),
+        .write_shift        (rom_write_shift),
+        .write_sign_address (rom_write_sign_address),
+        .state_read         (rom_state_read),
+        .state_write        (rom_state_write),
+        .state_layer        (rom_state_layer),
+        .state_word         (rom_state_word),
+        .period             (period)
+    );
+
+    // ------------------------------------------------------------------------
+    // Entry register, one cycle ahead of the macros
+    // ------------------------------------------------------------------------
+
+    reg       entry_valid;
+    reg       entry_read_valid;
+    reg       entry_read_first;
+    reg       entry_read_last;
+    reg [3:0] entry_read_layer;
+    reg [4:0] entry_read_position;
+    reg       entry_read_row;
+    reg [6:0] entry_read_column;
+    reg [7:0] entry_read_shift;
+    reg [7:0] entry_read_sign_address;
+    reg       entry_write_valid;
+    reg       entry_write_last;
+    reg [3:0] entry_write_layer;
+    reg [4:0] entry_write_position;
+    reg       entry_write_row;
+    reg [6:0] entry_write_column;
+    reg [7:0] entry_write_shift;
+    reg [7:0] entry_write_sign_address;
+    reg       entry_state_read;
+    reg       entry_state_write;
+    reg [3:0] entry_state_layer;
+    reg [3:0] entry_state_word;
+
+    reg       parked;
+    wire      advance;
+    wire      park_now;
+    wire      stall;
+
+    // A stalled entry is not held. The counter steps back instead and the
+    // entry is read again, which keeps the stall off the wide entry register.
+    always @(posedge clk) begin
+        if (reset) begin
+            rom_cycle <= 10'd0;
+            parked    <= 1'b1;
+        end else if (park_now) begin
+            rom_cycle <= 10'd0;
+            parked    <= 1'b1;
+        end else if (stall) begin
+            rom_cycle <= rom_cycle - 10'd1;
+        end else if (advance) begin
+            parked <= 1'b0;
+            if (rom_cycle == period - 10'd1)
+                rom_cycle <= 10'd0;
+            else
+                rom_cycle <= rom_cycle + 10'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            entry_valid <= 1'b0;
+        else
+            entry_valid <= advance & ~park_now;
+    end
+
+    always @(posedge clk) begin
+        entry_read_valid         <= rom_read_valid;
+        entry_read_first         <= rom_read_first;
+        entry_read_last          <= rom_read_last;
+        entry_read_layer         <= rom_read_layer;
+        entry_read_position      <= rom_read_position;
+        entry_read_row           <= rom_read_row;
+        entry_read_column        <= rom_read_column;
+        entry_read_shift         <= rom_read_shift;
+        entry_read_sign_address  <= rom_read_sign_address;
+        entry_write_valid        <= rom_write_valid;
+        entry_write_last         <= rom_write_last;
+        entry_write_layer        <= rom_write_layer;
+        entry_write_position     <= rom_write_position;
+        entry_write_row          <= rom_write_row;
+        entry_write_column       <= rom_write_column;
+        entry_write_shift        <= rom_write_shift;
+        entry_write_sign_address <= rom_write_sign_address;
+        entry_state_read         <= rom_state_read;
+        entry_state_write        <= rom_state_write;
+        entry_state_layer        <= rom_state_layer;
+        entry_state_word         <= rom_state_word;
+    end
+
+    // ------------------------------------------------------------------------
+    // Codeword in decode
+    // ------------------------------------------------------------------------
+
+    reg        decoding_valid;
+    reg [1:0]  decoding_slot;
+    reg        decoding_region;
+    reg        decoding_iteration0;
+    reg [2:0]  decoding_iterations;
+    reg [2:0]  decoding_limit;
+    reg        decoding_early_termination;
+    reg [31:0] decoding_timer;
+
+    reg        draining_valid;
+    reg [1:0]  draining_slot;
+    reg        draining_region;
+    reg [2:0]  draining_iterations;
+    reg        draining_converged;
+    reg        draining_backlog;
+    reg [31:0] draining_timer;
+
+    // Per-layer owner of the phase-2 work still to issue
+    reg [11:0] record_active;
+    reg [23:0] record_slot;
+    reg [11:0] record_region;
+    reg [11:0] layer_ran;
+
+    // ------------------------------------------------------------------------
+    // Issue
+    // ------------------------------------------------------------------------
+
+    reg  [68:0] pending;
+
+    wire        phase1_entry      = entry_valid & entry_read_valid & decoding_valid;
+    wire        write_owner       = record_active[entry_write_layer];
+    wire [1:0]  write_slot        = record_slot[2 * entry_write_layer +: 2];
+    wire        write_region      = record_region[entry_write_layer];
+
+    // Only the first half of a block is checked, so a block is never split.
+    // The last entry of a period cannot hold a read, because the stop decision
+    // needs nine cycles after the last one, so the check is left out there.
+    // That keeps the stall out of the start decision at the period boundary.
+    assign stall = phase1_entry & ~entry_read_row & pending[entry_read_column] & (rom_cycle != 10'd0);
+
+    wire        read_issue        = phase1_entry & ~stall;
+    wire        write_issue       = entry_valid & entry_write_valid & write_owner & ~stall;
+    wire        state_read_issue  = entry_valid & entry_state_read & decoding_valid & ~stall;
+    wire        state_write_issue = entry_valid & entry_state_write & layer_ran[entry_state_layer] & ~stall;
+
+    // Half and rotation of each side
+    wire [8:0]  read_sum          = {1'b0, entry_read_shift} + {8'd0, entry_read_row};
+    wire        read_half         = read_sum[0];
+    wire [6:0]  read_amount       = read_sum[7:1];
+    wire [8:0]  write_sum         = {1'b0, entry_write_shift} + {8'd0, entry_write_row};
+    wire        write_half        = write_sum[0];
+    wire [6:0]  write_amount      = write_sum[7:1];
+
+    // Posterior addresses
+    reg  [7:0]  read_base;
+    reg  [7:0]  write_base;
+
+    always @* begin
+        case ({entry_read_column[0], decoding_slot})
+            3'b001:  read_base = 8'd70;
+            3'b010:  read_base = 8'd140;
+            3'b101:  read_base = 8'd68;
+            3'b110:  read_base = 8'd136;
+            default: read_base = 8'd0;
+        endcase
+        case ({entry_write_column[0], write_slot})
+            3'b001:  write_base = 8'd70;
+            3'b010:  write_base = 8'd140;
+            3'b101:  write_base = 8'd68;
+            3'b110:  write_base = 8'd136;
+            default: write_base = 8'd0;
+        endcase
+    end
+
+    wire [7:0]  read_address      = read_base + {1'b0, entry_read_column[6:1], read_half};
+    wire [7:0]  write_address     = write_base + {1'b0, entry_write_column[6:1], write_half};
+    wire [7:0]  out_address       = (write_region ? REGION_WORDS : 8'd0) + {1'b0, entry_write_column[5:0], write_half};
+    wire        write_information = entry_write_column <= LAST_INFO;
+
+    wire        read_check        = entry_read_last & (entry_read_layer == LAST_LAYER);
+    wire        read_start        = entry_read_first & (entry_read_layer == 4'd0);
+    wire        write_final       = entry_write_last & (entry_write_layer == LAST_LAYER);
+
+    wire [RP_WIDTH-1:0] read_bundle = {
+        read_start,
+        read_check,
+        entry_read_layer[0],
+        read_amount,
+        decoding_iteration0,
+        entry_read_last,
+        entry_read_first,
+        entry_read_position,
+        entry_read_row,
+        read_issue
+    };
+
+    wire [WP_WIDTH-1:0] write_bundle = {
+        entry_write_column,
+        write_slot,
+        write_final,
+        entry_write_sign_address,
+        entry_write_layer[0],
+        out_address,
+        write_information,
+        write_address,
+        entry_write_column[0],
+        write_amount,
+        entry_write_position,
+        entry_write_row,
+        write_issue
+    };
+
+    reg [RP_STAGES*RP_WIDTH-1:0] read_pipe;
+    reg [WP_STAGES*WP_WIDTH-1:0] write_pipe;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            read_pipe  <= {RP_STAGES*RP_WIDTH{1'b0}};
+            write_pipe <= {WP_STAGES*WP_WIDTH{1'b0}};
+        end else begin
+            read_pipe  <= {read_pipe[(RP_STAGES-1)*RP_WIDTH-1:0], read_bundle};
+            write_pipe <= {write_pipe[(WP_STAGES-1)*WP_WIDTH-1:0], write_bundle};
+        end
+    end
+
+    wire [RP_WIDTH-1:0] read_stage_0  = read_pipe[0*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_1  = read_pipe[1*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_2  = read_pipe[2*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_3  = read_pipe[3*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_4  = read_pipe[4*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_5  = read_pipe[5*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_7  = read_pipe[7*RP_WIDTH +: RP_WIDTH];
+    wire [WP_WIDTH-1:0] write_stage_1 = write_pipe[1*WP_WIDTH +: WP_WIDTH];
+    wire [WP_WIDTH-1:0] write_stage_2 = write_pipe[2*WP_WIDTH +: WP_WIDTH];
+    wire [WP_WIDTH-1:0] write_stage_3 = write_pipe[3*WP_WIDTH +: WP_WIDTH];
+    wire [WP_WIDTH-1:0] write_stage_4 = write_pipe[4*WP_WIDTH +: WP_WIDTH];
+    wire [WP_WIDTH-1:0] write_stage_5 = write_pipe[5*WP_WIDTH +: WP_WIDTH];
+
+    // Macro-cycle controls at t and u
+    always @(posedge clk) begin
+        if (reset) begin
+            posterior_read_enable  <= 1'b0;
+            posterior_read_bank    <= 1'b0;
+            posterior_read_address <= 8'd0;
+            sign_read_enable       <= 1'b0;
+            sign_read_bank         <= 1'b0;
+            sign_read_address      <= 8'd0;
+            q_read_enable          <= 1'b0;
+            q_read_bank            <= 1'b0;
+            q_read_address         <= 6'd0;
+            state_read             <= 1'b0;
+            state_write            <= 1'b0;
+            state_address          <= 8'd0;
+            writeout_word          <= 4'd0;
+        end else begin
+            posterior_read_enable  <= read_issue;
+            posterior_read_bank    <= entry_read_column[0];
+            posterior_read_address <= read_address;
+            sign_read_enable       <= read_issue;
+            sign_read_bank         <= entry_read_layer[0];
+            sign_read_address      <= entry_read_sign_address;
+            q_read_enable          <= write_issue;
+            q_read_bank            <= entry_write_layer[0];
+            q_read_address         <= {entry_write_position, entry_write_row};
+            state_read             <= state_read_issue;
+            state_write            <= state_write_issue;
+            state_address          <= {entry_state_layer, 3'b000} + {1'b0, entry_state_layer, 2'b00} + {4'd0, entry_state_word};
+            writeout_word          <= entry_state_word;
+        end
+    end
+
+    // Pipeline taps
+    assign forward_valid_early     = read_stage_1[RP_VALID];
+    assign forward_amount_early    = read_stage_1[RP_AMOUNT +: 7];
+    assign forward_valid           = read_stage_2[RP_VALID];
+    assign forward_amount          = read_stage_2[RP_AMOUNT +: 7];
+    assign p1_valid_early          = read_stage_3[RP_VALID];
+    assign p1_row_early            = read_stage_3[RP_ROW];
+    assign p1_position_early       = read_stage_3[RP_POSITION +: 5];
+    assign p1_iteration0_early     = read_stage_3[RP_ITERATION0];
+    assign p1_valid                = read_stage_4[RP_VALID];
+    assign p1_row                  = read_stage_4[RP_ROW];
+    assign p1_position             = read_stage_4[RP_POSITION +: 5];
+    assign p1_first                = read_stage_4[RP_VALID] & read_stage_4[RP_FIRST];
+    assign p1_last                 = read_stage_4[RP_VALID] & read_stage_4[RP_LAST];
+    assign p1_iteration0           = read_stage_4[RP_ITERATION0];
+    assign q_write_enable          = read_stage_5[RP_VALID];
+    assign q_write_bank            = read_stage_5[RP_BANK];
+    assign q_write_address         = {read_stage_5[RP_POSITION +: 5], read_stage_5[RP_ROW]};
+
+    assign p2_valid_early          = write_stage_1[WP_VALID];
+    assign p2_row_early            = write_stage_1[WP_ROW];
+    assign p2_position_early       = write_stage_1[WP_POSITION +: 5];
+    assign p2_valid                = write_stage_2[WP_VALID];
+    assign p2_row                  = write_stage_2[WP_ROW];
+    assign p2_position             = write_stage_2[WP_POSITION +: 5];
+    assign sign_write_enable       = write_stage_2[WP_VALID];
+    assign sign_write_bank         = write_stage_2[WP_SIGN_BANK];
+    assign sign_write_address      = write_stage_2[WP_SIGN_ADDRESS +: 8];
+    assign inverse_valid_early     = write_stage_2[WP_VALID];
+    assign inverse_amount_early    = write_stage_2[WP_AMOUNT +: 7];
+    assign inverse_valid           = write_stage_3[WP_VALID];
+    assign inverse_amount          = write_stage_3[WP_AMOUNT +: 7];
+    assign posterior_write_enable  = write_stage_5[WP_VALID];
+    assign posterior_write_bank    = write_stage_5[WP_BANK];
+    assign posterior_write_address = write_stage_5[WP_ADDRESS +: 8];
+    assign out_write_enable        = write_stage_5[WP_VALID] & write_stage_5[WP_OUT];
+    assign out_write_address       = write_stage_5[WP_OUT_ADDRESS +: 8];
+
+    // ------------------------------------------------------------------------
+    // Pending-write scoreboard
+    // ------------------------------------------------------------------------
+
+    // A column is released a cycle before its write reaches the macro, so a
+    // read in the cycle after that write passes. A read claims only a clear
+    // column, which keeps the stall term out of the claim.
+    wire       release_pending = write_stage_4[WP_VALID] & write_stage_4[WP_ROW];
+    wire [6:0] release_column  = write_stage_4[WP_COLUMN +: 7];
+    wire       claim_pending   = phase1_entry & ~entry_read_row;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            pending <= 69'd0;
+        end else begin
+            for (column_index = 0; column_index < 69; column_index = column_index + 1) begin
+                if (pending[column_index])
+                    pending[column_index] <= ~(release_pending & (release_column == column_index[6:0]));
+                else
+                    pending[column_index] <= claim_pending & (entry_read_column == column_index[6:0]);
+            end
+        end
+    end
+
+    // Stall check
+    always @(posedge clk) begin
+        if (!reset)
+            assert (!stall);
+    end
+
+    // ------------------------------------------------------------------------
+    // Slots, regions and load order
+    // ------------------------------------------------------------------------
+
+    reg [5:0] slot_state;
+    reg [8:0] slot_limit;
+    reg [2:0] slot_early_termination;
+    reg [3:0] region_state;
+    reg [5:0] order_slot;
+    reg [1:0] order_count;
+
+    wire [1:0] head_slot     = order_slot[1:0];
+    wire       head_loaded   = (order_count != 2'd0) & (slot_state[2 * head_slot +: 2] == SLOT_LOADED);
+    wire       region_0_free = region_state[1:0] == REGION_FREE;
+    wire       region_1_free = region_state[3:2] == REGION_FREE;
+    wire       start_ready   = head_loaded & (region_0_free | region_1_free);
+    wire       start_region  = ~region_0_free;
+
+    wire [1:0] loaded_count  = {1'b0, slot_state[1:0] == SLOT_LOADED}
+                             + {1'b0, slot_state[3:2] == SLOT_LOADED}
+                             + {1'b0, slot_state[5:4] == SLOT_LOADED};
+
+    // ------------------------------------------------------------------------
+    // Iteration end and period start
+    // ------------------------------------------------------------------------
+
+    reg        fail_accumulator;
+
+    wire       check_tag        = read_stage_7[RP_VALID] & read_stage_7[RP_CHECK];
+    wire       iteration_failed = fail_accumulator | (check_valid & check_failed);
+    wire [2:0] iterations_run   = decoding_iterations + 3'd1;
+    wire       et_stop          = decoding_early_termination & ~iteration_failed;
+    wire       limit_stop       = iterations_run >= decoding_limit;
+    wire       backlog_stop     = loaded_count == 2'd2;
+    wire       stop_now         = et_stop | limit_stop | backlog_stop;
+    wire       stopping         = check_tag & stop_now;
+    wire       continuing       = decoding_valid & ~stopping;
+
+    reg        pipe_busy;
+
+    always @* begin
+        pipe_busy = 1'b0;
+        for (stage_index = 0; stage_index < RP_STAGES; stage_index = stage_index + 1)
+            pipe_busy = pipe_busy | read_pipe[stage_index * RP_WIDTH + RP_VALID];
+        for (stage_index = 0; stage_index < WP_STAGES; stage_index = stage_index + 1)
+            pipe_busy = pipe_busy | write_pipe[stage_index * WP_WIDTH + WP_VALID];
+    end
+
+    wire       work_in_flight   = (|record_active) | pipe_busy;
+
+    // A step back onto entry 0 after a stall is not a new period
+    reg        stepped_back;
+
+    always @(posedge clk) begin
+        if (reset)
+            stepped_back <= 1'b0;
+        else
+            stepped_back <= stall;
+    end
+
+    wire       period_entry     = (rom_cycle == 10'd0) & ~stepped_back;
+    wire       start_now        = period_entry & ~continuing & start_ready;
+
+    // The start decision can hang on the last layer's check in the same cycle,
+    // so it loads only the decode context. Slot, region and load order follow
+    // a cycle later, when nothing else looks at them.
+    reg        start_taken;
+
+    always @(posedge clk) begin
+        if (reset)
+            start_taken <= 1'b0;
+        else
+            start_taken <= start_now;
+    end
+
+    // The counter parks at 0 once no phase-2 work is left, so that a codeword
+    // started from there never meets the previous one in the pipeline.
+    assign advance  = parked ? start_ready : ~stall;
+    assign park_now = ~parked & ~decoding_valid & ~work_in_flight & ~(period_entry & start_ready);
+
+    wire       final_write      = write_stage_5[WP_VALID] & write_stage_5[WP_FINAL] & draining_valid
+                                & (write_stage_5[WP_SLOT +: 2] == draining_slot);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            fail_accumulator <= 1'b0;
+        end else if (check_tag) begin
+            fail_accumulator <= 1'b0;
+        end else if (check_valid) begin
+            fail_accumulator <= fail_accumulator | check_failed;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            decoding_valid             <= 1'b0;
+            decoding_slot              <= 2'd0;
+            decoding_region            <= 1'b0;
+            decoding_iteration0        <= 1'b0;
+            decoding_iterations        <= 3'd0;
+            decoding_limit             <= 3'd0;
+            decoding_early_termination <= 1'b0;
+        end else begin
+            if (check_tag && decoding_valid) begin
+                if (stop_now)
+                    decoding_valid <= 1'b0;
+                else
+                    decoding_iterations <= iterations_run;
+            end
+            if (period_entry && continuing)
+                decoding_iteration0 <= 1'b0;
+            if (start_now) begin
+                decoding_valid             <= 1'b1;
+                decoding_slot              <= head_slot;
+                decoding_region            <= start_region;
+                decoding_iteration0        <= 1'b1;
+                decoding_iterations        <= 3'd0;
+                decoding_limit             <= slot_limit[3 * head_slot +: 3];
+                decoding_early_termination <= slot_early_termination[head_slot];
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            draining_valid      <= 1'b0;
+            draining_slot       <= 2'd0;
+            draining_region     <= 1'b0;
+            draining_iterations <= 3'd0;
+            draining_converged  <= 1'b0;
+            draining_backlog    <= 1'b0;
+        end else if (stopping && decoding_valid) begin
+            draining_valid      <= 1'b1;
+            draining_slot       <= decoding_slot;
+            draining_region     <= decoding_region;
+            draining_iterations <= iterations_run;
+            draining_converged  <= ~iteration_failed;
+            draining_backlog    <= backlog_stop & ~et_stop & ~limit_stop;
+        end else if (final_write) begin
+            draining_valid <= 1'b0;
+        end
+    end
+
+    // Layer owners. A stalled entry comes again with the same values, so the
+    // owner is taken without the stall term. Only the release waits for it.
+    always @(posedge clk) begin
+        if (reset) begin
+            record_active <= 12'd0;
+            record_slot   <= 24'd0;
+            record_region <= 12'd0;
+            layer_ran     <= 12'd0;
+        end else begin
+            if (write_issue && entry_write_last)
+                record_active[entry_write_layer] <= 1'b0;
+            if (phase1_entry && entry_read_first) begin
+                record_active[entry_read_layer]          <= 1'b1;
+                record_slot[2 * entry_read_layer +: 2]   <= decoding_slot;
+                record_region[entry_read_layer]          <= decoding_region;
+            end
+            if (entry_valid && entry_read_valid && entry_read_first)
+                layer_ran[entry_read_layer] <= decoding_valid;
+            if (park_now)
+                layer_ran <= 12'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot, region and order state
+    // ------------------------------------------------------------------------
+
+    reg [5:0] slot_state_next;
+    reg [3:0] region_state_next;
+    reg [1:0] slot_id_next;
+    reg       slot_free_next;
+    reg [2:0] slots_busy_next;
+    reg [2:0] free_next;
+    reg [2:0] busy_next;
+
+    always @* begin
+        slot_state_next = slot_state;
+        for (slot_index = 0; slot_index < 3; slot_index = slot_index + 1) begin
+            if (load_start && slot_id == slot_index[1:0])
+                slot_state_next[2 * slot_index +: 2] = SLOT_LOADING;
+            if (load_done && load_done_slot == slot_index[1:0])
+                slot_state_next[2 * slot_index +: 2] = SLOT_LOADED;
+            if (start_taken && decoding_slot == slot_index[1:0])
+                slot_state_next[2 * slot_index +: 2] = SLOT_DECODING;
+            if (final_write && draining_slot == slot_index[1:0])
+                slot_state_next[2 * slot_index +: 2] = SLOT_FREE;
+        end
+
+        region_state_next = region_state;
+        if (start_taken)
+            region_state_next[2 * decoding_region +: 2] = REGION_WRITING;
+        if (final_write)
+            region_state_next[2 * draining_region +: 2] = REGION_FULL;
+        if (region_release)
+            region_state_next[2 * release_region +: 2] = REGION_FREE;
+
+        // A start only turns a loaded slot into a decoding one, so the free
+        // and busy flags are formed without it.
+        for (slot_index = 0; slot_index < 3; slot_index = slot_index + 1) begin
+            free_next[slot_index] = ((slot_state[2 * slot_index +: 2] == SLOT_FREE) & ~(load_start & (slot_id == slot_index[1:0])))
+                                  | (final_write & (draining_slot == slot_index[1:0]));
+            busy_next[slot_index] = (slot_state[2 * slot_index + 1] & ~(final_write & (draining_slot == slot_index[1:0])))
+                                  | (load_done & (load_done_slot == slot_index[1:0]));
+        end
+
+        // The offered slot stays put while it is free, so that a load start
+        // seen a cycle late still names the slot it was offered.
+        slot_free_next = 1'b1;
+        if (free_next[slot_id])
+            slot_id_next = slot_id;
+        else if (free_next[0])
+            slot_id_next = 2'd0;
+        else if (free_next[1])
+            slot_id_next = 2'd1;
+        else if (free_next[2])
+            slot_id_next = 2'd2;
+        else begin
+            slot_id_next   = slot_id;
+            slot_free_next = 1'b0;
+        end
+
+        slots_busy_next = {2'd0, busy_next[0]} + {2'd0, busy_next[1]} + {2'd0, busy_next[2]};
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            slot_state             <= 6'd0;
+            slot_limit             <= 9'd0;
+            slot_early_termination <= 3'd0;
+            region_state           <= 4'd0;
+            slot_free              <= 1'b1;
+            slot_id                <= 2'd0;
+            slots_busy             <= 3'd0;
+        end else begin
+            slot_state   <= slot_state_next;
+            region_state <= region_state_next;
+            slot_free    <= slot_free_next;
+            slot_id      <= slot_id_next;
+            slots_busy   <= slots_busy_next;
+            if (load_start) begin
+                slot_limit[3 * slot_id +: 3]    <= load_limit;
+                slot_early_termination[slot_id] <= load_early_termination;
+            end
+        end
+    end
+
+    // Load order, oldest at position 0
+    reg [5:0] order_if_start;
+    reg [5:0] order_if_hold;
+
+    always @* begin
+        order_if_hold  = order_slot;
+        order_if_start = {2'd0, order_slot[5:2]};
+        if (load_start) begin
+            order_if_hold[2 * order_count +: 2] = slot_id;
+            if (order_count != 2'd0)
+                order_if_start[2 * order_count - 2 +: 2] = slot_id;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset) begin
+            order_slot  <= 6'd0;
+            order_count <= 2'd0;
+        end else begin
+            if (start_taken)
+                order_slot <= order_if_start;
+            else
+                order_slot <= order_if_hold;
+            order_count <= order_count + {1'b0, load_start} - {1'b0, start_taken};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Done report
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (reset) begin
+            decode_done       <= 1'b0;
+            decode_region     <= 1'b0;
+            decode_iterations <= 3'd0;
+            decode_converged  <= 1'b0;
+            decode_backlog    <= 1'b0;
+        end else begin
+            decode_done <= final_write;
+            if (final_write) begin
+                decode_region     <= draining_region;
+                decode_iterations <= draining_iterations;
+                decode_converged  <= draining_converged;
+                decode_backlog    <= draining_backlog;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Performance figures
+    // ------------------------------------------------------------------------
+
+    reg [31:0] iteration_timer;
+
+    wire layer0_read = read_stage_0[RP_VALID] & read_stage_0[RP_START];
+
+    always @(posedge clk) begin
+        if (reset) begin
+            iteration_timer <= 32'd0;
+            decoding_timer  <= 32'd0;
+            draining_timer  <= 32'd0;
+        end else begin
+            iteration_timer <= iteration_timer + 32'd1;
+            decoding_timer  <= decoding_timer + 32'd1;
+            draining_timer  <= draining_timer + 32'd1;
+            if (layer0_read)
+                iteration_timer <= 32'd1;
+            if (layer0_read && read_stage_0[RP_ITERATION0])
+                decoding_timer <= 32'd1;
+            if (stopping && decoding_valid)
+                draining_timer <= decoding_timer + 32'd1;
+        end
+    end
+
+    // Samples are taken a cycle ahead of the figures, so that the 32-bit
+    // compare and add start from registers.
+    reg        iteration_sampled;
+    reg [31:0] iteration_sample;
+    reg        codeword_sampled;
+    reg [31:0] codeword_sample;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            iteration_sampled <= 1'b0;
+            iteration_sample  <= 32'd0;
+            codeword_sampled  <= 1'b0;
+            codeword_sample   <= 32'd0;
+        end else begin
+            iteration_sampled <= layer0_read & ~read_stage_0[RP_ITERATION0];
+            iteration_sample  <= iteration_timer;
+            codeword_sampled  <= final_write;
+            codeword_sample   <= draining_timer;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset || clear_counters) begin
+            iteration_cycles_max <= 32'd0;
+            codeword_cycles_sum  <= 32'd0;
+            codeword_count       <= 32'd0;
+        end else begin
+            if (iteration_sampled && iteration_sample > iteration_cycles_max)
+                iteration_cycles_max <= iteration_sample;
+            if (codeword_sampled) begin
+                codeword_cycles_sum <= codeword_cycles_sum + codeword_sample;
+                codeword_count      <= codeword_count + 32'd1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -37,11 +37,25 @@ bench_packer() {
         "$root/tb/models/fakeram_256x128.v"
 }
 
+bench_frontend() {
+    run_bench frontend_tb \
+        "$root/rtl/brx_aligner.v" \
+        "$root/rtl/brx_syndrome.v" \
+        "$root/rtl/brx_alignment_buffer.v" \
+        "$root/rtl/brx_code_rom.v" \
+        "$root/rtl/brx_clock_gate.v" \
+        "$root/rtl/brx_sram_256x128.v" \
+        "$root/tb/models/fakeram_256x128.v" \
+        "$root/tb/models/kit_cells.v"
+}
+
 case "${1:-all}" in
     axi)      bench_axi ;;
     packer)   bench_packer ;;
+    frontend) bench_frontend ;;
     all)      bench_axi
-              bench_packer ;;
-    *)        echo "usage: $0 [axi|packer|all]" >&2
+              bench_packer
+              bench_frontend ;;
+    *)        echo "usage: $0 [axi|packer|frontend|all]" >&2
               exit 2 ;;
 esac

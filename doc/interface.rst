@@ -146,7 +146,7 @@ Offset  Name              Access   Fields                                       
 0x00C   DELIMITER_HI      RW       delimiter bits 63:32                                  0x5AE3_C1D6
 0x010   WINDOW            RW       [15:0] delay in words, [24:16] length in words        0x0180_0000
                                    (1 to 384)
-0x014   THRESHOLD         RW       [6:0] score (0 to 64), [27:16] syndrome weight        0x04B0_0038
+0x014   THRESHOLD         RW       [6:0] score (0 to 64), [27:16] syndrome weight        0x0384_0038
                                    limit
 0x018   STATUS            RO       [0] core in reset, [1] burst in progress,             0
                                    [4:2] slots loaded or decoding,

@@ -170,10 +170,11 @@ t_last + 7.
 --------------------
 
 The turnaround is counted from the read of a layer's last block to that block's
-writeback. Q of the last block is written at t_last + 5 and read back at
-t_last + 6 at the earliest, so its two halves are written at t_last + 10 and
-t_last + 11. The schedule writes the last-read block first, so the turnaround
-is 11 cycles against a limit of 12.
+writeback. Q of the last block is written at t_last + 5, into the bank from
+which phase 2 would read in that cycle, so phase 2 can read it back at
+t_last + 6 at the earliest. The schedule writes the last-read block first, and
+its second half is written at t_last + 12, which meets the limit of 12 cycles
+with no margin.
 
 4.5 Stop rules
 --------------

@@ -15,6 +15,7 @@ module brx_layer_sequencer (
     output wire        posterior_write_enable,
     output wire        posterior_write_bank,
     output wire [7:0]  posterior_write_address,
+    output wire [1:0]  load_bank_busy,
 
     // Rotators, with copies a cycle ahead for their select registers
     output wire        forward_valid,
@@ -493,6 +494,10 @@ module brx_layer_sequencer (
     assign inverse_amount_early    = write_stage_2[WP_AMOUNT +: 7];
     assign inverse_valid           = write_stage_3[WP_VALID];
     assign inverse_amount          = write_stage_3[WP_AMOUNT +: 7];
+    // Banks the decoder uses in the next cycle, so the loader can aim its
+    // request at the other one. A read that then stalls only costs a chance.
+    assign load_bank_busy[0]       = (phase1_entry & ~entry_read_column[0]) | (write_stage_4[WP_VALID] & ~write_stage_4[WP_BANK]);
+    assign load_bank_busy[1]       = (phase1_entry & entry_read_column[0]) | (write_stage_4[WP_VALID] & write_stage_4[WP_BANK]);
     assign posterior_write_enable  = write_stage_5[WP_VALID];
     assign posterior_write_bank    = write_stage_5[WP_BANK];
     assign posterior_write_address = write_stage_5[WP_ADDRESS +: 8];

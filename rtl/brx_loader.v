@@ -43,6 +43,7 @@ module brx_loader (
     output reg  [7:0]   load_address,
     output reg  [767:0] load_data,
     input  wire         load_grant,
+    input  wire [1:0]   load_bank_busy,
 
     // Output packer
     output reg          entry_valid,
@@ -57,21 +58,22 @@ module brx_loader (
     // Constants
     // ------------------------------------------------------------------------
 
-    localparam [1:0]  KIND_DECODED   = 2'd0;
-    localparam [1:0]  KIND_DROPPED   = 2'd1;
-    localparam [1:0]  KIND_MISSING   = 2'd2;
+    localparam [1:0]  KIND_DECODED     = 2'd0;
+    localparam [1:0]  KIND_DROPPED     = 2'd1;
+    localparam [1:0]  KIND_MISSING     = 2'd2;
 
-    localparam [1:0]  STATE_IDLE     = 2'd0;
-    localparam [1:0]  STATE_MISSING  = 2'd1;
-    localparam [1:0]  STATE_WAIT     = 2'd2;
-    localparam [1:0]  STATE_LOAD     = 2'd3;
+    localparam [1:0]  STATE_IDLE       = 2'd0;
+    localparam [1:0]  STATE_MISSING    = 2'd1;
+    localparam [1:0]  STATE_WAIT       = 2'd2;
+    localparam [1:0]  STATE_LOAD       = 2'd3;
 
-    localparam [23:0] CODEWORD_LLRS  = 24'd17280;
-    localparam [7:0]  CODEWORD_WORDS = 8'd180;
-    localparam [23:0] WORD_LLRS      = 24'd96;
-    localparam [23:0] DROP_DISTANCE  = 24'd23808;
-    localparam [6:0]  LAST_COLUMN    = 7'd68;
-    localparam [2:0]  FIRST_POINTER  = 3'd4;
+    localparam [23:0] CODEWORD_LLRS    = 24'd17280;
+    localparam [7:0]  CODEWORD_WORDS   = 8'd180;
+    localparam [23:0] WORD_LLRS        = 24'd96;
+    localparam [23:0] DROP_DISTANCE    = 24'd23808;
+    localparam [23:0] OVERWRITE_MARGIN = 24'd24480;
+    localparam [7:0]  HALF_WORDS       = 8'd138;
+    localparam [2:0]  FIRST_POINTER    = 3'd4;
 
     integer element;
 
@@ -238,21 +240,30 @@ module brx_loader (
     // Buffer reads
     // ------------------------------------------------------------------------
 
+    // Staging has one bank of chunks for even and one for odd columns, so a
+    // column fills while the previous one waits for free posterior cycles. A
+    // window that opens a column needs that column's staging bank free.
+    reg  [1:0]  bank_flushing;
+    reg  [1:0]  bank_closing;
+
     reg  [7:0]  read_word;
     reg  [23:0] ready_position;
     reg  [7:0]  reads_left;
     reg         read_skip;
     reg  [2:0]  issue_pointer;
-    reg         completion_in_flight;
+    reg  [6:0]  issue_column;
 
-    wire [23:0] ready_margin    = written_position - ready_position;
-    wire        word_written    = ~ready_margin[23];
-    wire        issue_window    = ~read_skip;
-    wire        issue_completes = issue_window & (issue_pointer >= 3'd5);
-    wire        column_room     = ~issue_completes | (~load_request & ~completion_in_flight);
-    wire        want_read       = (state == STATE_LOAD) & (reads_left != 8'd0) & word_written & column_room;
-    wire        read_granted    = read_request & read_grant;
-    wire        placed_complete;
+    wire [23:0] ready_margin = written_position - ready_position;
+    wire        word_written = ~ready_margin[23];
+    wire        issue_window = ~read_skip;
+    wire        issue_closes = issue_window & (issue_pointer >= 3'd5);
+    wire        opens_own    = issue_window & (issue_pointer == 3'd0);
+    wire        opens_next   = issue_window & (issue_pointer >= 3'd6);
+    wire        own_bank     = issue_column[0];
+    wire [1:0]  bank_taken   = bank_flushing | bank_closing;
+    wire        bank_room    = ~(opens_own & bank_taken[own_bank]) & ~(opens_next & bank_taken[~own_bank]);
+    wire        want_read    = (state == STATE_LOAD) & (reads_left != 8'd0) & word_written & bank_room;
+    wire        read_granted = read_request & read_grant;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -269,52 +280,58 @@ module brx_loader (
 
     always @(posedge clk) begin
         if (reset) begin
-            read_word            <= 8'd0;
-            ready_position       <= 24'd0;
-            reads_left           <= 8'd0;
-            read_skip            <= 1'b0;
-            issue_pointer        <= FIRST_POINTER;
-            completion_in_flight <= 1'b0;
+            read_word      <= 8'd0;
+            ready_position <= 24'd0;
+            reads_left     <= 8'd0;
+            read_skip      <= 1'b0;
+            issue_pointer  <= FIRST_POINTER;
+            issue_column   <= 7'd1;
         end else if (load_start) begin
-            read_word            <= codeword_word;
-            ready_position       <= codeword_start - {17'd0, offset} + WORD_LLRS;
-            reads_left           <= CODEWORD_WORDS + {7'd0, offset != 7'd0};
-            read_skip            <= offset != 7'd0;
-            issue_pointer        <= FIRST_POINTER;
-            completion_in_flight <= 1'b0;
-        end else begin
-            if (read_granted) begin
-                read_word      <= read_word + 8'd1;
-                ready_position <= ready_position + WORD_LLRS;
-                reads_left     <= reads_left - 8'd1;
-                read_skip      <= 1'b0;
-                if (issue_window)
-                    issue_pointer <= issue_pointer + 3'd3;
-            end
-            if (read_granted && issue_completes)
-                completion_in_flight <= 1'b1;
-            else if (placed_complete)
-                completion_in_flight <= 1'b0;
+            read_word      <= codeword_word;
+            ready_position <= codeword_start - {17'd0, offset} + WORD_LLRS;
+            reads_left     <= CODEWORD_WORDS + {7'd0, offset != 7'd0};
+            read_skip      <= offset != 7'd0;
+            issue_pointer  <= FIRST_POINTER;
+            issue_column   <= 7'd1;
+        end else if (read_granted) begin
+            read_word      <= read_word + 8'd1;
+            ready_position <= ready_position + WORD_LLRS;
+            reads_left     <= reads_left - 8'd1;
+            read_skip      <= 1'b0;
+            if (issue_window)
+                issue_pointer <= issue_pointer + 3'd3;
+            if (issue_closes)
+                issue_column <= issue_column + 7'd1;
         end
+    end
+
+    // Overwrite check. The loader has no way to drop a codeword once it has
+    // started, so a buffer word overwritten before its read is reported.
+    always @(posedge clk) begin
+        if (!reset && read_granted)
+            assert (ready_margin[23] || ready_margin <= OVERWRITE_MARGIN);
     end
 
     // Read tags, in step with the two-cycle buffer latency
     reg  [1:0]  tag_valid;
     reg  [1:0]  tag_window;
-    reg  [1:0]  tag_completes;
+    reg  [1:0]  tag_closes;
     reg  [5:0]  tag_pointer;
+    reg  [13:0] tag_column;
 
     always @(posedge clk) begin
         if (reset) begin
-            tag_valid     <= 2'd0;
-            tag_window    <= 2'd0;
-            tag_completes <= 2'd0;
-            tag_pointer   <= 6'd0;
+            tag_valid  <= 2'd0;
+            tag_window <= 2'd0;
+            tag_closes <= 2'd0;
+            tag_pointer <= 6'd0;
+            tag_column <= 14'd0;
         end else begin
-            tag_valid     <= {tag_valid[0], read_granted};
-            tag_window    <= {tag_window[0], read_granted & issue_window};
-            tag_completes <= {tag_completes[0], issue_completes};
-            tag_pointer   <= {tag_pointer[2:0], issue_pointer};
+            tag_valid   <= {tag_valid[0], read_granted};
+            tag_window  <= {tag_window[0], read_granted & issue_window};
+            tag_closes  <= {tag_closes[0], issue_closes};
+            tag_pointer <= {tag_pointer[2:0], issue_pointer};
+            tag_column  <= {tag_column[6:0], issue_column};
         end
     end
 
@@ -335,8 +352,9 @@ module brx_loader (
     reg  [383:0] previous_word;
     reg  [411:0] coarse_data;
     reg          coarse_valid;
-    reg          coarse_completes;
+    reg          coarse_closes;
     reg  [2:0]   coarse_pointer;
+    reg  [6:0]   coarse_column;
 
     wire [383:0] low_word = (offset == 7'd0) ? read_data : previous_word;
     wire [767:0] joined   = {read_data, low_word};
@@ -349,96 +367,82 @@ module brx_loader (
 
     always @(posedge clk) begin
         if (reset) begin
-            coarse_valid     <= 1'b0;
-            coarse_completes <= 1'b0;
-            coarse_pointer   <= 3'd0;
+            coarse_valid   <= 1'b0;
+            coarse_closes  <= 1'b0;
+            coarse_pointer <= 3'd0;
+            coarse_column  <= 7'd0;
         end else begin
-            coarse_valid     <= data_valid & tag_window[1];
-            coarse_completes <= tag_completes[1];
-            coarse_pointer   <= tag_pointer[5:3];
+            coarse_valid   <= data_valid & tag_window[1];
+            coarse_closes  <= tag_closes[1];
+            coarse_pointer <= tag_pointer[5:3];
+            coarse_column  <= tag_column[13:7];
         end
     end
 
     // The fine shift feeds the staging chunks directly
-    wire [411:0] fine             = coarse_data >> {offset[2:0], 2'b00};
-    wire [383:0] window_data      = fine[383:0];
-    wire         window_valid     = coarse_valid;
-    wire         window_completes = coarse_completes;
-    wire [2:0]   window_pointer   = coarse_pointer;
+    wire [411:0] fine           = coarse_data >> {offset[2:0], 2'b00};
+    wire [383:0] window_data    = fine[383:0];
+    wire         window_valid   = coarse_valid;
+    wire         window_closes  = coarse_closes;
+    wire [2:0]   window_pointer = coarse_pointer;
+    wire [6:0]   window_column  = coarse_column;
+    wire         placed_close   = window_valid & window_closes;
 
     // ------------------------------------------------------------------------
     // Column staging
     // ------------------------------------------------------------------------
 
-    // Eight chunks of 32 LLRs, chunk s holding column elements 32s .. 32s + 31.
-    // Window chunk i lands in chunk (pointer + i) mod 8, so a window that
-    // closes a column leaves its last chunks at the start of the next one.
-    wire [1023:0] column_data;
+    // Chunk s of a bank holds column elements 32s .. 32s + 31. Window chunk i
+    // lands in chunk (pointer + i) mod 8, and the chunks below the pointer
+    // belong to the next column, which is in the other bank.
+    wire [2047:0] staging;
 
+    genvar bank;
     genvar chunk;
 
     generate
-        for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : g_chunk
-            localparam [2:0] POSITION = chunk;
+        for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
+            for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : g_chunk
+                localparam [2:0] POSITION = chunk;
+                localparam       PARITY   = bank;
 
-            wire [2:0]   distance    = POSITION - window_pointer;
-            wire         write_chunk = window_valid & (distance <= 3'd2);
-            wire [127:0] chunk_data  = distance[1] ? window_data[383:256] : distance[0] ? window_data[255:128] : window_data[127:0];
-            wire         gated_chunk_clk;
-            reg  [127:0] chunk_value;
+                wire [2:0]   distance    = POSITION - window_pointer;
+                wire         chunk_bank  = window_column[0] ^ (POSITION < window_pointer);
+                wire         write_chunk = window_valid & (distance <= 3'd2) & (chunk_bank == PARITY);
+                wire         clear_chunk = load_start & (bank == 0 || chunk < 4);
+                wire [127:0] chunk_data  = distance[1] ? window_data[383:256] : distance[0] ? window_data[255:128] : window_data[127:0];
+                wire         gated_chunk_clk;
+                reg  [127:0] chunk_value;
 
-            brx_clock_gate u_gate_chunk (
-                .clk       (clk),
-                .enable    (write_chunk | load_start),
-                .scan_en   (scan_en),
-                .gated_clk (gated_chunk_clk)
-            );
+                brx_clock_gate u_gate_chunk (
+                    .clk       (clk),
+                    .enable    (write_chunk | clear_chunk),
+                    .scan_en   (scan_en),
+                    .gated_clk (gated_chunk_clk)
+                );
 
-            // Column 1 starts with its punctured half, so staging starts from zero.
-            always @(posedge gated_chunk_clk) begin
-                if (load_start)
-                    chunk_value <= 128'd0;
-                else
-                    chunk_value <= chunk_data;
-            end
+                // Column 0 and the first half of column 1 are punctured
+                always @(posedge gated_chunk_clk) begin
+                    if (clear_chunk)
+                        chunk_value <= 128'd0;
+                    else
+                        chunk_value <= chunk_data;
+                end
 
-            // A closing window starts at chunk 5, 6 or 7, so only those can
-            // take window data on the way to the half words.
-            if (chunk >= 5) begin : g_merge
-                assign column_data[128 * chunk +: 128] = write_chunk ? chunk_data : chunk_value;
-            end else begin : g_keep
-                assign column_data[128 * chunk +: 128] = chunk_value;
+                assign staging[1024 * bank + 128 * chunk +: 128] = chunk_value;
             end
         end
     endgenerate
-
-    assign placed_complete = window_valid & window_completes;
 
     // ------------------------------------------------------------------------
     // Half-word writes
     // ------------------------------------------------------------------------
 
-    reg  [511:0] odd_hold;
-    reg  [767:0] even_half;
-    reg  [767:0] odd_half;
-    reg  [511:0] odd_elements;
-    reg  [6:0]   place_column;
-    reg  [6:0]   flush_column;
-    reg          flush_half;
-
-    always @* begin
-        for (element = 0; element < 128; element = element + 1) begin
-            even_half[6 * element +: 6]    = {{2{column_data[8 * element + 3]}}, column_data[8 * element +: 4]};
-            odd_elements[4 * element +: 4] = column_data[8 * element + 4 +: 4];
-            odd_half[6 * element +: 6]     = {{2{odd_hold[4 * element + 3]}}, odd_hold[4 * element +: 4]};
-        end
-    end
-
     function [7:0] slot_base;
-        input       bank;
+        input       bank_number;
         input [1:0] slot_number;
         begin
-            case ({bank, slot_number})
+            case ({bank_number, slot_number})
                 3'b001:  slot_base = 8'd70;
                 3'b010:  slot_base = 8'd140;
                 3'b101:  slot_base = 8'd68;
@@ -448,38 +452,43 @@ module brx_loader (
         end
     endfunction
 
-    // Column 0 is punctured. It is closed from the cleared staging in the
-    // cycle after the load start, ahead of every window.
-    reg  zero_column;
+    reg  [1:0]  next_half;
+    reg  [6:0]  flush_column_0;
+    reg  [6:0]  flush_column_1;
+    reg  [7:0]  halves_granted;
 
-    always @(posedge clk) begin
-        if (reset)
-            zero_column <= 1'b0;
-        else
-            zero_column <= load_start;
+    // A half word is requested only for a bank that the decoder leaves free in
+    // the next cycle, so the request is granted when it reaches the store.
+    wire [1:0]  candidate    = bank_flushing & ~load_bank_busy;
+    wire        load_granted = load_request & load_grant;
+    wire        request_open = ~load_request | load_grant;
+    wire        take         = request_open & (|candidate);
+    wire        take_bank    = ~candidate[0];
+    wire        take_half    = next_half[take_bank];
+    wire [6:0]  take_column  = take_bank ? flush_column_1 : flush_column_0;
+
+    assign load_finished = load_granted & (halves_granted == HALF_WORDS - 8'd1);
+
+    reg  [1023:0] take_staging;
+    reg  [767:0]  take_data;
+
+    always @* begin
+        take_staging = take_bank ? staging[2047:1024] : staging[1023:0];
+        for (element = 0; element < 128; element = element + 1)
+            take_data[6 * element +: 6] = {{2{take_staging[8 * element + 4 * take_half + 3]}}, take_staging[8 * element + 4 * take_half +: 4]};
     end
 
-    wire load_granted = load_request & load_grant;
-    wire column_close = zero_column | placed_complete;
-    wire flush_update = column_close | (load_granted & ~flush_half);
-    wire gated_flush_clk;
+    wire gated_request_clk;
 
-    assign load_finished = load_granted & flush_half & (flush_column == LAST_COLUMN);
-
-    brx_clock_gate u_gate_flush (
+    brx_clock_gate u_gate_request (
         .clk       (clk),
-        .enable    (flush_update),
+        .enable    (take),
         .scan_en   (scan_en),
-        .gated_clk (gated_flush_clk)
+        .gated_clk (gated_request_clk)
     );
 
-    always @(posedge gated_flush_clk) begin
-        if (column_close) begin
-            load_data <= even_half;
-            odd_hold  <= odd_elements;
-        end else begin
-            load_data <= odd_half;
-        end
+    always @(posedge gated_request_clk) begin
+        load_data <= take_data;
     end
 
     always @(posedge clk) begin
@@ -487,24 +496,48 @@ module brx_loader (
             load_request <= 1'b0;
             load_bank    <= 1'b0;
             load_address <= 8'd0;
-            flush_half   <= 1'b0;
-            flush_column <= 7'd0;
-            place_column <= 7'd0;
-        end else if (load_start) begin
-            place_column <= 7'd0;
-        end else if (column_close) begin
+        end else if (take) begin
             load_request <= 1'b1;
-            load_bank    <= place_column[0];
-            load_address <= slot_base(place_column[0], load_slot) + {1'b0, place_column[6:1], 1'b0};
-            flush_half   <= 1'b0;
-            flush_column <= place_column;
-            place_column <= place_column + 7'd1;
-        end else if (load_granted) begin
-            if (flush_half) begin
-                load_request <= 1'b0;
-            end else begin
-                load_address <= load_address + 8'd1;
-                flush_half   <= 1'b1;
+            load_bank    <= take_bank;
+            load_address <= slot_base(take_bank, load_slot) + {1'b0, take_column[6:1], take_half};
+        end else if (request_open) begin
+            load_request <= 1'b0;
+        end
+    end
+
+    // Bank states. A bank is free again once its second half is requested,
+    // because the request register then holds the data.
+    always @(posedge clk) begin
+        if (reset) begin
+            bank_flushing  <= 2'b00;
+            bank_closing   <= 2'b00;
+            next_half      <= 2'b00;
+            flush_column_0 <= 7'd0;
+            flush_column_1 <= 7'd0;
+            halves_granted <= 8'd0;
+        end else if (load_start) begin
+            bank_flushing  <= 2'b01;
+            bank_closing   <= 2'b00;
+            next_half      <= 2'b00;
+            flush_column_0 <= 7'd0;
+            halves_granted <= 8'd0;
+        end else begin
+            if (load_granted)
+                halves_granted <= halves_granted + 8'd1;
+            if (take) begin
+                next_half[take_bank] <= ~take_half;
+                if (take_half)
+                    bank_flushing[take_bank] <= 1'b0;
+            end
+            if (read_granted && issue_closes)
+                bank_closing[own_bank] <= 1'b1;
+            if (placed_close) begin
+                bank_closing[window_column[0]]  <= 1'b0;
+                bank_flushing[window_column[0]] <= 1'b1;
+                if (window_column[0])
+                    flush_column_1 <= window_column;
+                else
+                    flush_column_0 <= window_column;
             end
         end
     end

@@ -65,13 +65,30 @@ bench_loader() {
     run_bench loader_tb
 }
 
+# Words overwritten before their read must end the run through the assertion
+bench_overwrite() {
+    build_bench loader_tb "${loader_files[@]}"
+    if "$build/loader_tb/Vloader_tb" +fast_stream > "$build/loader_tb/overwrite.log" 2>&1; then
+        echo "FAIL overwrite: the run ended without the assertion"
+        return 1
+    fi
+    if ! grep -q "Assertion failed in loader_tb.dut" "$build/loader_tb/overwrite.log"; then
+        echo "FAIL overwrite: the run failed for another reason"
+        tail -5 "$build/loader_tb/overwrite.log"
+        return 1
+    fi
+    echo "PASS overwrite: loader assertion fired"
+}
+
 case "${1:-all}" in
     sequencer) bench_sequencer ;;
     stall)     bench_stall ;;
     loader)    bench_loader ;;
+    overwrite) bench_overwrite ;;
     all)       bench_sequencer
                bench_stall
-               bench_loader ;;
-    *)         echo "usage: $0 [sequencer|stall|loader|all]" >&2
+               bench_loader
+               bench_overwrite ;;
+    *)         echo "usage: $0 [sequencer|stall|loader|overwrite|all]" >&2
                exit 2 ;;
 esac

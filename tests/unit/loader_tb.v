@@ -95,6 +95,7 @@ module loader_tb;
         .load_address            (load_address),
         .load_data               (load_data),
         .load_grant              (load_grant),
+        .load_bank_busy          (bank_busy_next),
         .entry_valid             (entry_valid),
         .entry_kind              (entry_kind),
         .entry_count             (entry_count),
@@ -259,13 +260,20 @@ module loader_tb;
     reg  [1:0]  load_slot_seen;
     reg  [31:0] load_position;
     reg  [137:0] halves_seen;
-    reg         grant_enable = 1'b0;
-    integer     grant_percent = 40;
+    // Decoder bank use, announced a cycle ahead. Now and then a grant is
+    // withheld in spite of the announcement, which the loader must survive.
+    reg  [1:0]  bank_busy_next = 2'b00;
+    reg  [1:0]  bank_busy = 2'b00;
+    reg         grant_refused = 1'b0;
+    integer     busy_percent = 70;
 
-    assign load_grant = load_request & grant_enable;
+    assign load_grant = load_request & ~bank_busy[load_bank] & ~grant_refused;
 
     always @(posedge clk) begin
-        grant_enable <= ($urandom % 100) < grant_percent;
+        bank_busy_next[0] <= ($urandom % 100) < busy_percent;
+        bank_busy_next[1] <= ($urandom % 100) < busy_percent;
+        bank_busy         <= bank_busy_next;
+        grant_refused     <= ($urandom % 100) < 3;
         if (load_request && !load_grant)
             grants_withheld <= grants_withheld + 1;
     end
@@ -461,6 +469,11 @@ module loader_tb;
         if (!$value$plusargs("seed=%d", seed_value))
             seed_value = SEED;
         seed_value = $urandom(seed_value);
+
+        // A stream faster than the loader must end the run through the
+        // overwrite assertion
+        if ($test$plusargs("fast_stream"))
+            write_percent = 60;
         repeat (8) @(negedge clk);
         reset     = 1'b0;
         stream_on = 1'b1;

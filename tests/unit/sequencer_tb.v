@@ -109,6 +109,7 @@ module sequencer_tb;
     wire [31:0] iteration_cycles_max;
     wire [31:0] codeword_cycles_sum;
     wire [31:0] codeword_count;
+    wire [1:0]  load_bank_busy;
     reg         clear_counters = 1'b0;
 
     brx_layer_sequencer dut (
@@ -120,6 +121,7 @@ module sequencer_tb;
         .posterior_write_enable  (posterior_write_enable),
         .posterior_write_bank    (posterior_write_bank),
         .posterior_write_address (posterior_write_address),
+        .load_bank_busy          (load_bank_busy),
         .forward_valid           (forward_valid),
         .forward_amount          (forward_amount),
         .inverse_valid           (inverse_valid),
@@ -648,6 +650,19 @@ module sequencer_tb;
         if (!reset && early_last !== late_now)
             report("early copy does not lead its output by one cycle");
         early_last <= early_now;
+    end
+
+    // The bank hint must name every bank the decoder uses a cycle later
+    reg [1:0] bank_hint_last = 2'b00;
+
+    always @(posedge clk) begin
+        if (!reset) begin
+            if (posterior_read_enable && !bank_hint_last[posterior_read_bank])
+                report("bank hint misses a read");
+            if (posterior_write_enable && !bank_hint_last[posterior_write_bank])
+                report("bank hint misses a write");
+        end
+        bank_hint_last <= load_bank_busy;
     end
 
     always @(posedge clk) begin

@@ -116,7 +116,10 @@ module brx_aligner (
     end
 
     // mac_burst_ready falls on the edge that takes a descriptor, so the
-    // valid reaches the ready flop beside its port register.
+    // valid reaches the ready flop beside its port register. The loader's
+    // queue is not waited for here: the burst item waits in this unit
+    // instead, so that a full loader never holds back the next descriptor
+    // past the start of its search window.
     wire burst_taken = mac_burst_ready & mac_burst_valid;
 
     always @(posedge clk) begin
@@ -127,7 +130,7 @@ module brx_aligner (
         end else begin
             valid_port      <= llr_valid;
             accept_port     <= burst_taken;
-            mac_burst_ready <= enable & (state == STATE_IDLE) & burst_ready & ~accept_port & ~burst_taken;
+            mac_burst_ready <= enable & (state == STATE_IDLE) & ~accept_port & ~burst_taken;
         end
     end
 
@@ -165,7 +168,7 @@ module brx_aligner (
 
     always @(posedge clk) begin
         for (slot = 0; slot < 6; slot = slot + 1) begin
-            if (valid_port & (stream_slot == slot))
+            if (valid_port & (stream_slot == slot[2:0]))
                 buffer_data[64 * slot +: 64] <= llr_port;
         end
     end

@@ -205,21 +205,24 @@ module brx_output_packer (
 
     always @(posedge clk) begin
         if (reset) begin
-            mac_valid <= 1'b0;
-            head_used <= 1'b0;
+            mac_valid  <= 1'b0;
+            mac_last   <= 1'b0;
+            mac_status <= 16'd0;
+            head_used  <= 1'b0;
         end else begin
             head_used <= output_take & head_available;
             if (output_take)
                 mac_valid <= head_available;
+            if (output_take & head_available) begin
+                mac_last   <= queue_last[head_index];
+                mac_status <= queue_status[head_index];
+            end
         end
     end
 
     always @(posedge clk) begin
-        if (output_take & head_available) begin
-            mac_data   <= queue_data[head_index];
-            mac_last   <= queue_last[head_index];
-            mac_status <= queue_status[head_index];
-        end
+        if (output_take & head_available)
+            mac_data <= queue_data[head_index];
     end
 
     // ------------------------------------------------------------------------

@@ -66,8 +66,8 @@ module brx_aligner (
         end
     endfunction
 
-    // Best two of two ordered pairs, every position of the first pair lying
-    // ahead of the second pair, so ties go to the first pair.
+    // Best two of two ordered pairs. Every position of the first pair lies
+    // ahead of the second pair, and ties go to the first.
     function [23:0] merge;
         input [11:0] first_best;
         input [11:0] first_next;
@@ -115,11 +115,10 @@ module brx_aligner (
         count_port <= mac_burst_count;
     end
 
-    // mac_burst_ready falls on the edge that takes a descriptor, so the
-    // valid reaches the ready flop beside its port register. The loader's
-    // queue is not waited for here: the burst item waits in this unit
-    // instead, so that a full loader never holds back the next descriptor
-    // past the start of its search window.
+    // The valid reaches the ready flop beside its port register, because
+    // mac_burst_ready must fall on the edge that takes a descriptor. The
+    // loader's queue is not waited for. A burst item waits in this unit
+    // instead, to avoid holding the next descriptor back past its window.
     wire burst_taken = mac_burst_ready & mac_burst_valid;
 
     always @(posedge clk) begin
@@ -185,8 +184,8 @@ module brx_aligner (
     reg [2:0]  setting_limit;
     reg        setting_early_termination;
 
-    // The settings pass a register stage of their own, so that the copy
-    // taken in the cycle after the handshake holds the values of its edge.
+    // The settings pass a register stage of their own. The copy taken in the
+    // cycle after the handshake then holds the values of the handshake edge.
     always @(posedge clk) begin
         setting_delimiter         <= delimiter;
         setting_delay             <= window_delay;
@@ -207,8 +206,7 @@ module brx_aligner (
     reg [7:0]  held_count;
     reg [16:0] window_word;
 
-    // Settings are taken at the acceptance, so register writes and an AXI
-    // reset during the burst leave it alone.
+    // Settings of the burst
     always @(posedge clk) begin
         if (accept_port) begin
             held_delimiter         <= setting_delimiter;
@@ -436,8 +434,8 @@ module brx_aligner (
         end
     end
 
-    // The syndrome unit sees every word at the delay of this pipeline, so
-    // a new candidate 1 arrives together with the word that ends its delimiter.
+    // Every word reaches the syndrome unit at the delay of this pipeline,
+    // together with the new candidate 1 whose delimiter it ends.
     always @(posedge clk) begin
         if (reset) begin
             stream_valid     <= 1'b0;

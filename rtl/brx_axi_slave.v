@@ -96,8 +96,8 @@ module brx_axi_slave (
 
     wire write_start = aw_held & w_held & ~write_busy;
 
-    // Each ready is raised for one cycle once the valid has been seen, so
-    // that the registered valid alone decides the handshake.
+    // Each ready is raised for one cycle after its valid has been seen. The
+    // registered valid then decides the handshake on its own.
     always @(posedge clk) begin
         if (reset) begin
             s_axi_awready <= 1'b0;
@@ -136,8 +136,8 @@ module brx_axi_slave (
             write_data <= wdata_port;
     end
 
-    // bvalid falls on the handshake edge itself, so bready reaches this
-    // flop directly instead of through its port register.
+    // bready reaches this flop directly instead of through its port
+    // register, because bvalid must fall on the handshake edge itself.
     always @(posedge clk) begin
         if (reset) begin
             s_axi_bvalid <= 1'b0;
@@ -158,7 +158,7 @@ module brx_axi_slave (
     reg read_busy;
     reg read_fetch;
 
-    // A write taken with the read goes first, so the read sees its value
+    // A write taken with the read goes first and the read returns its value
     wire read_start = ar_held & ~read_busy & ~write_start;
 
     always @(posedge clk) begin

@@ -50,8 +50,8 @@ module brx_core_status (
 
     wire command_new = (command_toggle != command_seen) & ~axi_in_reset;
 
-    // The acknowledge toggles in the cycle the clear takes effect, so that
-    // the AXI side never reports completion ahead of the cleared counters.
+    // The acknowledge toggles in the cycle the clear takes effect, to avoid
+    // an OKAY response ahead of the cleared counters.
     always @(posedge clk) begin
         command_seen <= command_toggle;
         if (reset) begin

@@ -148,7 +148,7 @@ module brx_output_packer (
     reg [2:0]   queue_reserved;
 
     // queue_fill still counts the entry moved into the output register at
-    // the last edge (head_used), so the free count below is conservative.
+    // the last edge (head_used). The free count below is conservative.
     wire [2:0] queue_free = 3'd4 - queue_fill - queue_reserved;
 
     reg         push_beat;

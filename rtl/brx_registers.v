@@ -121,8 +121,8 @@ module brx_registers (
     reg [1:0] dropped_seen;
     reg [1:0] missing_seen;
 
-    // The seen counts follow the core every cycle, including during either
-    // reset, so that a reset realigns them without raising an event.
+    // The seen counts follow the core every cycle, in either reset too. A
+    // reset thus realigns them without raising an event.
     always @(posedge clk) begin
         decoded_seen <= decoded_events;
         failed_seen  <= failed_events;

@@ -194,8 +194,8 @@ module brx_syndrome (
     // Revolution issue
     // ------------------------------------------------------------------------
 
-    // Every column, and the squashed rest of one cut short by a restart,
-    // takes a full revolution of 12 steps, so the ring never loses its place.
+    // A revolution always runs its 12 steps, also when a restart squashes
+    // it, to keep the ring in step with the layer count.
     reg       issue_active;
     reg [3:0] issue_step;
     reg [3:0] issue_layer;
@@ -349,7 +349,7 @@ module brx_syndrome (
 
     // Twelve 256-bit layer registers shift as a ring, one step per cycle of a
     // revolution. ring[11] holds the layer of the current step and ring[0]
-    // takes its updated value, so no flop needs a select.
+    // takes its updated value. No flop of the ring needs a select.
     wire ring_clk;
 
     brx_clock_gate u_ring_gate (

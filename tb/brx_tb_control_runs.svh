@@ -288,9 +288,11 @@ endtask
 // IRQ_STATUS clear against an event in the same cycle
 // ----------------------------------------------------------------------------
 
-// The missing codeword is held until ready rises at a fixed axi_clk phase.
-// Offsets are in axi_clk cycles from that edge. irq rises one edge after
-// IRQ_STATUS is set and falls one edge after it is cleared.
+// The missing codeword is held until ready rises at a fixed axi_clk phase,
+// ten AXI ticks after it is first offered. The clear starts offset ticks
+// from that point and may come first. Edges are counted in axi_clk cycles
+// from the release. irq rises one edge after IRQ_STATUS is set and falls one
+// edge after it is cleared.
 task automatic w1c_trial(input int offset, output int rise, output int accept, output int fall,
                          output bit final_bit);
     logic [31:0] value;
@@ -311,14 +313,24 @@ task automatic w1c_trial(input int offset, output int rise, output int accept, o
         axi_tick();
         ticks++;
     end while (!mac_valid && ticks < 4000);
-    ready_release_cycle = clk_cycle + 2;
-    axi_tick();
-    base          = axi_cycle;
-    irq_rise_edge = -1;
-    irq_fall_edge = -1;
-    repeat (offset)
-        axi_tick();
-    axi_write_raw(ADDR_IRQ_STATUS, 32'h0000_0008, 4'hF, 0, 0, 0, response, completed);
+
+    base = 0;
+    fork
+        begin
+            repeat (10 + offset)
+                axi_tick();
+            axi_write_raw(ADDR_IRQ_STATUS, 32'h0000_0008, 4'hF, 0, 0, 0, response, completed);
+        end
+        begin
+            repeat (10)
+                axi_tick();
+            ready_release_cycle = clk_cycle + 2;
+            axi_tick();
+            base          = axi_cycle;
+            irq_rise_edge = -1;
+            irq_fall_edge = -1;
+        end
+    join
     if (response !== OKAY)
         fail($sformatf("IRQ_STATUS clear answered %0d", response));
     repeat (12)
@@ -357,13 +369,13 @@ task automatic check_clear_against_event();
     target     = event_edge - latency - lead;
     $display("IRQ_STATUS set %0d axi_clk edges after the event beat, a clear acts %0d edges after acceptance",
              event_edge, latency);
-    if (target < 0) begin
+    if (target < -9) begin
         note("a clear cannot be placed in the cycle of the event");
         return;
     end
 
     same_cycle_seen = 1'b0;
-    for (int offset = target > 0 ? target - 1 : 0; offset <= target + 1; offset++) begin
+    for (int offset = target - 1; offset <= target + 1; offset++) begin
         w1c_trial(offset, rise, accept, fall, final_bit);
         effect = accept + latency;
         if (effect == event_edge)
@@ -394,7 +406,7 @@ task automatic check_command_in_core_reset();
     int          latency;
 
     missing_codewords(1, "missing codeword before a core reset");
-    read_value(ADDR_MISSING_COUNT, 32'd1, "MISSING_COUNT before a core reset");
+    read_value(ADDR_MISSING_COUNT, model_missing, "MISSING_COUNT before a core reset");
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     latency = write_response_edge - write_accept_edge;
     fork
@@ -769,6 +781,8 @@ endtask
 // Resets run
 // ----------------------------------------------------------------------------
 
+// The skew keeps the two resets overlapping, so that no event can reach
+// IRQ_STATUS after the AXI side has left reset.
 task automatic both_resets_in_traffic();
     int point;
     int skew;
@@ -780,7 +794,7 @@ task automatic both_resets_in_traffic();
     ready_mode = READY_DROPS;
     start_stream(case_burst_word[0], 1, 1, 2);
     point      = $urandom_range(200, 2600);
-    skew       = $urandom_range(0, 40);
+    skew       = $urandom_range(0, 12);
     core_first = $urandom_range(0, 1) == 1;
     repeat (point)
         clk_tick();

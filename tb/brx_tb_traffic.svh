@@ -49,9 +49,12 @@ function automatic void stream_cycle();
         mac_burst_valid = 1'b1;
         mac_burst_count = burst_count[burst_next][7:0];
         descriptor_wait++;
-        if (descriptor_wait == descriptor_limit)
+        if (descriptor_wait == descriptor_limit) begin
             fail($sformatf("case %s: descriptor of burst %0d not accepted within %0d cycles (stream word %0d)",
                            case_name, burst_next, descriptor_limit, stream_position));
+            llr_mode    = LLR_IDLE;
+            stream_done = 1'b1;
+        end
         if (mac_burst_ready) begin
             burst_next++;
             descriptors_accepted++;

@@ -127,6 +127,7 @@ module brx (
     wire [7:0]   load_address;
     wire [767:0] load_data;
     wire         load_grant;
+    wire [1:0]   load_bank_busy;
 
     wire         posterior_read_enable;
     wire         posterior_read_bank;
@@ -356,6 +357,7 @@ module brx (
         .load_address            (load_address),
         .load_data               (load_data),
         .load_grant              (load_grant),
+        .load_bank_busy          (load_bank_busy),
         .entry_valid             (entry_valid),
         .entry_kind              (entry_kind),
         .entry_count             (entry_count),
@@ -377,6 +379,7 @@ module brx (
         .posterior_write_enable  (posterior_write_enable),
         .posterior_write_bank    (posterior_write_bank),
         .posterior_write_address (posterior_write_address),
+        .load_bank_busy          (load_bank_busy),
         .forward_valid           (),
         .forward_amount          (),
         .forward_valid_early     (forward_valid_early),

@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------
+# brx.toml  Sign-off configuration of the receiver block
+# ------------------------------------------------------------------
+
+include = "signoff/brx.limits.toml"
+design  = "design.json"
+related_clocks = [["clk", "axi_clk"]]
+
+# ------------------------------------------------------------------
+# Files from the flow
+# ------------------------------------------------------------------
+
+[files]
+synth = "build/flow/synth/brx.v"
+def   = "build/flow/final/brx.def"
+gds   = "build/flow/final/brx.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/brx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/brx_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "axi_rst_n"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through brx_reset_sync"

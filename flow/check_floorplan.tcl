@@ -144,9 +144,6 @@ foreach inst $cells {
 result keepouts [expr {[llength $intruders] == 0}] \
     "[llength $keepouts] boxes, [llength $intruders] cells inside [lrange $intruders 0 2]"
 
-set channels [lmap blockage [$block getBlockages] { if {[$blockage getMaxDensity] > 0} { set blockage } else continue }]
-result channel_keepouts [expr {[llength $channels] == 3}] "[llength $channels] partial blockages in posterior channels"
-
 # ------------------------------------------------------------------
 # Pin sides
 # ------------------------------------------------------------------

@@ -60,7 +60,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $routing_layers
 
 # ------------------------------------------------------------------
-# Macros, keep-outs, pins, taps and grid
+# Macros, pins, taps and grid
 # ------------------------------------------------------------------
 
 source flow/macros.tcl

@@ -21,3 +21,12 @@ foreach vt {LVT SLVT} {
 foreach master $sram_masters {
     read_liberty $lib_dir/$master.lib
 }
+
+# Repairs keep to the cells that synthesis may use. The xp cells are too
+# weak for the loads here, and scan flops and clock gates come in only by
+# the scan swap and the RTL.
+set_dont_use {
+    *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+    DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_*
+    SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICG*_ASAP7_75t_*
+}

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# macros.tcl  SRAM placement, halos and keep-outs
+# macros.tcl  SRAM placement by master and instance name
 # ------------------------------------------------------------------
 # Every fakeram has its pins on the west edge in M4, so R0 faces west
 # and MY faces east. Only these two orientations are used.
@@ -128,23 +128,4 @@ foreach first $placed_srams {
             error "[$first getName] and [$second getName] come closer than two halos"
         }
     }
-}
-
-# ------------------------------------------------------------------
-# Keep-outs
-# ------------------------------------------------------------------
-
-# Each facing channel holds the read registers of its pair and the wires
-# of over a thousand pins, so its cells are held to half density. The box
-# stops short of the row ends, where the endcaps stand.
-set channel_density 50
-set endcap_room 0.54
-foreach {west east} [list u_posterior_store/u_bank_e0 u_posterior_store/u_bank_o0 \
-                          u_posterior_store/u_bank_e1 u_posterior_store/u_bank_o1 \
-                          u_posterior_store/u_bank_e2 u_posterior_store/u_bank_o2] {
-    lassign [box_of [find_sram fakeram7_256x256 $west]] x0 y0 x1 y1
-    lassign [box_of [find_sram fakeram7_256x256 $east]] u0 v0 u1 v1
-    create_blockage -region [list [expr {$x1 + $macro_halo + $endcap_room}] $y0 \
-                                  [expr {$u0 - $macro_halo - $endcap_room}] $y1] \
-        -max_density $channel_density
 }

@@ -27,7 +27,10 @@ source flow/scan_stitch.tcl
 global_placement -timing_driven -skip_initial_place -density $placement_density \
     -random_seed $placement_seed
 
-# Legal places let the keep-outs and taps be checked on this database.
+# Slew, load and long-wire repair before the cells are made legal. Legal
+# places let the keep-outs and taps be checked on this database.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 write_db $stage_dir/brx.odb

@@ -84,6 +84,34 @@ lassign $region region_x0 region_y0 region_x1 region_y1
 set columns [lmap x $grid_x { if {$x >= $region_x0 && $x < $region_x1} { lsearch -exact $grid_x $x } else continue }]
 set rows    [lmap y $grid_y { if {$y >= $region_y0 && $y < $region_y1} { lsearch -exact $grid_y $y } else continue }]
 
+# The SRAMs obstruct M1 to M4, which the grid counts as full usage, so
+# blocks that reach under them are left out on those layers.
+set sram_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set under_sram {}
+set last_x [expr {[llength $grid_x] - 1}]
+set last_y [expr {[llength $grid_y] - 1}]
+foreach column $columns {
+    set gx0 [lindex $grid_x $column]
+    set gx1 [lindex $grid_x [expr {min($column + 1, $last_x)}]]
+    foreach row $rows {
+        set gy0 [lindex $grid_y $row]
+        set gy1 [lindex $grid_y [expr {min($row + 1, $last_y)}]]
+        foreach box $sram_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$gx0 < $x1 && $x0 < $gx1 && $gy0 < $y1 && $y0 < $gy1} {
+                dict set under_sram [list $column $row] 1
+                break
+            }
+        }
+    }
+}
+
 # A gcell is 0.57 um wide and holds a dozen tracks, so single gcells fill
 # up at every pin cluster. Usage is therefore taken over blocks of 8 x 8
 # gcells (about 4.6 um square): the peak is the fullest block, and the
@@ -95,11 +123,16 @@ set peaks {}
 set means {}
 foreach layer_name {M2 M3 M4 M5} {
     set layer [$tech findLayer $layer_name]
+    set obstructed [expr {[$layer getRoutingLevel] <= 4}]
     set used {}
     set capacity {}
+    set skipped {}
     foreach column $columns {
         foreach row $rows {
             set key [list [expr {$column / 8}] [expr {$row / 8}]]
+            if {$obstructed && [dict exists $under_sram [list $column $row]]} {
+                dict set skipped $key 1
+            }
             dict incr capacity $key [expr {int([$grid getCapacity $layer $column $row])}]
             dict incr used $key [expr {int([$grid getUsage $layer $column $row])}]
         }
@@ -108,7 +141,7 @@ foreach layer_name {M2 M3 M4 M5} {
     set total_used 0
     set total_capacity 0
     dict for {key block_capacity} $capacity {
-        if {$block_capacity == 0} {
+        if {$block_capacity == 0 || [dict exists $skipped $key]} {
             continue
         }
         set usage [expr {double([dict get $used $key]) / $block_capacity}]

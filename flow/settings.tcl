@@ -14,7 +14,7 @@ set notch_width_share  0.35  ;# south-west notch, share of the die width
 set notch_height_share 0.45  ;# and of the die height
 set start_utilization  0.56  ;# cells and macros over the notched core
 set core_margin        2.16  ;# die edge to core, eight rows
-set height_step        2.16  ;# eight rows and 45 M4 tracks
+set height_step        0.54  ;# two rows
 set width_step         0.432 ;# eight sites and nine M5 tracks
 set site_name          asap7sc7p5t
 
@@ -51,8 +51,10 @@ set tap_distance 25
 
 # Every channel between facing macros is at least 4.32 um wide between
 # halos and must be crossed by a strap of each net, or its rails stay
-# unconnected. The M9 straps are therefore narrow and that far apart.
-set m9_width   0.4
+# unconnected. The M9 straps are therefore that far apart, and narrow,
+# because the via stack under each crossing blocks M3 to M8 across its
+# width.
+set m9_width   0.16
 set m9_pitch   4.32
 set m9_offset  1.08
 

@@ -7,7 +7,7 @@
 
 FLOW_DIR    := build/flow
 RTL_SOURCES := $(sort $(wildcard rtl/*.v))
-SDC_SOURCES := $(sort $(wildcard constraints/*.sdc))
+SDC_SOURCES := constraints/brx_func.sdc constraints/brx_common.sdc constraints/brx_ports.sdc
 
 stage_key = $(shell { echo '$(TOOL_VERSIONS) $(1)'; cat $(2); } | sha256sum | cut -c1-16)
 

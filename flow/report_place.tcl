@@ -173,8 +173,8 @@ puts $figures [format "%-28s %12d" cells $cell_count]
 puts $figures [format "%-28s %12.4f" slvt_share [expr {double($slvt_count) / $cell_count}]]
 puts $figures [format "%-28s %s" rotate_region_um [lmap value $region { format %.1f [ord::dbu_to_microns $value] }]]
 dict for {layer_name peak} $peaks {
-    puts $figures [format "%-28s %12.3f  %s" rotate_peak_usage_$layer_name $peak \
+    puts $figures [format "%-28s %12.4f  %s" rotate_peak_usage_$layer_name $peak \
         [expr {$peak <= $congestion_limit ? "" : "over $congestion_limit"}]]
-    puts $figures [format "%-28s %12.3f" rotate_mean_usage_$layer_name [dict get $means $layer_name]]
+    puts $figures [format "%-28s %12.4f" rotate_mean_usage_$layer_name [dict get $means $layer_name]]
 }
 close $figures

@@ -25,7 +25,7 @@ set site_name          asap7sc7p5t
 # A facing pair has the pins of both macros on one channel, which holds
 # their read registers and the pair's parity mux.
 set macro_halo           2.16  ;# rows are cut this far round each macro
-set posterior_channel    12.096
+set posterior_channel    17.28
 set q_buffer_channel     10.368
 set message_channel      8.64
 set macro_gap            4.32  ;# back to back, two halos

@@ -16,23 +16,29 @@ module brx_rotate_inverse #(
     output wire [LANES*6-1:0] data_out
 );
 
-    localparam WIDTH        = LANES * 6;
-    localparam GROUP        = 16;
-    localparam GROUPS       = LANES / GROUP;
-    localparam FIRST_LEVELS = 4;
+    localparam WIDTH  = LANES * 6;
+    localparam GROUP  = 16;
+    localparam GROUPS = LANES / GROUP;
 
-    function integer level_count;
-        input integer lanes;
-        integer       span;
+    // The shift is split into base-3 digits (spans 1, 3, 9, 27) and one
+    // binary digit (span 81), so that each level is a single three-way
+    // AND-OR cell. The digits cover shifts up to 161, enough for 128 lanes.
+    function [13:0] shift_selects;
+        input [6:0] amount;
+        reg   [6:0] rest;
+        reg         high;
         begin
-            level_count = 0;
-            for (span = 1; span < lanes; span = span * 2)
-                level_count = level_count + 1;
+            high = amount >= 7'd81;
+            rest = high ? amount - 7'd81 : amount;
+            shift_selects[2:0]   = 3'd1 << (rest % 3);
+            shift_selects[5:3]   = 3'd1 << ((rest / 3) % 3);
+            shift_selects[8:6]   = 3'd1 << ((rest / 9) % 3);
+            shift_selects[11:9]  = 3'd1 << (rest / 27);
+            shift_selects[13:12] = high ? 2'b10 : 2'b01;
         end
     endfunction
 
-    localparam LEVELS        = level_count(LANES);
-    localparam SECOND_LEVELS = LEVELS - FIRST_LEVELS;
+    wire [13:0] selects_early = shift_selects(amount_early);
 
     // ------------------------------------------------------------------------
     // Valid pipeline
@@ -56,13 +62,16 @@ module brx_rotate_inverse #(
     // ------------------------------------------------------------------------
 
     // Each group of 16 output lanes has its own clock gates and copy of the
-    // shift amount, so that no select net spans the array. The separate
+    // one-hot selects, so that no select net spans the array. The separate
     // gated clocks also keep synthesis from merging the copies.
-    wire [WIDTH-1:0]                first_level [0:FIRST_LEVELS];
-    wire [WIDTH-1:0]                second_level [0:SECOND_LEVELS];
-    wire [WIDTH-1:0]                stage_1_data;
-    wire [GROUPS*LEVELS-1:0]        group_amount;
-    wire [GROUPS*SECOND_LEVELS-1:0] group_stage_1_amount;
+    wire [WIDTH-1:0]    span_1;
+    wire [WIDTH-1:0]    span_3;
+    wire [WIDTH-1:0]    span_9;
+    wire [WIDTH-1:0]    stage_1_data;
+    wire [WIDTH-1:0]    span_27;
+    wire [WIDTH-1:0]    span_81;
+    wire [GROUPS*9-1:0] group_first_selects;
+    wire [GROUPS*5-1:0] group_second_selects;
 
     genvar group;
     generate
@@ -70,13 +79,13 @@ module brx_rotate_inverse #(
             localparam LOW  = 6 * GROUP * group;
             localparam HIGH = LOW + 6 * GROUP - 1;
 
-            wire                     select_clk;
-            wire                     stage_1_clk;
-            wire                     stage_2_clk;
-            reg  [LEVELS-1:0]        amount;
-            reg  [SECOND_LEVELS-1:0] stage_1_amount;
-            reg  [6*GROUP-1:0]       stage_1_slice;
-            reg  [6*GROUP-1:0]       stage_2_slice;
+            wire               select_clk;
+            wire               stage_1_clk;
+            wire               stage_2_clk;
+            reg  [13:0]        selects;
+            reg  [4:0]         stage_1_selects;
+            reg  [6*GROUP-1:0] stage_1_slice;
+            reg  [6*GROUP-1:0] stage_2_slice_inverted;
 
             brx_clock_gate u_gate_select (
                 .clk       (clk),
@@ -100,65 +109,69 @@ module brx_rotate_inverse #(
             );
 
             always @(posedge select_clk) begin
-                amount <= amount_early[LEVELS-1:0];
+                selects <= selects_early;
             end
 
             always @(posedge stage_1_clk) begin
-                stage_1_slice  <= first_level[FIRST_LEVELS][HIGH:LOW];
-                stage_1_amount <= amount[LEVELS-1:FIRST_LEVELS];
+                stage_1_slice   <= span_9[HIGH:LOW];
+                stage_1_selects <= selects[13:9];
             end
 
+            // The output register holds the complement, because the flops
+            // have only an inverted output and the port then needs no
+            // inverter.
             always @(posedge stage_2_clk) begin
-                stage_2_slice <= second_level[SECOND_LEVELS][HIGH:LOW];
+                stage_2_slice_inverted <= ~span_81[HIGH:LOW];
             end
 
-            assign group_amount[LEVELS*group +: LEVELS]                       = amount;
-            assign group_stage_1_amount[SECOND_LEVELS*group +: SECOND_LEVELS] = stage_1_amount;
-            assign stage_1_data[HIGH:LOW]                                     = stage_1_slice;
-            assign data_out[HIGH:LOW]                                         = stage_2_slice;
+            assign group_first_selects[9*group +: 9]  = selects[8:0];
+            assign group_second_selects[5*group +: 5] = stage_1_selects;
+            assign stage_1_data[HIGH:LOW]             = stage_1_slice;
+            assign data_out[HIGH:LOW]                 = ~stage_2_slice_inverted;
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Stage 1: spans of 1 to 8 lanes
+    // Shift levels
     // ------------------------------------------------------------------------
 
-    // Element j takes lane (j - amount) mod LANES.
-    assign first_level[0] = data_in;
-
-    genvar level;
+    // Element j takes lane (j - amount) mod LANES. Stage 1 shifts by up to
+    // 26 lanes, stage 2 by 0, 27, 54, 81, 108 or 135.
     genvar lane;
     generate
-        for (level = 0; level < FIRST_LEVELS; level = level + 1) begin : g_first
-            localparam SPAN = 6 << level;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            localparam OWNER = lane / GROUP;
+            localparam AT_1  = 6 * ((lane + LANES - 1) % LANES);
+            localparam AT_2  = 6 * ((lane + LANES - 2) % LANES);
+            localparam AT_3  = 6 * ((lane + LANES - 3) % LANES);
+            localparam AT_6  = 6 * ((lane + LANES - 6) % LANES);
+            localparam AT_9  = 6 * ((lane + LANES - 9) % LANES);
+            localparam AT_18 = 6 * ((lane + LANES - 18) % LANES);
+            localparam AT_27 = 6 * ((lane + LANES - 27) % LANES);
+            localparam AT_54 = 6 * ((lane + LANES - 54) % LANES);
+            localparam AT_81 = 6 * ((lane + LANES - 81) % LANES);
 
-            wire [WIDTH-1:0] shifted = {first_level[level][WIDTH-SPAN-1:0], first_level[level][WIDTH-1:WIDTH-SPAN]};
+            wire [8:0] first  = group_first_selects[9*OWNER +: 9];
+            wire [4:0] second = group_second_selects[5*OWNER +: 5];
 
-            for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-                wire select = group_amount[LEVELS*(lane/GROUP) + level];
+            assign span_1[6*lane +: 6] = ({6{first[0]}} & data_in[6*lane +: 6])
+                                       | ({6{first[1]}} & data_in[AT_1 +: 6])
+                                       | ({6{first[2]}} & data_in[AT_2 +: 6]);
 
-                assign first_level[level+1][6*lane +: 6] = select ? shifted[6*lane +: 6] : first_level[level][6*lane +: 6];
-            end
-        end
-    endgenerate
+            assign span_3[6*lane +: 6] = ({6{first[3]}} & span_1[6*lane +: 6])
+                                       | ({6{first[4]}} & span_1[AT_3 +: 6])
+                                       | ({6{first[5]}} & span_1[AT_6 +: 6]);
 
-    // ------------------------------------------------------------------------
-    // Stage 2: spans of 16 lanes and more
-    // ------------------------------------------------------------------------
+            assign span_9[6*lane +: 6] = ({6{first[6]}} & span_3[6*lane +: 6])
+                                       | ({6{first[7]}} & span_3[AT_9 +: 6])
+                                       | ({6{first[8]}} & span_3[AT_18 +: 6]);
 
-    assign second_level[0] = stage_1_data;
+            assign span_27[6*lane +: 6] = ({6{second[0]}} & stage_1_data[6*lane +: 6])
+                                        | ({6{second[1]}} & stage_1_data[AT_27 +: 6])
+                                        | ({6{second[2]}} & stage_1_data[AT_54 +: 6]);
 
-    generate
-        for (level = 0; level < SECOND_LEVELS; level = level + 1) begin : g_second
-            localparam SPAN = 6 << (level + FIRST_LEVELS);
-
-            wire [WIDTH-1:0] shifted = {second_level[level][WIDTH-SPAN-1:0], second_level[level][WIDTH-1:WIDTH-SPAN]};
-
-            for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-                wire select = group_stage_1_amount[SECOND_LEVELS*(lane/GROUP) + level];
-
-                assign second_level[level+1][6*lane +: 6] = select ? shifted[6*lane +: 6] : second_level[level][6*lane +: 6];
-            end
+            assign span_81[6*lane +: 6] = ({6{second[3]}} & span_27[6*lane +: 6])
+                                        | ({6{second[4]}} & span_27[AT_81 +: 6]);
         end
     endgenerate
 

@@ -187,12 +187,13 @@ endtask
 string test_name       = "basic";
 int    seed            = 1;
 int    errors          = 0;
-int    watchdog_cycles = 400000;
+int    watchdog_cycles = 20000;
 bit    finished        = 1'b0;
 
 function automatic void finish_bench();
     if (!finished) begin
         finished = 1'b1;
+        $display("run %s ends after %0d clk cycles", test_name, clk_cycle);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -322,6 +323,21 @@ initial begin : main
     if ($value$plusargs("seed=%d", seed))
         void'($urandom(seed));
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Watchdogs at about three times the cycles each run takes
+    case (test_name)
+        "basic":            watchdog_cycles = 15000;
+        "workload":         watchdog_cycles = 45000;
+        "second_candidate": watchdog_cycles = 20000;
+        "near_limit":       watchdog_cycles = 16000;
+        "bursts":           watchdog_cycles = 45000;
+        "failing":          watchdog_cycles = 50000;
+        "ready_low":        watchdog_cycles = 90000;
+        "ready_drops":      watchdog_cycles = 15000;
+        "registers":        watchdog_cycles = 15000;
+        "resets":           watchdog_cycles = 170000;
+        default:            watchdog_cycles = 1000;
+    endcase
 
     case (test_name)
         "basic":            run_basic();

@@ -219,6 +219,7 @@ endtask
 // stages, the two plain flops and the output registers have had time to act.
 task automatic core_reset(input int cycles);
     rst_n = 1'b0;
+    core_reset_asserted();
     for (int i = 0; i < cycles; i++) begin
         clk_tick();
         if (i == 5)

@@ -32,6 +32,9 @@ int noise_count          = 1;
 int descriptors_accepted = 0;
 int descriptor_wait      = 0;
 int descriptor_limit     = 20000;
+int burst_span  [0:BURST_CAPACITY-1];
+int busy_words           = 0;
+int busy_seen            = 0;
 
 function automatic bit duty_step();
     duty_accumulator += duty_numerator;
@@ -56,6 +59,8 @@ function automatic void stream_cycle();
             stream_done = 1'b1;
         end
         if (mac_burst_ready) begin
+            busy_words = burst_span[burst_next];
+            busy_seen  = 0;
             burst_next++;
             descriptors_accepted++;
             descriptor_wait = 0;
@@ -64,6 +69,7 @@ function automatic void stream_cycle();
         llr_valid = 1'b1;
         llr_data  = stream_memory[stream_position];
         stream_position++;
+        busy_seen++;
         if (stream_position >= stream_stop) begin
             llr_mode    = LLR_IDLE;
             stream_done = 1'b1;
@@ -86,9 +92,20 @@ function automatic void noise_cycle();
     end
 endfunction
 
+// A burst stays in progress, with mac_burst_ready low, at least until its
+// window closes or until count x 1,080 valid words have passed. The first
+// words after the descriptor are not judged, since ready is a registered
+// output behind a registered mac_burst_valid.
 initial begin : llr_driver
     forever begin
         clk_tick();
+        if (busy_words > 0 && busy_seen >= busy_words - 1)
+            busy_words = 0;
+        if (busy_words > 0 && busy_seen >= 4 && mac_burst_ready && rst_n) begin
+            fail($sformatf("case %s: mac_burst_ready high %0d words into a burst that lasts at least %0d",
+                           case_name, busy_seen, busy_words));
+            busy_words = 0;
+        end
         mac_burst_valid = 1'b0;
         llr_valid       = 1'b0;
         llr_data        = {$urandom, $urandom};
@@ -434,6 +451,10 @@ end
 // ----------------------------------------------------------------------------
 
 // A core reset drops every codeword in flight and clears the core counters.
+function automatic void core_reset_asserted();
+    busy_words = 0;
+endfunction
+
 function automatic void core_reset_released();
     clear_expected();
     beats_in_codeword = 0;
@@ -478,6 +499,8 @@ endtask
 // count_override > 0 sends only the first burst, with that codeword count.
 task automatic start_stream(input int first_word, input int numerator, input int denominator,
                             input int count_override);
+    int record;
+
     if (count_override > 0) begin
         burst_total    = 1;
         burst_word[0]  = case_burst_word[0];
@@ -489,6 +512,15 @@ task automatic start_stream(input int first_word, input int numerator, input int
             burst_count[b] = case_burst_count[b];
         end
     end
+    record = 0;
+    for (int b = 0; b < burst_total; b++) begin
+        if (expect_memory[record * LINES_PER_RECORD][7:0] == 8'd1)
+            burst_span[b] = int'(case_window[15:0]) + int'(case_window[24:16]);
+        else
+            burst_span[b] = burst_count[b] * LINE_RATE_WORDS;
+        record += burst_count[b];
+    end
+    busy_words = 0;
     burst_next = 0;
     while (burst_next < burst_total && burst_word[burst_next] < first_word)
         burst_next++;

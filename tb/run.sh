@@ -27,7 +27,7 @@ build=build/bench
 mkdir -p "$build"
 
 # Build
-verilator --binary --timing --timescale 1ns/1ps \
+[ -n "${BENCH_NO_BUILD:-}" ] || verilator --binary --timing --timescale 1ns/1ps \
     -j 4 --build-jobs 4 -Wno-fatal --quiet-build \
     --top-module brx_tb -Mdir "$build/obj" \
     tb/brx_tb.sv rtl/*.v tb/models/*.v \
@@ -41,7 +41,7 @@ verilator --binary --timing --timescale 1ns/1ps \
 run_one() {
     local args="$1"
     local name log start end result
-    name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+    name=$(echo "$args" | sed 's/ *$//; s/^+//; s/ +/,/g')
     log="$build/$name.log"
     start=$(date +%s.%N)
     # shellcheck disable=SC2086
@@ -65,7 +65,7 @@ if [ "${1:-all}" = all ]; then
 else
     name="$1"
     shift
-    run_one "+test=$name $*" || failed=1
+    run_one "$(echo "+test=$name $*" | sed 's/ *$//')" || failed=1
 fi
 total_end=$(date +%s.%N)
 printf '%-26s %6.1f s\n' "total" "$(echo "$total_end - $total_start" | bc)"

@@ -2,26 +2,13 @@
 # ----------------------------------------------------------------------------
 # run.sh  Build and run the top-level testbench in Verilator
 # ----------------------------------------------------------------------------
-#
-# tb/run.sh all             every run of the sign-off list, one after another
-# tb/run.sh NAME [ARGS...]  one run, for example: tb/run.sh resets +seed=7
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # Runs, as listed for sign-off
-runs=(
-    "+test=basic"
-    "+test=workload"
-    "+test=second_candidate"
-    "+test=near_limit"
-    "+test=bursts"
-    "+test=failing"
-    "+test=ready_low"
-    "+test=ready_drops +seed=3"
-    "+test=registers"
-    "+test=resets +seed=5"
-)
+mapfile -t runs < <(python3 -c \
+    'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
 build=build/bench
 mkdir -p "$build"

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# macros.tcl  SRAM placement by master and instance name
+# macros.tcl  SRAM placement by master and instance name, keep-outs
 # ------------------------------------------------------------------
 # Every fakeram has its pins on the west edge in M4, so R0 faces west
 # and MY faces east. Only these two orientations are used.
@@ -129,3 +129,15 @@ foreach first $placed_srams {
         }
     }
 }
+
+# ------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------
+
+# The posterior read data leave the band downward to the rotators, and the
+# rows right under the band filled up first. A soft blockage keeps global
+# placement out of them, and legalization may still use them.
+set band_x0 [lindex [box_of [find_sram fakeram7_256x256 u_posterior_store/u_bank_e0]] 0]
+set band_x1 [lindex [box_of [find_sram fakeram7_256x256 u_posterior_store/u_bank_o2]] 2]
+set band_edge [expr {$top_y - $macro_halo}]
+create_blockage -region [list $band_x0 [expr {$band_edge - $band_keepout}] $band_x1 $band_edge] -soft

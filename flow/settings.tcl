@@ -30,6 +30,7 @@ set q_buffer_channel     10.368
 set message_channel      8.64
 set macro_gap            4.32  ;# back to back, two halos
 set front_end_gap        8.64  ;# front end to the first posterior pair
+set band_keepout         4.32  ;# soft keep-out under the posterior band
 set macro_step_x         0.432
 set macro_step_y         2.16
 

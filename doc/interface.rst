@@ -10,8 +10,10 @@ brx interface specification
 1. Ports
 ========
 
-The block has the ports below. Every input is registered at the port before
-use, and every output is driven by a register. Budgets count from the mean
+The block has the ports below. Every output is driven by a register, and every
+input is registered at the port before use. The handshake inputs (mac_ready,
+mac_burst_valid, s_axi_bready and s_axi_rready) also reach, through one gate,
+the few flops that must change at the edge of their transfer. Budgets count from the mean
 clock arrival at the registers. Inputs are driven by a BUFx2_ASAP7_75t_L and
 outputs carry 5 fF.
 
@@ -80,10 +82,11 @@ edge at which mac_burst_valid and mac_burst_ready are both high, and
 mac_burst_count gives the burst's codewords (1 to 255). A descriptor with count
 0 is taken and has no effect.
 
-mac_burst_ready is high when the core is out of reset, CTRL.enable is 1, no
-burst is in progress and the loader can queue another burst. A burst is in
-progress from its descriptor until its last LLR has been received, or until its
-window closes with no candidate.
+mac_burst_ready is high when the core is out of reset, CTRL.enable is 1 and no
+burst is in progress. A burst is in progress from its descriptor until its
+last LLR has been received, or until its window closes with no candidate. A
+burst found in its window then waits in the aligner until the loader takes it,
+so a descriptor for the next burst can be taken at once.
 
 The search window opens WINDOW.delay valid words after the descriptor is taken
 and lasts WINDOW.length valid words. The first valid word after the edge that
@@ -231,9 +234,10 @@ IRQ_STATUS.
 
 In mode shift (scan_en = 1) both clocks run at 10 ns. scan_in[14:0] and
 scan_out[14:0] belong to the 15 chains on clk, and scan_in[15] and scan_out[15]
-to the chain on axi_clk. The scan ports carry an input delay of 2 ns and an
-output delay of 2 ns against their chain's clock. In mode func scan_en is 0 and
-scan_out is not used.
+to the chain on axi_clk. Every data port, the scan ports included, carries an
+input or output delay of 2 ns against its clock in this mode. In mode func
+scan_en and every scan_in bit are held at 0 by the chip, and scan_out is not
+used.
 
 8. Order where requests meet
 ============================

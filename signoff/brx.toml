@@ -28,6 +28,16 @@ name = "shift"
 sdc  = ["constraints/brx_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets in mode shift, set in the interface specification
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------
 

@@ -41,7 +41,7 @@ module brx_loader (
     output reg          load_request,
     output reg          load_bank,
     output reg  [7:0]   load_address,
-    output reg  [767:0] load_data,
+    output wire [767:0] load_data,
     input  wire         load_grant,
     input  wire [1:0]   load_bank_busy,
 
@@ -72,8 +72,7 @@ module brx_loader (
     localparam [23:0] WORD_LLRS        = 24'd96;
     localparam [23:0] DROP_DISTANCE    = 24'd23808;
     localparam [23:0] OVERWRITE_MARGIN = 24'd24480;
-    localparam [7:0]  HALF_WORDS       = 8'd138;
-    localparam [2:0]  FIRST_POINTER    = 3'd4;
+    localparam [6:0]  COLUMNS          = 7'd69;
 
     integer element;
 
@@ -87,6 +86,8 @@ module brx_loader (
     reg  [23:0] codeword_start;
     reg  [7:0]  codeword_word;
     reg  [6:0]  offset;
+    reg  [1:0]  lead;
+    reg  [4:0]  fine_shift;
     reg         second;
     reg  [2:0]  limit;
     reg         early_termination;
@@ -153,6 +154,8 @@ module brx_loader (
             codeword_start    <= 24'd0;
             codeword_word     <= 8'd0;
             offset            <= 7'd0;
+            lead              <= 2'd0;
+            fine_shift        <= 5'd0;
             second            <= 1'b0;
             limit             <= 3'd0;
             early_termination <= 1'b0;
@@ -163,6 +166,9 @@ module brx_loader (
             codeword_start    <= burst_position;
             codeword_word     <= burst_word;
             offset            <= burst_offset;
+            // offset = 32 lead - fine_shift
+            lead              <= burst_offset[6:5] + {1'b0, burst_offset[4:0] != 5'd0};
+            fine_shift        <= 5'd0 - burst_offset[4:0];
             second            <= burst_second;
             limit             <= burst_limit;
             early_termination <= burst_early_termination;
@@ -240,68 +246,78 @@ module brx_loader (
     // Buffer reads
     // ------------------------------------------------------------------------
 
-    // Staging has one bank of chunks for even and one for odd columns, so a
-    // column fills while the previous one waits for free posterior cycles. A
-    // window that opens a column needs that column's staging bank free.
+    // A buffer word is placed as three chunks of 32 LLRs, one a cycle. The
+    // first word of a codeword places 3 - lead chunks, and a codeword with an
+    // offset reads one word more, which places lead chunks.
+
+    // Each staging bank holds one column, even columns in bank 0. A word
+    // that opens a column needs that column's bank free, and a word that
+    // closes one holds the bank from its grant on.
     reg  [1:0]  bank_flushing;
     reg  [1:0]  bank_closing;
 
-    reg  [7:0]  read_word;
     reg  [23:0] ready_position;
     reg  [7:0]  reads_left;
-    reg         read_skip;
-    reg  [2:0]  issue_pointer;
-    reg  [6:0]  issue_column;
+    reg         read_first;
+    reg  [2:0]  issue_chunk;
+    reg         issue_bank;
+    reg  [3:0]  zeros_left;
+    reg  [1:0]  tag_valid;
+
+    wire [1:0]  skip_low     = read_first ? lead : 2'd0;
+    wire [1:0]  keep_high    = (reads_left == 8'd1) && (lead != 2'd0) ? lead : 2'd3;
+    wire [2:0]  issue_keep   = {keep_high > 2'd2 && skip_low < 2'd3, keep_high > 2'd1 && skip_low < 2'd2, skip_low == 2'd0};
+    wire [1:0]  issue_count  = keep_high - skip_low;
+    wire [3:0]  issue_end    = {1'b0, issue_chunk} + {2'd0, issue_count};
+    wire        issue_closes = issue_end[3];
+    wire        opens_own    = (issue_chunk == 3'd0) & (issue_count != 2'd0);
+    wire        opens_next   = issue_end > 4'd8;
 
     wire [23:0] ready_margin = written_position - ready_position;
     wire        word_written = ~ready_margin[23];
-    wire        issue_window = ~read_skip;
-    wire        issue_closes = issue_window & (issue_pointer >= 3'd5);
-    wire        opens_own    = issue_window & (issue_pointer == 3'd0);
-    wire        opens_next   = issue_window & (issue_pointer >= 3'd6);
-    wire        own_bank     = issue_column[0];
     wire [1:0]  bank_taken   = bank_flushing | bank_closing;
-    wire        bank_room    = ~(opens_own & bank_taken[own_bank]) & ~(opens_next & bank_taken[~own_bank]);
-    wire        want_read    = (state == STATE_LOAD) & (reads_left != 8'd0) & word_written & bank_room;
+    wire        bank_room    = ~(opens_own & bank_taken[issue_bank]) & ~(opens_next & bank_taken[~issue_bank]);
+    // Words are granted three cycles apart, and a word's data arrives three
+    // cycles after want_read, behind the last zero chunk.
+    wire        read_spaced  = ~tag_valid[0];
+    wire        zeros_placed = zeros_left <= 4'd3;
+    wire        want_read    = (state == STATE_LOAD) & (reads_left != 8'd0) & word_written & bank_room & read_spaced & zeros_placed;
     wire        read_granted = read_request & read_grant;
 
     always @(posedge clk) begin
         if (reset) begin
             read_request <= 1'b0;
-            read_address <= 8'd0;
         end else if (read_request) begin
             if (read_grant)
                 read_request <= 1'b0;
         end else if (want_read) begin
             read_request <= 1'b1;
-            read_address <= read_word;
         end
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            read_word      <= 8'd0;
+            read_address   <= 8'd0;
             ready_position <= 24'd0;
             reads_left     <= 8'd0;
-            read_skip      <= 1'b0;
-            issue_pointer  <= FIRST_POINTER;
-            issue_column   <= 7'd1;
+            read_first     <= 1'b0;
+            issue_chunk    <= 3'd4;
+            issue_bank     <= 1'b1;
         end else if (load_start) begin
-            read_word      <= codeword_word;
+            read_address   <= codeword_word;
             ready_position <= codeword_start - {17'd0, offset} + WORD_LLRS;
             reads_left     <= CODEWORD_WORDS + {7'd0, offset != 7'd0};
-            read_skip      <= offset != 7'd0;
-            issue_pointer  <= FIRST_POINTER;
-            issue_column   <= 7'd1;
+            read_first     <= 1'b1;
+            issue_chunk    <= 3'd4;
+            issue_bank     <= 1'b1;
         end else if (read_granted) begin
-            read_word      <= read_word + 8'd1;
+            read_address   <= read_address + 8'd1;
             ready_position <= ready_position + WORD_LLRS;
             reads_left     <= reads_left - 8'd1;
-            read_skip      <= 1'b0;
-            if (issue_window)
-                issue_pointer <= issue_pointer + 3'd3;
+            read_first     <= 1'b0;
+            issue_chunk    <= issue_end[2:0];
             if (issue_closes)
-                issue_column <= issue_column + 7'd1;
+                issue_bank <= ~issue_bank;
         end
     end
 
@@ -313,88 +329,94 @@ module brx_loader (
     end
 
     // Read tags, in step with the two-cycle buffer latency
-    reg  [1:0]  tag_valid;
-    reg  [1:0]  tag_window;
-    reg  [1:0]  tag_closes;
-    reg  [5:0]  tag_pointer;
-    reg  [13:0] tag_column;
+    reg  [5:0]  tag_keep;
 
     always @(posedge clk) begin
         if (reset) begin
-            tag_valid  <= 2'd0;
-            tag_window <= 2'd0;
-            tag_closes <= 2'd0;
-            tag_pointer <= 6'd0;
-            tag_column <= 14'd0;
+            tag_valid <= 2'd0;
+            tag_keep  <= 6'd0;
         end else begin
-            tag_valid   <= {tag_valid[0], read_granted};
-            tag_window  <= {tag_window[0], read_granted & issue_window};
-            tag_closes  <= {tag_closes[0], issue_closes};
-            tag_pointer <= {tag_pointer[2:0], issue_pointer};
-            tag_column  <= {tag_column[6:0], issue_column};
+            tag_valid <= {tag_valid[0], read_granted};
+            tag_keep  <= {tag_keep[2:0], issue_keep};
         end
     end
 
     // ------------------------------------------------------------------------
-    // Window shift, coarse then fine
+    // Chunk stream and fine shift
     // ------------------------------------------------------------------------
 
-    wire        data_valid = tag_valid[1];
-    wire        gated_word_clk;
+    // Chunk 0 is taken from the buffer's read register in its first cycle,
+    // and chunks 1 and 2 from a copy, because the read register is only
+    // valid in that cycle.
+    wire         word_arrives = tag_valid[1];
+    wire         word_clk;
+    reg  [255:0] word_rest;
+    reg  [1:0]   rest_phase;
+    reg  [1:0]   rest_keep;
 
     brx_clock_gate u_gate_word (
         .clk       (clk),
-        .enable    (data_valid),
+        .enable    (word_arrives),
         .scan_en   (scan_en),
-        .gated_clk (gated_word_clk)
+        .gated_clk (word_clk)
     );
 
-    reg  [383:0] previous_word;
-    reg  [411:0] coarse_data;
-    reg          coarse_valid;
-    reg          coarse_closes;
-    reg  [2:0]   coarse_pointer;
-    reg  [6:0]   coarse_column;
-
-    wire [383:0] low_word = (offset == 7'd0) ? read_data : previous_word;
-    wire [767:0] joined   = {read_data, low_word};
-    wire [767:0] coarse   = joined >> {offset[6:3], 5'd0};
-
-    always @(posedge gated_word_clk) begin
-        previous_word <= read_data;
-        coarse_data   <= coarse[411:0];
+    always @(posedge word_clk) begin
+        word_rest <= read_data[383:128];
     end
 
     always @(posedge clk) begin
         if (reset) begin
-            coarse_valid   <= 1'b0;
-            coarse_closes  <= 1'b0;
-            coarse_pointer <= 3'd0;
-            coarse_column  <= 7'd0;
+            rest_phase <= 2'd0;
+            rest_keep  <= 2'd0;
+        end else if (word_arrives) begin
+            rest_phase <= 2'b01;
+            rest_keep  <= tag_keep[5:4];
         end else begin
-            coarse_valid   <= data_valid & tag_window[1];
-            coarse_closes  <= tag_closes[1];
-            coarse_pointer <= tag_pointer[5:3];
-            coarse_column  <= tag_column[13:7];
+            rest_phase <= {rest_phase[0], 1'b0};
         end
     end
 
-    // The fine shift feeds the staging chunks directly
-    wire [411:0] fine           = coarse_data >> {offset[2:0], 2'b00};
-    wire [383:0] window_data    = fine[383:0];
-    wire         window_valid   = coarse_valid;
-    wire         window_closes  = coarse_closes;
-    wire [2:0]   window_pointer = coarse_pointer;
-    wire [6:0]   window_column  = coarse_column;
-    wire         placed_close   = window_valid & window_closes;
+    wire         chunk_active = word_arrives | (|rest_phase);
+    wire [127:0] chunk_data   = word_arrives  ? read_data[127:0]
+                              : rest_phase[0] ? word_rest[127:0]
+                              : word_rest[255:128];
+    wire         chunk_keep   = word_arrives  ? tag_keep[3]
+                              : rest_phase[0] ? rest_keep[0]
+                              : rest_keep[1];
+
+    // The previous chunk supplies the low LLRs of every placed chunk
+    wire         previous_clk;
+    reg  [127:0] previous_chunk;
+
+    brx_clock_gate u_gate_previous (
+        .clk       (clk),
+        .enable    (chunk_active),
+        .scan_en   (scan_en),
+        .gated_clk (previous_clk)
+    );
+
+    always @(posedge previous_clk) begin
+        previous_chunk <= chunk_data;
+    end
+
+    // Fine shift
+    wire [255:0] chunk_pair   = {chunk_data, previous_chunk} << {fine_shift, 2'b00};
+
+    wire         zero_place   = zeros_left != 4'd0;
+    wire         place_valid  = zero_place | (chunk_active & chunk_keep);
+    wire [127:0] place_data   = zero_place ? 128'd0 : chunk_pair[255:128];
 
     // ------------------------------------------------------------------------
     // Column staging
     // ------------------------------------------------------------------------
 
-    // Chunk s of a bank holds column elements 32s .. 32s + 31. Window chunk i
-    // lands in chunk (pointer + i) mod 8, and the chunks below the pointer
-    // belong to the next column, which is in the other bank.
+    // Chunk s of a bank holds column elements 32s .. 32s + 31. Column 0 and
+    // the first half of column 1 are punctured, so every codeword starts
+    // with twelve zero chunks.
+    reg  [2:0]    place_chunk;
+    reg  [6:0]    place_column;
+    wire          place_closes = place_valid & (place_chunk == 3'd7);
     wire [2047:0] staging;
 
     genvar bank;
@@ -403,36 +425,42 @@ module brx_loader (
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
             for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : g_chunk
-                localparam [2:0] POSITION = chunk;
-                localparam       PARITY   = bank;
-
-                wire [2:0]   distance    = POSITION - window_pointer;
-                wire         chunk_bank  = window_column[0] ^ (POSITION < window_pointer);
-                wire         write_chunk = window_valid & (distance <= 3'd2) & (chunk_bank == PARITY);
-                wire         clear_chunk = load_start & (bank == 0 || chunk < 4);
-                wire [127:0] chunk_data  = distance[1] ? window_data[383:256] : distance[0] ? window_data[255:128] : window_data[127:0];
+                wire         write_chunk = place_valid & (place_column[0] == bank) & (place_chunk == chunk);
                 wire         gated_chunk_clk;
                 reg  [127:0] chunk_value;
 
                 brx_clock_gate u_gate_chunk (
                     .clk       (clk),
-                    .enable    (write_chunk | clear_chunk),
+                    .enable    (write_chunk),
                     .scan_en   (scan_en),
                     .gated_clk (gated_chunk_clk)
                 );
 
-                // Column 0 and the first half of column 1 are punctured
                 always @(posedge gated_chunk_clk) begin
-                    if (clear_chunk)
-                        chunk_value <= 128'd0;
-                    else
-                        chunk_value <= chunk_data;
+                    chunk_value <= place_data;
                 end
 
                 assign staging[1024 * bank + 128 * chunk +: 128] = chunk_value;
             end
         end
     endgenerate
+
+    // The zeros are placed as soon as the staging is free, after reset and
+    // after each load, so that they are ready before the next load starts.
+    always @(posedge clk) begin
+        if (reset || done_now) begin
+            zeros_left   <= 4'd12;
+            place_chunk  <= 3'd0;
+            place_column <= 7'd0;
+        end else begin
+            if (zero_place)
+                zeros_left <= zeros_left - 4'd1;
+            if (place_valid)
+                place_chunk <= place_chunk + 3'd1;
+            if (place_closes)
+                place_column <= place_column + 7'd1;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Half-word writes
@@ -455,27 +483,31 @@ module brx_loader (
     reg  [1:0]  next_half;
     reg  [6:0]  flush_column_0;
     reg  [6:0]  flush_column_1;
-    reg  [7:0]  halves_granted;
 
     // A half word is requested only for a bank that the decoder leaves free in
     // the next cycle, so the request is granted when it reaches the store.
     wire [1:0]  candidate    = bank_flushing & ~load_bank_busy;
     wire        load_granted = load_request & load_grant;
     wire        request_open = ~load_request | load_grant;
-    wire        take         = request_open & (|candidate);
+    wire        take         = (state == STATE_LOAD) & request_open & (|candidate);
     wire        take_bank    = ~candidate[0];
     wire        take_half    = next_half[take_bank];
     wire [6:0]  take_column  = take_bank ? flush_column_1 : flush_column_0;
 
-    assign load_finished = load_granted & (halves_granted == HALF_WORDS - 8'd1);
+    // The last grant is the one that leaves no column to place or take
+    assign load_finished = load_granted & (place_column == COLUMNS) & (bank_flushing == 2'b00);
 
+    // The half word is held at four bits an LLR and sign-extended on the way
+    // out. It is held inverted, because the kit's flops have only an inverted
+    // output, and the take mux and the output then need no inverters.
     reg  [1023:0] take_staging;
-    reg  [767:0]  take_data;
+    reg  [511:0]  take_data;
+    reg  [511:0]  load_value_n;
 
     always @* begin
         take_staging = take_bank ? staging[2047:1024] : staging[1023:0];
         for (element = 0; element < 128; element = element + 1)
-            take_data[6 * element +: 6] = {{2{take_staging[8 * element + 4 * take_half + 3]}}, take_staging[8 * element + 4 * take_half +: 4]};
+            take_data[4 * element +: 4] = take_staging[8 * element + 4 * take_half +: 4];
     end
 
     wire gated_request_clk;
@@ -488,8 +520,16 @@ module brx_loader (
     );
 
     always @(posedge gated_request_clk) begin
-        load_data <= take_data;
+        load_value_n <= ~take_data;
     end
+
+    genvar lane;
+
+    generate
+        for (lane = 0; lane < 128; lane = lane + 1) begin : g_extend
+            assign load_data[6 * lane +: 6] = ~{{2{load_value_n[4 * lane + 3]}}, load_value_n[4 * lane +: 4]};
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset) begin
@@ -514,30 +554,21 @@ module brx_loader (
             next_half      <= 2'b00;
             flush_column_0 <= 7'd0;
             flush_column_1 <= 7'd0;
-            halves_granted <= 8'd0;
-        end else if (load_start) begin
-            bank_flushing  <= 2'b01;
-            bank_closing   <= 2'b00;
-            next_half      <= 2'b00;
-            flush_column_0 <= 7'd0;
-            halves_granted <= 8'd0;
         end else begin
-            if (load_granted)
-                halves_granted <= halves_granted + 8'd1;
             if (take) begin
                 next_half[take_bank] <= ~take_half;
                 if (take_half)
                     bank_flushing[take_bank] <= 1'b0;
             end
             if (read_granted && issue_closes)
-                bank_closing[own_bank] <= 1'b1;
-            if (placed_close) begin
-                bank_closing[window_column[0]]  <= 1'b0;
-                bank_flushing[window_column[0]] <= 1'b1;
-                if (window_column[0])
-                    flush_column_1 <= window_column;
+                bank_closing[issue_bank] <= 1'b1;
+            if (place_closes) begin
+                bank_closing[place_column[0]]  <= 1'b0;
+                bank_flushing[place_column[0]] <= 1'b1;
+                if (place_column[0])
+                    flush_column_1 <= place_column;
                 else
-                    flush_column_0 <= window_column;
+                    flush_column_0 <= place_column;
             end
         end
     end

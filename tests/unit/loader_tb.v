@@ -445,14 +445,25 @@ module loader_tb;
     endtask
 
     // Sends a burst once the stream is near its start, as the aligner would.
-    task stream_burst;
-        input [7:0] count;
+    // An offset of -1 leaves the LLR offset in the buffer word random.
+    task stream_burst_at;
+        input [7:0]   count;
+        input integer offset;
         begin
             next_start = next_start + 300 + $urandom % 3000;
+            if (offset >= 0)
+                next_start = next_start - next_start % 96 + offset;
             while (written_real + 1500 < next_start)
                 @(negedge clk);
             send_burst(1'b0, count, next_start);
             next_start = next_start + CODEWORD_LLRS * count;
+        end
+    endtask
+
+    task stream_burst;
+        input [7:0] count;
+        begin
+            stream_burst_at(count, -1);
         end
     endtask
 
@@ -464,6 +475,21 @@ module loader_tb;
     endtask
 
     integer seed_value;
+    integer edge_index;
+    integer edge_offsets [0:9];
+
+    initial begin
+        edge_offsets[0] = 0;
+        edge_offsets[1] = 1;
+        edge_offsets[2] = 31;
+        edge_offsets[3] = 32;
+        edge_offsets[4] = 33;
+        edge_offsets[5] = 63;
+        edge_offsets[6] = 64;
+        edge_offsets[7] = 65;
+        edge_offsets[8] = 94;
+        edge_offsets[9] = 95;
+    end
 
     initial begin
         if (!$value$plusargs("seed=%d", seed_value))
@@ -487,6 +513,13 @@ module loader_tb;
         stream_burst(2);
         wait_idle;
         $display("normal: %0d codewords loaded, %0d grants withheld", loads_checked, grants_withheld);
+
+        // Offsets at the chunk edges, where a codeword starts in another
+        // chunk of its first word and the last word holds one to three chunks
+        for (edge_index = 0; edge_index < 10; edge_index = edge_index + 1)
+            stream_burst_at(1, edge_offsets[edge_index]);
+        wait_idle;
+        $display("offsets: %0d codewords loaded in all", loads_checked);
 
         // No slot and a stopped packer force drops and merged entries
         slots_blocked = 1'b1;

@@ -26,6 +26,75 @@ module brx_syndrome (
     // last column are counted first and the weight is ready early.
     localparam [3:0] START_LAYER  = 4'd10;
 
+    // ------------------------------------------------------------------------
+    // Counted rows
+    // ------------------------------------------------------------------------
+
+    // Layers with a column-0 block count no row. A layer with a column-1
+    // block counts a row when the element it checks lies in the sent upper
+    // half. The figures are those of the base matrix, and the assertion
+    // below holds them to the ROM's counted_rows.
+    localparam [11:0] COLUMN_0_LAYERS = 12'b0101_0000_0100;
+    localparam [11:0] COLUMN_1_LAYERS = 12'b1010_0001_0000;
+    localparam [95:0] COLUMN_1_SHIFTS = {8'd182, 8'd0, 8'd57, 8'd0, 8'd0, 8'd0,
+                                         8'd0,   8'd43, 8'd0, 8'd0, 8'd0, 8'd0};
+
+    function counted_row;
+        input integer layer;
+        input integer row;
+        integer       element;
+        begin
+            element     = (row + {24'd0, COLUMN_1_SHIFTS[8 * layer +: 8]}) % 256;
+            counted_row = ~COLUMN_0_LAYERS[layer] & (~COLUMN_1_LAYERS[layer] | (element >= 128));
+        end
+    endfunction
+
+    function [11:0] row_layers;
+        input integer row;
+        integer       layer;
+        begin
+            for (layer = 0; layer < 12; layer = layer + 1)
+                row_layers[layer] = counted_row(layer, row);
+        end
+    endfunction
+
+    function integer layer_total;
+        input [11:0] layers;
+        integer      layer;
+        begin
+            layer_total = 0;
+            for (layer = 0; layer < 12; layer = layer + 1)
+                layer_total = layer_total + layers[layer];
+        end
+    endfunction
+
+    // Lowest row with the same counted layers, whose gate the row shares
+    function integer first_row;
+        input integer row;
+        integer       other;
+        begin
+            first_row = row;
+            for (other = row - 1; other >= 0; other = other - 1) begin
+                if (row_layers(other) == row_layers(row))
+                    first_row = other;
+            end
+        end
+    endfunction
+
+    function [3071:0] counted_table;
+        input integer unused;
+        integer       layer;
+        integer       row;
+        begin
+            for (layer = 0; layer < 12; layer = layer + 1) begin
+                for (row = 0; row < 256; row = row + 1)
+                    counted_table[256 * layer + row] = counted_row(layer, row);
+            end
+        end
+    endfunction
+
+    localparam [3071:0] COUNTED_ROWS = counted_table(0);
+
     // Every layer's last column lies in the dual-diagonal parity part
     function [6:0] closing_column;
         input [3:0] layer;
@@ -175,19 +244,17 @@ module brx_syndrome (
     reg [7:0] held_shift [0:3];
     reg       held_pending;
 
-    always @(posedge clk) begin
-        if (column_closed) begin
-            held_column   <= fill_column;
-            held_used     <= {rom_count > 3'd3, rom_count > 3'd2, rom_count > 3'd1, rom_count > 3'd0};
-            held_layer[0] <= rom_layer_0;
-            held_layer[1] <= rom_layer_1;
-            held_layer[2] <= rom_layer_2;
-            held_layer[3] <= rom_layer_3;
-            held_shift[0] <= rom_shift_0;
-            held_shift[1] <= rom_shift_1;
-            held_shift[2] <= rom_shift_2;
-            held_shift[3] <= rom_shift_3;
-        end
+    always @(posedge held_clk) begin
+        held_column   <= fill_column;
+        held_used     <= {rom_count > 3'd3, rom_count > 3'd2, rom_count > 3'd1, rom_count > 3'd0};
+        held_layer[0] <= rom_layer_0;
+        held_layer[1] <= rom_layer_1;
+        held_layer[2] <= rom_layer_2;
+        held_layer[3] <= rom_layer_3;
+        held_shift[0] <= rom_shift_0;
+        held_shift[1] <= rom_shift_1;
+        held_shift[2] <= rom_shift_2;
+        held_shift[3] <= rom_shift_3;
     end
 
     // ------------------------------------------------------------------------
@@ -195,7 +262,7 @@ module brx_syndrome (
     // ------------------------------------------------------------------------
 
     // A revolution always runs its 12 steps, also when a restart squashes
-    // it, to keep the ring in step with the layer count.
+    // it, to keep the rings in step with the layer count.
     reg       issue_active;
     reg [3:0] issue_step;
     reg [3:0] issue_layer;
@@ -344,30 +411,70 @@ module brx_syndrome (
     end
 
     // ------------------------------------------------------------------------
-    // Syndrome ring
+    // Syndrome rings
     // ------------------------------------------------------------------------
 
-    // Twelve 256-bit layer registers shift as a ring, one step per cycle of a
-    // revolution. ring[11] holds the layer of the current step and ring[0]
-    // takes its updated value. No flop of the ring needs a select.
-    wire ring_clk;
+    // Each row position has a ring of its own that holds only the layers in
+    // which that row is counted, one register each. A ring shifts at the
+    // steps of its own layers, so rows with the same layers share a gate.
+    wire [255:0] ring_clk;
+    wire [255:0] ring_head;
+    wire [255:0] ring_counting;
+    wire [255:0] counted;
+    genvar       row;
 
-    brx_clock_gate u_ring_gate (
-        .clk       (clk),
-        .enable    (high_valid),
-        .scan_en   (scan_en),
-        .gated_clk (ring_clk)
-    );
+    generate
+        for (row = 0; row < 256; row = row + 1) begin : g_row
+            localparam [11:0]  LAYERS = row_layers(row);
+            localparam integer LENGTH = layer_total(LAYERS);
+            localparam integer LEADER = first_row(row);
 
-    reg  [255:0] ring [0:11];
-    wire [255:0] ring_update = high_match ? high_rotated : 256'd0;
-    wire [255:0] ring_base   = high_first ? 256'd0 : ring[11];
-    integer      stage;
+            if (LEADER == row) begin : g_gate
+                reg counting;
 
-    always @(posedge ring_clk) begin
-        ring[0] <= ring_base ^ ring_update;
-        for (stage = 1; stage < 12; stage = stage + 1)
-            ring[stage] <= ring[stage - 1];
+                brx_clock_gate u_ring_gate (
+                    .clk       (clk),
+                    .enable    (high_valid & LAYERS[high_layer]),
+                    .scan_en   (scan_en),
+                    .gated_clk (ring_clk[row])
+                );
+
+                always @(posedge clk) begin
+                    counting <= LAYERS[high_layer];
+                end
+
+                assign ring_counting[row] = counting;
+            end else begin : g_shared
+                assign ring_clk[row]      = 1'b0;
+                assign ring_counting[row] = 1'b0;
+            end
+
+            if (LENGTH > 0) begin : g_ring
+                reg [LENGTH - 1:0] stage;
+                integer            position;
+
+                wire tail = stage[LENGTH - 1] ^ ((LENGTH % 2) == 0);
+
+                // Odd stages hold the complement, so that every stage takes
+                // the inverted output of the one before without an inverter.
+                always @(posedge ring_clk[LEADER]) begin
+                    stage[0] <= (~high_first & tail) ^ (high_match & high_rotated[row]);
+                    for (position = 1; position < LENGTH; position = position + 1)
+                        stage[position] <= ~stage[position - 1];
+                end
+
+                assign ring_head[row] = stage[0];
+            end else begin : g_empty
+                assign ring_head[row] = 1'b0;
+            end
+
+            assign counted[row] = ring_head[row] & ring_counting[LEADER];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!reset)
+            assert (counted_rows == COUNTED_ROWS);
     end
 
     // ------------------------------------------------------------------------
@@ -375,7 +482,6 @@ module brx_syndrome (
     // ------------------------------------------------------------------------
 
     reg          count_valid;
-    reg  [3:0]   count_layer;
     reg          sixteen_valid;
     reg  [4:0]   sixteen_count [0:15];
     reg          group_valid;
@@ -384,9 +490,8 @@ module brx_syndrome (
     reg  [8:0]   total_sum;
     reg  [3:0]   layers_counted;
 
-    // A layer is counted once, from ring[0] just after its last column
-    wire [255:0] counted = ring[0] & counted_rows[{count_layer, 8'd0} +: 256];
-    integer      g;
+    // A layer is counted once, from the ring heads just after its last column
+    integer g;
 
     always @(posedge clk) begin
         if (reset | restart) begin
@@ -403,7 +508,6 @@ module brx_syndrome (
     end
 
     always @(posedge clk) begin
-        count_layer <= high_layer;
         for (g = 0; g < 16; g = g + 1)
             sixteen_count[g] <= count_16(counted[16 * g +: 16]);
         for (g = 0; g < 4; g = g + 1)

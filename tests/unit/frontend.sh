@@ -13,7 +13,7 @@ run_bench() {
     local bench=$1
     shift
     mkdir -p "$build/$bench"
-    verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --assert -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
         --top-module "$bench" -Mdir "$build/$bench" \
         "$root/tests/unit/$bench.v" "$@" > "$build/$bench/build.log" 2>&1 \
         || { cat "$build/$bench/build.log"; return 1; }

@@ -11,7 +11,7 @@ module brx_posterior_store (
     input  wire         read_enable,
     input  wire         read_bank,
     input  wire [7:0]   read_address,
-    output reg  [767:0] read_data,
+    output wire [767:0] read_data,
 
     input  wire         write_enable,
     input  wire         write_bank,
@@ -117,22 +117,23 @@ module brx_posterior_store (
     // Read register
     // ------------------------------------------------------------------------
 
-    reg read_pending;
-    reg read_bank_pending;
-
-    always @(posedge clk) begin
-        if (reset)
-            read_pending <= 1'b0;
-        else
-            read_pending <= read_enable;
-        read_bank_pending <= read_bank;
-    end
+    // The register loads in every cycle, because its value is used only in
+    // the cycle after a read and a hold would cost a mux for each bit. It
+    // holds the complement, so the inverted flop output drives the port.
+    // The bank select is kept as two skip flags, which lets the mux and the
+    // inversion map to one cell.
+    reg         skip_odd;
+    reg         skip_even;
+    reg [767:0] read_inverted;
 
     // E and O of each pair meet at this mux beside the macros
     always @(posedge clk) begin
-        if (read_pending)
-            read_data <= read_bank_pending ? odd_read_data : even_read_data;
+        skip_odd <= ~read_bank;
+        skip_even <= read_bank;
+        read_inverted <= ~(({768{skip_odd}} | odd_read_data) & ({768{skip_even}} | even_read_data));
     end
+
+    assign read_data = ~read_inverted;
 
     // ------------------------------------------------------------------------
     // Schedule check

@@ -16,7 +16,7 @@ module brx_q_buffer (
     input  wire         read_enable,
     input  wire         read_bank,
     input  wire [5:0]   read_address,
-    output reg  [767:0] read_data
+    output wire [767:0] read_data
 );
 
     // ------------------------------------------------------------------------
@@ -95,21 +95,22 @@ module brx_q_buffer (
     // Read register
     // ------------------------------------------------------------------------
 
-    reg read_pending;
-    reg read_bank_pending;
+    // The register loads in every cycle, because its value is used only in
+    // the cycle after a read and a hold would cost a mux for each bit. It
+    // holds the complement, so the inverted flop output drives the port.
+    // The bank select is kept as two skip flags, which lets the mux and the
+    // inversion map to one cell.
+    reg         skip_bank_1;
+    reg         skip_bank_0;
+    reg [767:0] read_inverted;
 
     always @(posedge clk) begin
-        if (reset)
-            read_pending <= 1'b0;
-        else
-            read_pending <= read_enable;
-        read_bank_pending <= read_bank;
+        skip_bank_1 <= ~read_bank;
+        skip_bank_0 <= read_bank;
+        read_inverted <= ~(({768{skip_bank_1}} | bank_1_read_data) & ({768{skip_bank_0}} | bank_0_read_data));
     end
 
-    always @(posedge clk) begin
-        if (read_pending)
-            read_data <= read_bank_pending ? bank_1_read_data : bank_0_read_data;
-    end
+    assign read_data = ~read_inverted;
 
     // ------------------------------------------------------------------------
     // Schedule check

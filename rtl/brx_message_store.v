@@ -11,7 +11,7 @@ module brx_message_store (
     input  wire         sign_read_enable,
     input  wire         sign_read_bank,
     input  wire [7:0]   sign_read_address,
-    output reg  [127:0] old_sign_early,
+    output wire [127:0] old_sign_early,
 
     input  wire         sign_write_enable,
     input  wire         sign_write_bank,
@@ -24,8 +24,8 @@ module brx_message_store (
     input  wire [127:0] writeout_data_0,
     input  wire [127:0] writeout_data_1,
     output reg          prefetch_shift,
-    output reg  [127:0] prefetch_word_0,
-    output reg  [127:0] prefetch_word_1
+    output wire [127:0] prefetch_word_0,
+    output wire [127:0] prefetch_word_1
 );
 
     // ------------------------------------------------------------------------
@@ -60,40 +60,35 @@ module brx_message_store (
         .read_data  (sign_1_read_data)
     );
 
-    // Sign read register and delay to t+3
-    reg         sign_pending;
+    // Sign read register and delay to t+3. Both load in every cycle,
+    // because each value is used in one cycle only, and the delay holds the
+    // complement, so the inverted flop outputs need no inverter.
     reg         sign_bank_pending;
-    reg         sign_delay_pending;
     reg [127:0] sign_read_data;
+    reg [127:0] old_sign_inverted;
 
     always @(posedge clk) begin
-        if (reset) begin
-            sign_pending       <= 1'b0;
-            sign_delay_pending <= 1'b0;
-        end else begin
-            sign_pending       <= sign_read_enable;
-            sign_delay_pending <= sign_pending;
-        end
         sign_bank_pending <= sign_read_bank;
+        sign_read_data    <= sign_bank_pending ? sign_1_read_data : sign_0_read_data;
+        old_sign_inverted <= ~sign_read_data;
     end
 
-    always @(posedge clk) begin
-        if (sign_pending)
-            sign_read_data <= sign_bank_pending ? sign_1_read_data : sign_0_read_data;
-        if (sign_delay_pending)
-            old_sign_early <= sign_read_data;
-    end
+    assign old_sign_early = ~old_sign_inverted;
 
     // ------------------------------------------------------------------------
     // Row-state banks
     // ------------------------------------------------------------------------
 
-    // Macro k holds the states of rows 2i + k, both at the same address
+    // Macro k holds the states of rows 2i + k, both at the same address, as
+    // complements. The write register and the prefetch register then load
+    // and drive the macro and the port straight from inverted flop outputs.
     reg          state_enable_pending;
     reg          state_write_pending;
     reg  [7:0]   state_address_pending;
     reg  [127:0] state_data_0;
     reg  [127:0] state_data_1;
+    reg  [127:0] prefetch_inverted_0;
+    reg  [127:0] prefetch_inverted_1;
     reg          prefetch_pending;
     wire [127:0] state_0_read_data;
     wire [127:0] state_1_read_data;
@@ -113,11 +108,11 @@ module brx_message_store (
         state_address_pending <= state_address;
     end
 
+    // The write register loads in every cycle, since the macro takes it only
+    // in the cycle after a write entry.
     always @(posedge clk) begin
-        if (state_write) begin
-            state_data_0 <= writeout_data_0;
-            state_data_1 <= writeout_data_1;
-        end
+        state_data_0 <= writeout_data_0;
+        state_data_1 <= writeout_data_1;
     end
 
     brx_sram_256x128 u_state_0 (
@@ -125,7 +120,7 @@ module brx_message_store (
         .enable     (state_enable_pending),
         .write      (state_write_pending),
         .address    (state_address_pending),
-        .write_data (state_data_0),
+        .write_data (~state_data_0),
         .read_data  (state_0_read_data)
     );
 
@@ -134,17 +129,19 @@ module brx_message_store (
         .enable     (state_enable_pending),
         .write      (state_write_pending),
         .address    (state_address_pending),
-        .write_data (state_data_1),
+        .write_data (~state_data_1),
         .read_data  (state_1_read_data)
     );
 
-    // Prefetch register, shifted into D at the end of c+3
+    // Prefetch register, shifted into D at the end of c+3. It loads in
+    // every cycle, as D takes it only in the cycle after a read.
     always @(posedge clk) begin
-        if (prefetch_pending) begin
-            prefetch_word_0 <= state_0_read_data;
-            prefetch_word_1 <= state_1_read_data;
-        end
+        prefetch_inverted_0 <= state_0_read_data;
+        prefetch_inverted_1 <= state_1_read_data;
     end
+
+    assign prefetch_word_0 = ~prefetch_inverted_0;
+    assign prefetch_word_1 = ~prefetch_inverted_1;
 
     // ------------------------------------------------------------------------
     // Schedule checks

@@ -100,7 +100,8 @@ reset or a change of the registers.
 ================
 
 A beat is transferred at a clk edge at which mac_valid and mac_ready are both
-high. mac_data, mac_last and mac_status hold their values while mac_valid is
+high. mac_valid, mac_last and mac_status are 0 from the first cycle of the core
+reset until the first beat, and mac_data is not defined while mac_valid is low. mac_data, mac_last and mac_status hold their values while mac_valid is
 high and mac_ready low. mac_ready may fall in any cycle, also for a single
 cycle and on a mac_last beat, and no beat is lost or repeated.
 

@@ -64,10 +64,6 @@ module brx_output_packer (
     reg [2:0] current_iterations;
     reg       current_converged;
     reg       current_backlog;
-    reg [6:0] read_half;
-
-    wire read_odd   = read_half[0];
-    wire read_final = read_half == REGION_WORDS - 7'd1;
 
     // ------------------------------------------------------------------------
     // Entry FIFO
@@ -135,94 +131,152 @@ module brx_output_packer (
     wire [5:0] done_head = done_memory[done_read_pointer];
 
     // ------------------------------------------------------------------------
-    // Output queue
+    // Output buffer reads
     // ------------------------------------------------------------------------
 
-    reg [127:0] queue_data   [0:3];
-    reg         queue_last   [0:3];
-    reg [15:0]  queue_status [0:3];
-    reg [1:0]   queue_read_pointer;
-    reg [1:0]   queue_write_pointer;
-    reg [2:0]   queue_fill;
-    reg         head_used;
-    reg [2:0]   queue_reserved;
+    // Buffer word 2j holds the even elements of output words 2j and 2j + 1,
+    // buffer word 2j + 1 their odd elements. Reads run ahead of the MAC
+    // without a queue. A word that finds the output register still full is
+    // read again, from the first buffer word of its pair.
+    reg  [6:0]   read_word;
+    reg  [7:0]   read_address;
+    reg  [6:0]   send_word;
+    wire [127:0] buffer_read_data;
+    wire         replay;
 
-    // queue_fill still counts the entry moved into the output register at
-    // the last edge (head_used). The free count below is conservative.
-    wire [2:0] queue_free = 3'd4 - queue_fill - queue_reserved;
+    wire read_request = (engine_state == ENGINE_WORDS) & (read_word != REGION_WORDS);
 
-    reg         push_beat;
-    reg         push_pair;
-    reg [15:0]  beat_status;
-    reg [127:0] pair_even;
-    reg [127:0] pair_odd;
-    reg         pair_last;
-    reg [15:0]  pair_status;
+    // Decoder writes take the macro, the packer reads in the other cycles
+    wire read_grant = read_request & ~out_write_enable;
 
-    wire [1:0] write_next = queue_write_pointer + 2'd1;
+    brx_sram_256x128 u_buffer (
+        .clk        (clk),
+        .enable     (out_write_enable | read_request),
+        .write      (out_write_enable),
+        .address    (out_write_enable ? out_write_address : read_address),
+        .write_data (out_write_data),
+        .read_data  (buffer_read_data)
+    );
+
+    wire [6:0] replay_word    = {send_word[6:1], 1'b0};
+    wire [7:0] replay_address = {1'b0, replay_word} + (current_region ? {1'b0, REGION_WORDS} : 8'd0);
 
     always @(posedge clk) begin
-        if (push_beat) begin
-            queue_data[queue_write_pointer]   <= 128'd0;
-            queue_last[queue_write_pointer]   <= 1'b1;
-            queue_status[queue_write_pointer] <= beat_status;
-        end
-        if (push_pair) begin
-            queue_data[queue_write_pointer]   <= pair_even;
-            queue_last[queue_write_pointer]   <= 1'b0;
-            queue_status[queue_write_pointer] <= 16'd0;
-            queue_data[write_next]            <= pair_odd;
-            queue_last[write_next]            <= pair_last;
-            queue_status[write_next]          <= pair_status;
+        if (done_pop) begin
+            read_word    <= 7'd0;
+            read_address <= done_head[0] ? {1'b0, REGION_WORDS} : 8'd0;
+        end else if (replay) begin
+            read_word    <= replay_word;
+            read_address <= replay_address;
+        end else if (read_grant) begin
+            read_word    <= read_word + 7'd1;
+            read_address <= read_address + 8'd1;
         end
     end
 
-    wire [2:0] queue_pushed = push_pair ? 3'd2 : {2'd0, push_beat};
+    reg         fetch_valid;
+    reg  [6:0]  fetch_word;
+    reg         return_valid;
+    reg  [6:0]  return_word;
+    reg [127:0] return_data;
 
     always @(posedge clk) begin
         if (reset) begin
-            queue_read_pointer  <= 2'd0;
-            queue_write_pointer <= 2'd0;
-            queue_fill          <= 3'd0;
+            fetch_valid  <= 1'b0;
+            return_valid <= 1'b0;
         end else begin
-            queue_read_pointer  <= queue_read_pointer + {1'b0, head_used};
-            queue_write_pointer <= queue_write_pointer + queue_pushed[1:0];
-            queue_fill          <= queue_fill - {2'd0, head_used} + queue_pushed;
+            fetch_valid  <= read_grant & ~replay;
+            return_valid <= fetch_valid & ~replay;
         end
     end
+
+    always @(posedge clk) begin
+        fetch_word  <= read_word;
+        return_word <= fetch_word;
+        return_data <= buffer_read_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Element de-interleave
+    // ------------------------------------------------------------------------
+
+    reg [127:0] half_even;
+    reg [63:0]  half_odd_upper;
+    reg         upper_valid;
+    reg [5:0]   upper_pair;
+
+    wire even_return = return_valid & ~return_word[0];
+    wire odd_return  = return_valid & return_word[0];
+
+    always @(posedge clk) begin
+        if (even_return)
+            half_even <= return_data;
+        half_odd_upper <= return_data[127:64];
+        upper_pair     <= return_word[6:1];
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            upper_valid <= 1'b0;
+        else
+            upper_valid <= odd_return & ~replay;
+    end
+
+    // The lower word of a pair is ready as its odd half returns, the upper
+    // word one cycle later.
+    reg [127:0] word_lower;
+    reg [127:0] word_upper;
+    integer     j;
+
+    always @* begin
+        for (j = 0; j < 64; j = j + 1) begin
+            word_lower[2 * j]     = half_even[j];
+            word_lower[2 * j + 1] = return_data[j];
+            word_upper[2 * j]     = half_even[64 + j];
+            word_upper[2 * j + 1] = half_odd_upper[j];
+        end
+    end
+
+    wire       offer_valid = odd_return | upper_valid;
+    wire [6:0] offer_word  = upper_valid ? {upper_pair, 1'b1} : {return_word[6:1], 1'b0};
+    wire       offer_due   = offer_valid & (offer_word == send_word);
 
     // ------------------------------------------------------------------------
     // MAC output register
     // ------------------------------------------------------------------------
 
-    wire [1:0] head_index     = queue_read_pointer + {1'b0, head_used};
-    wire       head_available = queue_fill > {2'd0, head_used};
-
     // mac_ready selects the output register's next value directly, because a
-    // beat taken at an edge must be replaced at that same edge. Everything
-    // behind the output register follows the registered copy (head_used).
+    // beat taken at an edge must be replaced at that same edge.
     wire output_take = ~mac_valid | mac_ready;
+
+    wire word_send   = (engine_state == ENGINE_WORDS) & offer_due & output_take;
+    wire word_final  = send_word == REGION_WORDS - 7'd1;
+    wire beat_send   = (engine_state == ENGINE_BEATS) & output_take;
+
+    assign replay = (engine_state == ENGINE_WORDS) & offer_due & ~output_take;
+
+    wire [15:0] beat_status = {current_index, current_second, current_kind == KIND_MISSING,
+                               current_kind == KIND_DROPPED, 5'd0};
+    wire [15:0] word_status = {current_index, current_second, 2'b00, current_backlog, current_converged,
+                               current_iterations};
 
     always @(posedge clk) begin
         if (reset) begin
             mac_valid  <= 1'b0;
             mac_last   <= 1'b0;
             mac_status <= 16'd0;
-            head_used  <= 1'b0;
-        end else begin
-            head_used <= output_take & head_available;
-            if (output_take)
-                mac_valid <= head_available;
-            if (output_take & head_available) begin
-                mac_last   <= queue_last[head_index];
-                mac_status <= queue_status[head_index];
-            end
+        end else if (output_take) begin
+            mac_valid  <= word_send | beat_send;
+            mac_last   <= beat_send | (word_send & word_final);
+            mac_status <= beat_send ? beat_status : ((word_send & word_final) ? word_status : 16'd0);
         end
     end
 
     always @(posedge clk) begin
-        if (output_take & head_available)
-            mac_data <= queue_data[head_index];
+        if (beat_send)
+            mac_data <= 128'd0;
+        else if (word_send)
+            mac_data <= upper_valid ? word_upper : word_lower;
     end
 
     // ------------------------------------------------------------------------
@@ -265,108 +319,18 @@ module brx_output_packer (
     end
 
     // ------------------------------------------------------------------------
-    // Output buffer
-    // ------------------------------------------------------------------------
-
-    reg  [7:0]   read_address;
-    reg          read_pending;
-    wire [127:0] buffer_read_data;
-
-    // Decoder writes take the macro, the packer reads in the other cycles
-    wire read_grant = read_pending & ~out_write_enable;
-
-    brx_sram_256x128 u_buffer (
-        .clk        (clk),
-        .enable     (out_write_enable | read_pending),
-        .write      (out_write_enable),
-        .address    (out_write_enable ? out_write_address : read_address),
-        .write_data (out_write_data),
-        .read_data  (buffer_read_data)
-    );
-
-    reg         fetch_valid;
-    reg         fetch_odd;
-    reg         fetch_final;
-    reg         return_valid;
-    reg         return_odd;
-    reg         return_final;
-    reg [127:0] return_data;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            fetch_valid  <= 1'b0;
-            return_valid <= 1'b0;
-        end else begin
-            fetch_valid  <= read_grant;
-            return_valid <= fetch_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (read_grant) begin
-            fetch_odd   <= read_odd;
-            fetch_final <= read_final;
-        end
-        if (fetch_valid) begin
-            return_odd   <= fetch_odd;
-            return_final <= fetch_final;
-            return_data  <= buffer_read_data;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Element de-interleave
-    // ------------------------------------------------------------------------
-
-    reg [127:0] half_even;
-
-    always @(posedge clk) begin
-        if (return_valid & ~return_odd)
-            half_even <= return_data;
-    end
-
-    integer j;
-
-    always @* begin
-        for (j = 0; j < 64; j = j + 1) begin
-            pair_even[2 * j]     = half_even[j];
-            pair_even[2 * j + 1] = return_data[j];
-            pair_odd[2 * j]      = half_even[64 + j];
-            pair_odd[2 * j + 1]  = return_data[64 + j];
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Codeword engine
     // ------------------------------------------------------------------------
-
-    wire column_start = (engine_state == ENGINE_WORDS) & ~read_pending & (read_half != REGION_WORDS) &
-                        (queue_free >= 3'd2);
-
-    wire beat_send = (engine_state == ENGINE_BEATS) & (queue_free != 3'd0);
 
     assign entry_pop = (engine_state == ENGINE_IDLE) & entry_there;
     assign done_pop  = (engine_state == ENGINE_WAIT) & (done_fill != 2'd0);
 
-    always @* begin
-        push_beat   = beat_send;
-        beat_status = {current_index, current_second, current_kind == KIND_MISSING,
-                       current_kind == KIND_DROPPED, 5'd0};
-        push_pair   = return_valid & return_odd;
-        pair_last   = return_final;
-        pair_status = return_final ? {current_index, current_second, 2'b00, current_backlog,
-                                      current_converged, current_iterations} : 16'd0;
-    end
-
     always @(posedge clk) begin
         if (reset) begin
             engine_state   <= ENGINE_IDLE;
-            read_pending   <= 1'b0;
-            queue_reserved <= 3'd0;
             region_release <= 1'b0;
         end else begin
             region_release <= 1'b0;
-            queue_reserved <= queue_reserved + (column_start ? 3'd2 : 3'd0) - (push_pair ? 3'd2 : 3'd0);
 
             case (engine_state)
                 ENGINE_IDLE:
@@ -383,18 +347,13 @@ module brx_output_packer (
                     if (done_pop)
                         engine_state <= ENGINE_WORDS;
                 ENGINE_WORDS:
-                    if (push_pair & return_final) begin
+                    if (word_send & word_final) begin
                         engine_state   <= ENGINE_IDLE;
                         region_release <= 1'b1;
                     end
                 default:
                     engine_state <= ENGINE_IDLE;
             endcase
-
-            if (column_start)
-                read_pending <= 1'b1;
-            else if (read_grant & read_odd)
-                read_pending <= 1'b0;
         end
     end
 
@@ -414,14 +373,12 @@ module brx_output_packer (
             current_iterations <= done_head[3:1];
             current_converged  <= done_head[4];
             current_backlog    <= done_head[5];
-            read_half          <= 7'd0;
-            read_address       <= done_head[0] ? {1'b0, REGION_WORDS} : 8'd0;
-        end else if (read_grant) begin
-            read_half    <= read_half + 7'd1;
-            read_address <= read_address + 8'd1;
+            send_word          <= 7'd0;
+        end else if (word_send) begin
+            send_word <= send_word + 7'd1;
         end
 
-        if (push_pair & return_final)
+        if (word_send & word_final)
             release_region <= current_region;
     end
 

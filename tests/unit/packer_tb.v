@@ -122,7 +122,7 @@ module packer_tb;
         second_beats  = 0;
         for (n = 0; n < ENTRIES; n = n + 1) begin
             k = $unsigned($random(seed)) % 8;
-            scenario_kind[n]   = (k < 4) ? 2'd0 : ((k < 6) ? 2'd1 : 2'd2);
+            scenario_kind[n]   = ((k < 4) | (n == ENTRIES - 1)) ? 2'd0 : ((k < 6) ? 2'd1 : 2'd2);
             scenario_count[n]  = (scenario_kind[n] == 2'd0) ? 8'd1 : 8'd1 + ($unsigned($random(seed)) % 4);
             scenario_index[n]  = $unsigned($random(seed)) % 200;
             scenario_second[n] = (scenario_kind[n] != 2'd2) & $random(seed);
@@ -246,6 +246,10 @@ module packer_tb;
         end
     endtask
 
+    // The last codeword is written once every earlier beat has left, and is
+    // then sent with mac_ready held high.
+    reg steady_ready = 1'b0;
+
     initial begin
         @(negedge reset);
         while (decoded_written < decoded_total) begin
@@ -253,6 +257,11 @@ module packer_tb;
                 @(negedge clk);
             while (region_full == 2'b11)
                 @(negedge clk);
+            if (decoded_written == decoded_total - 1) begin
+                while (received < expect_total - WORDS)
+                    @(negedge clk);
+                steady_ready = 1'b1;
+            end
             region_choice = region_full[0] ? 1 : 0;
             region_full[region_choice] = 1'b1;
             for (pass = 0; pass < 2; pass = pass + 1) begin
@@ -290,10 +299,18 @@ module packer_tb;
     integer     ready_mode;
     reg         held = 1'b0;
     reg [144:0] held_beat;
+    integer     cycle = 0;
+    integer     steady_first = 0;
+    integer     steady_last  = 0;
+
+    always @(posedge clk)
+        cycle <= cycle + 1;
 
     always @(negedge clk) begin
         ready_mode = $unsigned($random(seed)) % 16;
-        if (ready_mode < 9)
+        if (steady_ready)
+            mac_ready = 1'b1;
+        else if (ready_mode < 9)
             mac_ready = 1'b1;
         else if (ready_mode < 15)
             mac_ready = 1'b0;
@@ -310,6 +327,10 @@ module packer_tb;
             held      <= mac_valid & !mac_ready;
             held_beat <= {mac_data, mac_last, mac_status};
             if (mac_valid & mac_ready) begin
+                if (received == expect_total - WORDS)
+                    steady_first = cycle;
+                if (received == expect_total - 1)
+                    steady_last = cycle;
                 if (received >= expect_total) begin
                     failures = failures + 1;
                     $display("FAIL extra beat");
@@ -349,6 +370,10 @@ module packer_tb;
             $display("FAIL events %0d %0d %0d %0d %0d, expected %0d %0d %0d %0d %0d", events_decoded,
                      events_failed, events_dropped, events_missing, events_second, decoded_beats,
                      failed_beats, dropped_beats, missing_beats, second_beats);
+        end
+        if (steady_last - steady_first != WORDS - 1) begin
+            failures = failures + 1;
+            $display("FAIL last codeword took %0d cycles at full ready", steady_last - steady_first + 1);
         end
         if (failures == 0)
             $display("PASS packer_tb %0d beats, %0d codewords decoded, %0d status beats", received,

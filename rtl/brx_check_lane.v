@@ -4,40 +4,36 @@
 
 `default_nettype none
 
-module brx_check_lane (
-    input  wire        clk,
-    input  wire        scan_en,
+module brx_check_lane #(
+    parameter [11:0] OLD_INVERTED = 12'd0
+) (
+    input  wire        pipe_clk,
+    input  wire        row_clk_0,
+    input  wire        row_clk_1,
+    input  wire        old_clk,
+    input  wire        final_clk,
 
-    input  wire        pipe_enable,
     input  wire        p1_row_early,
     input  wire [4:0]  p1_position_early,
     input  wire        p1_iteration0_early,
     input  wire        p1_old_sign_early,
     input  wire        old_bypass,
 
-    input  wire [1:0]  p1_update,
     input  wire        p1_row,
     input  wire        p1_start,
     input  wire [4:0]  p1_position,
     input  wire [5:0]  p1_posterior,
-    output reg  [5:0]  q_data,
+    output wire [5:0]  q_data,
 
-    input  wire        p2_row_early,
-    input  wire [4:0]  p2_position_early,
-    input  wire        final_bypass,
+    input  wire        p2_row,
+    input  wire [4:0]  p2_position,
     input  wire [5:0]  p2_q,
-    output reg  [5:0]  p2_posterior,
+    output wire [5:0]  p2_posterior,
 
-    input  wire        prefetch_shift,
-    input  wire [11:0] prefetch_in_0,
-    input  wire [11:0] prefetch_in_1,
-    output reg  [11:0] prefetch_state_0,
-    output reg  [11:0] prefetch_state_1,
-
-    input  wire        old_load,
-    input  wire        final_load,
-    output reg  [11:0] final_state_0,
-    output reg  [11:0] final_state_1,
+    input  wire [11:0] prefetch_state_0,
+    input  wire [11:0] prefetch_state_1,
+    output wire [11:0] final_state_0,
+    output wire [11:0] final_state_1,
 
     output wire        check_fail
 );
@@ -55,85 +51,35 @@ module brx_check_lane (
         end
     endfunction
 
-    // min(max(|sum| - 1, 0), 7)
+    // min(max(|sum| - 1, 0), 7), where |sum| - 1 is ~sum for a negative sum
     function [2:0] offset_magnitude;
         input [6:0] sum;
-        reg   [6:0] magnitude;
         begin
-            magnitude = sum[6] ? -sum : sum;
-            if (magnitude == 7'd0)
-                offset_magnitude = 3'd0;
-            else if (magnitude > 7'd8)
+            if (sum[6])
+                offset_magnitude = (sum[5:3] == 3'b111) ? ~sum[2:0] : 3'd7;
+            else if (sum[5:3] != 3'b000)
                 offset_magnitude = 3'd7;
+            else if (sum[2:0] == 3'd0)
+                offset_magnitude = 3'd0;
             else
-                offset_magnitude = magnitude[2:0] - 3'd1;
+                offset_magnitude = sum[2:0] - 3'd1;
         end
     endfunction
 
     // ------------------------------------------------------------------------
-    // Clock gates
+    // Row-state sets A, B, C
     // ------------------------------------------------------------------------
 
-    wire pipe_clk;
-    wire row_clk_0;
-    wire row_clk_1;
-    wire old_clk;
-    wire final_clk;
-    wire prefetch_clk;
-
-    // The pipe registers (old message, Q, message, new posterior) are each
-    // read in the cycle after they load, so they share one gate and load in
-    // every enabled cycle.
-    brx_clock_gate u_gate_pipe (
-        .clk       (clk),
-        .enable    (pipe_enable),
-        .scan_en   (scan_en),
-        .gated_clk (pipe_clk)
-    );
-
-    brx_clock_gate u_gate_row_0 (
-        .clk       (clk),
-        .enable    (p1_update[0]),
-        .scan_en   (scan_en),
-        .gated_clk (row_clk_0)
-    );
-
-    brx_clock_gate u_gate_row_1 (
-        .clk       (clk),
-        .enable    (p1_update[1]),
-        .scan_en   (scan_en),
-        .gated_clk (row_clk_1)
-    );
-
-    brx_clock_gate u_gate_old (
-        .clk       (clk),
-        .enable    (old_load),
-        .scan_en   (scan_en),
-        .gated_clk (old_clk)
-    );
-
-    brx_clock_gate u_gate_final (
-        .clk       (clk),
-        .enable    (final_load),
-        .scan_en   (scan_en),
-        .gated_clk (final_clk)
-    );
-
-    brx_clock_gate u_gate_prefetch (
-        .clk       (clk),
-        .enable    (prefetch_shift),
-        .scan_en   (scan_en),
-        .gated_clk (prefetch_clk)
-    );
-
-    // ------------------------------------------------------------------------
-    // Row-state sets A, B, C, D
-    // ------------------------------------------------------------------------
-
-    reg  [11:0] old_state_0;
-    reg  [11:0] old_state_1;
+    // The flops have only an inverted output, so a register that copies
+    // another one holds the complement of its source's polarity and loads
+    // without an inverter. A is stored with the mask that the array gives
+    // for its bits of D, and C holds the complement of B.
+    reg  [11:0] old_stored_0;
+    reg  [11:0] old_stored_1;
     reg  [11:0] row_state_0;
     reg  [11:0] row_state_1;
+    reg  [11:0] final_inverted_0;
+    reg  [11:0] final_inverted_1;
     reg         check_parity_0;
     reg         check_parity_1;
     reg         check_mismatch_0;
@@ -142,14 +88,9 @@ module brx_check_lane (
     wire        check_parity_next;
     wire        check_mismatch_next;
 
-    always @(posedge prefetch_clk) begin
-        prefetch_state_0 <= prefetch_in_0;
-        prefetch_state_1 <= prefetch_in_1;
-    end
-
     always @(posedge old_clk) begin
-        old_state_0 <= prefetch_state_0;
-        old_state_1 <= prefetch_state_1;
+        old_stored_0 <= prefetch_state_0 ^ OLD_INVERTED;
+        old_stored_1 <= prefetch_state_1 ^ OLD_INVERTED;
     end
 
     always @(posedge row_clk_0) begin
@@ -165,11 +106,16 @@ module brx_check_lane (
     end
 
     always @(posedge final_clk) begin
-        final_state_0 <= row_state_0;
-        final_state_1 <= row_state_1;
+        final_inverted_0 <= ~row_state_0;
+        final_inverted_1 <= ~row_state_1;
     end
 
-    assign check_fail = check_parity_0 | check_mismatch_0 | check_parity_1 | check_mismatch_1;
+    wire [11:0] old_state_0 = old_stored_0 ^ OLD_INVERTED;
+    wire [11:0] old_state_1 = old_stored_1 ^ OLD_INVERTED;
+
+    assign final_state_0 = ~final_inverted_0;
+    assign final_state_1 = ~final_inverted_1;
+    assign check_fail    = check_parity_0 | check_mismatch_0 | check_parity_1 | check_mismatch_1;
 
     // ------------------------------------------------------------------------
     // Phase 1, stage t+3: old message
@@ -183,14 +129,23 @@ module brx_check_lane (
     wire [11:0] next_old_state     = old_bypass ? prefetch_row_state : old_row_state;
     wire        next_old_match     = p1_position_early == next_old_state[10:6];
     wire [2:0]  next_old_minimum   = next_old_match ? next_old_state[5:3] : next_old_state[2:0];
+    wire        next_old_positive  = ~(next_old_state[11] ^ p1_old_sign_early);
+    wire [2:0]  next_old_magnitude = p1_iteration0_early ? 3'd0 : next_old_minimum;
 
-    reg  [2:0]  old_magnitude;
-    reg         old_negative;
+    // Q = P - R_old is taken as P + addend + carry, the addend being the
+    // magnitude for a negative R_old and its complement for a positive one.
+    // Addend bits 0 and 2 are stored as complements, because the full-adder
+    // cells have inverted outputs and the ripple chain takes its inputs in
+    // alternating polarity.
+    reg  [2:0]  old_addend_stored;
+    reg         old_positive;
 
     always @(posedge pipe_clk) begin
-        old_magnitude <= p1_iteration0_early ? 3'd0 : next_old_minimum;
-        old_negative  <= next_old_state[11] ^ p1_old_sign_early;
+        old_addend_stored <= next_old_magnitude ^ {3{next_old_positive}} ^ 3'b101;
+        old_positive      <= next_old_positive;
     end
+
+    wire [2:0]  old_addend = old_addend_stored ^ 3'b101;
 
     // ------------------------------------------------------------------------
     // Phase 1, stage t+4: Q and row-state update
@@ -199,8 +154,7 @@ module brx_check_lane (
     // Saturation leaves the offset magnitude at 7, so the magnitude is taken
     // from the 7-bit sum and the saturation stays off the row-state path.
     wire [6:0]  posterior_wide   = {p1_posterior[5], p1_posterior};
-    wire [6:0]  old_message      = old_negative ? -{4'd0, old_magnitude} : {4'd0, old_magnitude};
-    wire [6:0]  q_sum            = posterior_wide - old_message;
+    wire [6:0]  q_sum            = posterior_wide + {{4{old_positive}}, old_addend} + {6'd0, old_positive};
     wire        q_negative       = q_sum[6];
 
     wire [11:0] row_state_held   = p1_row ? row_state_1 : row_state_0;
@@ -229,40 +183,34 @@ module brx_check_lane (
     assign check_parity_next   = (check_parity_held & ~p1_start) ^ p1_posterior[5];
     assign check_mismatch_next = (check_mismatch_held & ~p1_start) | (q_negative ^ p1_posterior[5]);
 
-    always @(posedge pipe_clk) begin
-        q_data <= saturate(q_sum);
-    end
-
-    // ------------------------------------------------------------------------
-    // Phase 2, stage u+1: new message magnitude
-    // ------------------------------------------------------------------------
-
-    // As in phase 1, the magnitude is chosen a cycle ahead. A layer's first
-    // phase-2 edge can reach this stage while C is being loaded from B.
-    wire [11:0] final_row_state   = p2_row_early ? final_state_1 : final_state_0;
-    wire [11:0] closing_row_state = p2_row_early ? row_state_1 : row_state_0;
-    wire [11:0] next_final_state  = final_bypass ? closing_row_state : final_row_state;
-    wire        next_final_match  = p2_position_early == next_final_state[10:6];
-
-    reg  [2:0]  message_magnitude;
-    reg         message_parity;
+    // The output registers hold the complement, so the ports need no
+    // inverter.
+    reg  [5:0]  q_inverted;
 
     always @(posedge pipe_clk) begin
-        message_magnitude <= next_final_match ? next_final_state[5:3] : next_final_state[2:0];
-        message_parity    <= next_final_state[11];
+        q_inverted <= ~saturate(q_sum);
     end
+
+    assign q_data = ~q_inverted;
 
     // ------------------------------------------------------------------------
     // Phase 2, stage u+2: new posterior
     // ------------------------------------------------------------------------
 
-    wire        message_negative = message_parity ^ p2_q[5];
-    wire [6:0]  q_wide           = {p2_q[5], p2_q};
-    wire [6:0]  posterior_sum    = message_negative ? q_wide - {4'd0, message_magnitude} : q_wide + {4'd0, message_magnitude};
+    // C is valid from t_last + 6, so stage u+2 reads it directly.
+    wire [11:0] final_row_state   = p2_row ? final_state_1 : final_state_0;
+    wire        final_match       = p2_position == final_row_state[10:6];
+    wire [2:0]  message_magnitude = final_match ? final_row_state[5:3] : final_row_state[2:0];
+    wire        message_negative  = final_row_state[11] ^ p2_q[5];
+    wire [6:0]  q_wide            = {p2_q[5], p2_q};
+    wire [6:0]  posterior_sum     = message_negative ? q_wide - {4'd0, message_magnitude} : q_wide + {4'd0, message_magnitude};
+    reg  [5:0]  posterior_inverted;
 
     always @(posedge pipe_clk) begin
-        p2_posterior <= saturate(posterior_sum);
+        posterior_inverted <= ~saturate(posterior_sum);
     end
+
+    assign p2_posterior = ~posterior_inverted;
 
 endmodule
 

@@ -81,49 +81,168 @@ module brx_lane_array #(
     end
 
     // ------------------------------------------------------------------------
+    // Row-state prefetch D
+    // ------------------------------------------------------------------------
+
+    // D shifts down by one word, the new word entering at the top. The flops
+    // have only an inverted output, so the words alternate in polarity and
+    // each shift is a direct connection. The top word holds true values.
+    function [STATE_BITS-1:0] prefetch_mask;
+        input integer words;
+        integer       bit_index;
+        begin
+            for (bit_index = 0; bit_index < STATE_BITS; bit_index = bit_index + 1)
+                prefetch_mask[bit_index] = (words - 1 - bit_index / 128) % 2;
+        end
+    endfunction
+
+    localparam [STATE_BITS-1:0] PREFETCH_INVERTED = prefetch_mask(WORDS);
+
+    wire [STATE_BITS-1:0] prefetch_stored_0;
+    wire [STATE_BITS-1:0] prefetch_stored_1;
+    wire [STATE_BITS-1:0] prefetch_next_0 = {prefetch_word_0, ~prefetch_stored_0[STATE_BITS-1:128]};
+    wire [STATE_BITS-1:0] prefetch_next_1 = {prefetch_word_1, ~prefetch_stored_1[STATE_BITS-1:128]};
+    wire [STATE_BITS-1:0] prefetch_state_0 = prefetch_stored_0 ^ PREFETCH_INVERTED;
+    wire [STATE_BITS-1:0] prefetch_state_1 = prefetch_stored_1 ^ PREFETCH_INVERTED;
+
+    genvar word_index;
+    generate
+        for (word_index = 0; word_index < WORDS; word_index = word_index + 1) begin : g_prefetch
+            wire          prefetch_clk;
+            reg   [127:0] word_0;
+            reg   [127:0] word_1;
+
+            brx_clock_gate u_gate_prefetch (
+                .clk       (clk),
+                .enable    (prefetch_shift),
+                .scan_en   (scan_en),
+                .gated_clk (prefetch_clk)
+            );
+
+            always @(posedge prefetch_clk) begin
+                word_0 <= prefetch_next_0[128*word_index +: 128];
+                word_1 <= prefetch_next_1[128*word_index +: 128];
+            end
+
+            assign prefetch_stored_0[128*word_index +: 128] = word_0;
+            assign prefetch_stored_1[128*word_index +: 128] = word_1;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Lane groups: clock gates and check reduction
+    // ------------------------------------------------------------------------
+
+    // Every lane control is common to the array, so a group of lanes shares
+    // one set of gates.
+    wire [GROUPS-1:0]     pipe_clk;
+    wire [GROUPS-1:0]     row_clk_0;
+    wire [GROUPS-1:0]     row_clk_1;
+    wire [GROUPS-1:0]     old_clk;
+    wire [GROUPS-1:0]     final_clk;
+    wire [GROUPS-1:0]     group_fail;
+    wire [GROUPS-1:0]     group_p2_row;
+    wire [GROUPS*5-1:0]   group_p2_position;
+    wire [LANES-1:0]      lane_fail;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+            reg fail;
+
+            brx_clock_gate u_gate_pipe (
+                .clk       (clk),
+                .enable    (pipe_enable),
+                .scan_en   (scan_en),
+                .gated_clk (pipe_clk[group])
+            );
+
+            brx_clock_gate u_gate_row_0 (
+                .clk       (clk),
+                .enable    (p1_update[0]),
+                .scan_en   (scan_en),
+                .gated_clk (row_clk_0[group])
+            );
+
+            brx_clock_gate u_gate_row_1 (
+                .clk       (clk),
+                .enable    (p1_update[1]),
+                .scan_en   (scan_en),
+                .gated_clk (row_clk_1[group])
+            );
+
+            brx_clock_gate u_gate_old (
+                .clk       (clk),
+                .enable    (layer_end),
+                .scan_en   (scan_en),
+                .gated_clk (old_clk[group])
+            );
+
+            brx_clock_gate u_gate_final (
+                .clk       (clk),
+                .enable    (final_load),
+                .scan_en   (scan_en),
+                .gated_clk (final_clk[group])
+            );
+
+            // Sampled at t_last + 5, the one cycle in which every lane still
+            // holds the layer's accumulators, then reduced over a second
+            // cycle across the array.
+            always @(posedge final_clk[group]) begin
+                fail <= |lane_fail[GROUP*group +: GROUP];
+            end
+
+            assign group_fail[group] = fail;
+
+            // Phase 2 reads C at u+2, one cycle after its row and position
+            // arrive. Each group keeps its own copy near its lanes.
+            reg       row;
+            reg [4:0] position;
+
+            always @(posedge clk) begin
+                row      <= p2_row_early;
+                position <= p2_position_early;
+            end
+
+            assign group_p2_row[group]            = row;
+            assign group_p2_position[5*group +: 5] = position;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
     // Lanes
     // ------------------------------------------------------------------------
 
-    wire [STATE_BITS-1:0]     prefetch_state_0;
-    wire [STATE_BITS-1:0]     prefetch_state_1;
-    wire [STATE_BITS-1:0]     final_state_0;
-    wire [STATE_BITS-1:0]     final_state_1;
-    wire [LANES-1:0]          lane_fail;
-
-    // D shifts down by one word, the new word entering at the top
-    wire [STATE_BITS-1:0]     prefetch_chain_0 = {prefetch_word_0, prefetch_state_0[STATE_BITS-1:128]};
-    wire [STATE_BITS-1:0]     prefetch_chain_1 = {prefetch_word_1, prefetch_state_1[STATE_BITS-1:128]};
+    wire [STATE_BITS-1:0] final_state_0;
+    wire [STATE_BITS-1:0] final_state_1;
 
     genvar lane;
     generate
         for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
-            brx_check_lane u_lane (
-                .clk                 (clk),
-                .scan_en             (scan_en),
-                .pipe_enable         (pipe_enable),
+            brx_check_lane #(
+                .OLD_INVERTED (~PREFETCH_INVERTED[12*lane +: 12])
+            ) u_lane (
+                .pipe_clk            (pipe_clk[lane/GROUP]),
+                .row_clk_0           (row_clk_0[lane/GROUP]),
+                .row_clk_1           (row_clk_1[lane/GROUP]),
+                .old_clk             (old_clk[lane/GROUP]),
+                .final_clk           (final_clk[lane/GROUP]),
                 .p1_row_early        (p1_row_early),
                 .p1_position_early   (p1_position_early),
                 .p1_iteration0_early (p1_iteration0_early),
                 .p1_old_sign_early   (p1_old_sign_early[lane]),
                 .old_bypass          (layer_end),
-                .p1_update           (p1_update),
                 .p1_row              (p1_row),
                 .p1_start            (p1_start),
                 .p1_position         (p1_position),
                 .p1_posterior        (p1_posterior[6*lane +: 6]),
                 .q_data              (q_data[6*lane +: 6]),
-                .p2_row_early        (p2_row_early),
-                .p2_position_early   (p2_position_early),
-                .final_bypass        (final_load),
+                .p2_row              (group_p2_row[lane/GROUP]),
+                .p2_position         (group_p2_position[5*(lane/GROUP) +: 5]),
                 .p2_q                (p2_q[6*lane +: 6]),
                 .p2_posterior        (p2_posterior[6*lane +: 6]),
-                .prefetch_shift      (prefetch_shift),
-                .prefetch_in_0       (prefetch_chain_0[12*lane +: 12]),
-                .prefetch_in_1       (prefetch_chain_1[12*lane +: 12]),
                 .prefetch_state_0    (prefetch_state_0[12*lane +: 12]),
                 .prefetch_state_1    (prefetch_state_1[12*lane +: 12]),
-                .old_load            (layer_end),
-                .final_load          (final_load),
                 .final_state_0       (final_state_0[12*lane +: 12]),
                 .final_state_1       (final_state_1[12*lane +: 12]),
                 .check_fail          (lane_fail[lane])
@@ -151,18 +270,6 @@ module brx_lane_array #(
     // ------------------------------------------------------------------------
     // Early-termination reduction
     // ------------------------------------------------------------------------
-
-    // Sampled at t_last + 5, the one cycle in which every lane still holds the
-    // layer's accumulators, then reduced over a second cycle across the array.
-    integer              group;
-    reg   [GROUPS-1:0]   group_fail;
-
-    always @(posedge clk) begin
-        if (final_load) begin
-            for (group = 0; group < GROUPS; group = group + 1)
-                group_fail[group] <= |lane_fail[GROUP*group +: GROUP];
-        end
-    end
 
     always @(posedge clk) begin
         if (reset)

@@ -12,18 +12,14 @@ module brx_layer_sequencer (
     output reg         posterior_read_enable,
     output reg         posterior_read_bank,
     output reg  [7:0]  posterior_read_address,
-    output wire        posterior_write_enable,
-    output wire        posterior_write_bank,
-    output wire [7:0]  posterior_write_address,
+    output reg         posterior_write_enable,
+    output reg         posterior_write_bank,
+    output reg  [7:0]  posterior_write_address,
     output wire [1:0]  load_bank_busy,
 
-    // Rotators, with copies a cycle ahead for their select registers
-    output wire        forward_valid,
-    output wire [6:0]  forward_amount,
+    // Rotators, a cycle ahead for their select registers
     output wire        forward_valid_early,
     output wire [6:0]  forward_amount_early,
-    output wire        inverse_valid,
-    output wire [6:0]  inverse_amount,
     output wire        inverse_valid_early,
     output wire [6:0]  inverse_amount_early,
 
@@ -52,14 +48,11 @@ module brx_layer_sequencer (
     output wire [4:0]  p1_position,
     output wire        p1_first,
     output wire        p1_last,
-    output wire        p1_iteration0,
     output wire        p1_valid_early,
     output wire        p1_row_early,
     output wire [4:0]  p1_position_early,
     output wire        p1_iteration0_early,
     output wire        p2_valid,
-    output wire        p2_row,
-    output wire [4:0]  p2_position,
     output wire        p2_valid_early,
     output wire        p2_row_early,
     output wire [4:0]  p2_position_early,
@@ -84,8 +77,8 @@ module brx_layer_sequencer (
     output reg         decode_backlog,
     input  wire        region_release,
     input  wire        release_region,
-    output wire        out_write_enable,
-    output wire [7:0]  out_write_address,
+    output reg         out_write_enable,
+    output reg  [7:0]  out_write_address,
 
     // Status
     output reg  [2:0]  slots_busy,
@@ -131,21 +124,22 @@ module brx_layer_sequencer (
     localparam WP_ROW          = 1;
     localparam WP_POSITION     = 2;
     localparam WP_AMOUNT       = 7;
-    localparam WP_BANK         = 14;
-    localparam WP_ADDRESS      = 15;
-    localparam WP_OUT          = 23;
-    localparam WP_OUT_ADDRESS  = 24;
-    localparam WP_SIGN_BANK    = 32;
-    localparam WP_SIGN_ADDRESS = 33;
-    localparam WP_FINAL        = 41;
-    localparam WP_SLOT         = 42;
-    localparam WP_COLUMN       = 44;
-    localparam WP_WIDTH        = 51;
-    localparam WP_STAGES       = 6;
+    localparam WP_COLUMN       = 14;
+    localparam WP_HALF         = 21;
+    localparam WP_SLOT         = 22;
+    localparam WP_REGION       = 24;
+    localparam WP_SIGN_BANK    = 25;
+    localparam WP_SIGN_ADDRESS = 26;
+    localparam WP_FINAL        = 34;
+    localparam WP_WIDTH        = 35;
+    localparam WP_STAGES       = 5;
 
     integer slot_index;
     integer stage_index;
     integer column_index;
+    integer region_index;
+    integer limit_index;
+    integer order_index;
 
     // ------------------------------------------------------------------------
     // Schedule ROM
@@ -306,12 +300,13 @@ module brx_layer_sequencer (
     reg [2:0]  draining_iterations;
     reg        draining_converged;
     reg        draining_backlog;
-    reg [31:0] draining_timer;
 
-    // Per-layer owner of the phase-2 work still to issue
+    // Per-layer owner of the phase-2 work still to issue. The owner is the
+    // codeword in decode or, after a newer start, the one draining, so each
+    // layer keeps only the start parity of its owner.
+    reg        generation;
     reg [11:0] record_active;
-    reg [23:0] record_slot;
-    reg [11:0] record_region;
+    reg [11:0] record_generation;
     reg [11:0] layer_ran;
 
     // ------------------------------------------------------------------------
@@ -322,8 +317,9 @@ module brx_layer_sequencer (
 
     wire        phase1_entry      = entry_valid & entry_read_valid & decoding_valid;
     wire        write_owner       = record_active[entry_write_layer];
-    wire [1:0]  write_slot        = record_slot[2 * entry_write_layer +: 2];
-    wire        write_region      = record_region[entry_write_layer];
+    wire        write_current     = record_generation[entry_write_layer] == generation;
+    wire [1:0]  write_slot        = write_current ? decoding_slot : draining_slot;
+    wire        write_region      = write_current ? decoding_region : draining_region;
 
     // Only the first half of a block is checked, so a block is never split.
     // The last entry of a period cannot hold a read, because the stop decision
@@ -344,31 +340,22 @@ module brx_layer_sequencer (
     wire        write_half        = write_sum[0];
     wire [6:0]  write_amount      = write_sum[7:1];
 
-    // Posterior addresses
-    reg  [7:0]  read_base;
-    reg  [7:0]  write_base;
+    // Read address
+    function [7:0] slot_base;
+        input       bank_number;
+        input [1:0] slot_number;
+        begin
+            case ({bank_number, slot_number})
+                3'b001:  slot_base = 8'd70;
+                3'b010:  slot_base = 8'd140;
+                3'b101:  slot_base = 8'd68;
+                3'b110:  slot_base = 8'd136;
+                default: slot_base = 8'd0;
+            endcase
+        end
+    endfunction
 
-    always @* begin
-        case ({entry_read_column[0], decoding_slot})
-            3'b001:  read_base = 8'd70;
-            3'b010:  read_base = 8'd140;
-            3'b101:  read_base = 8'd68;
-            3'b110:  read_base = 8'd136;
-            default: read_base = 8'd0;
-        endcase
-        case ({entry_write_column[0], write_slot})
-            3'b001:  write_base = 8'd70;
-            3'b010:  write_base = 8'd140;
-            3'b101:  write_base = 8'd68;
-            3'b110:  write_base = 8'd136;
-            default: write_base = 8'd0;
-        endcase
-    end
-
-    wire [7:0]  read_address      = read_base + {1'b0, entry_read_column[6:1], read_half};
-    wire [7:0]  write_address     = write_base + {1'b0, entry_write_column[6:1], write_half};
-    wire [7:0]  out_address       = (write_region ? REGION_WORDS : 8'd0) + {1'b0, entry_write_column[5:0], write_half};
-    wire        write_information = entry_write_column <= LAST_INFO;
+    wire [7:0]  read_address      = slot_base(entry_read_column[0], decoding_slot) + {1'b0, entry_read_column[6:1], read_half};
 
     wire        read_check        = entry_read_last & (entry_read_layer == LAST_LAYER);
     wire        read_start        = entry_read_first & (entry_read_layer == 4'd0);
@@ -387,16 +374,16 @@ module brx_layer_sequencer (
         read_issue
     };
 
+    // The write addresses are formed from the column in the last stage, so
+    // that the pipeline carries the column once instead of three addresses.
     wire [WP_WIDTH-1:0] write_bundle = {
-        entry_write_column,
-        write_slot,
         write_final,
         entry_write_sign_address,
         entry_write_layer[0],
-        out_address,
-        write_information,
-        write_address,
-        entry_write_column[0],
+        write_region,
+        write_slot,
+        write_half,
+        entry_write_column,
         write_amount,
         entry_write_position,
         entry_write_row,
@@ -418,16 +405,43 @@ module brx_layer_sequencer (
 
     wire [RP_WIDTH-1:0] read_stage_0  = read_pipe[0*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_1  = read_pipe[1*RP_WIDTH +: RP_WIDTH];
-    wire [RP_WIDTH-1:0] read_stage_2  = read_pipe[2*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_3  = read_pipe[3*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_4  = read_pipe[4*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_5  = read_pipe[5*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_7  = read_pipe[7*RP_WIDTH +: RP_WIDTH];
     wire [WP_WIDTH-1:0] write_stage_1 = write_pipe[1*WP_WIDTH +: WP_WIDTH];
     wire [WP_WIDTH-1:0] write_stage_2 = write_pipe[2*WP_WIDTH +: WP_WIDTH];
-    wire [WP_WIDTH-1:0] write_stage_3 = write_pipe[3*WP_WIDTH +: WP_WIDTH];
     wire [WP_WIDTH-1:0] write_stage_4 = write_pipe[4*WP_WIDTH +: WP_WIDTH];
-    wire [WP_WIDTH-1:0] write_stage_5 = write_pipe[5*WP_WIDTH +: WP_WIDTH];
+
+    // Posterior and output-buffer writes at u + 5
+    wire [6:0]  write_column      = write_stage_4[WP_COLUMN +: 7];
+    wire        write_stage_half  = write_stage_4[WP_HALF];
+    wire        write_information = write_column <= LAST_INFO;
+    wire [7:0]  write_address     = slot_base(write_column[0], write_stage_4[WP_SLOT +: 2]) + {1'b0, write_column[6:1], write_stage_half};
+    wire [7:0]  out_address       = (write_stage_4[WP_REGION] ? REGION_WORDS : 8'd0) + {1'b0, write_column[5:0], write_stage_half};
+
+    reg         final_stage;
+    reg  [1:0]  final_slot;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            posterior_write_enable  <= 1'b0;
+            posterior_write_bank    <= 1'b0;
+            posterior_write_address <= 8'd0;
+            out_write_enable        <= 1'b0;
+            out_write_address       <= 8'd0;
+            final_stage             <= 1'b0;
+            final_slot              <= 2'd0;
+        end else begin
+            posterior_write_enable  <= write_stage_4[WP_VALID];
+            posterior_write_bank    <= write_column[0];
+            posterior_write_address <= write_address;
+            out_write_enable        <= write_stage_4[WP_VALID] & write_information;
+            out_write_address       <= out_address;
+            final_stage             <= write_stage_4[WP_FINAL];
+            final_slot              <= write_stage_4[WP_SLOT +: 2];
+        end
+    end
 
     // Macro-cycle controls at t and u
     always @(posedge clk) begin
@@ -465,8 +479,6 @@ module brx_layer_sequencer (
     // Pipeline taps
     assign forward_valid_early     = read_stage_1[RP_VALID];
     assign forward_amount_early    = read_stage_1[RP_AMOUNT +: 7];
-    assign forward_valid           = read_stage_2[RP_VALID];
-    assign forward_amount          = read_stage_2[RP_AMOUNT +: 7];
     assign p1_valid_early          = read_stage_3[RP_VALID];
     assign p1_row_early            = read_stage_3[RP_ROW];
     assign p1_position_early       = read_stage_3[RP_POSITION +: 5];
@@ -476,7 +488,6 @@ module brx_layer_sequencer (
     assign p1_position             = read_stage_4[RP_POSITION +: 5];
     assign p1_first                = read_stage_4[RP_VALID] & read_stage_4[RP_FIRST];
     assign p1_last                 = read_stage_4[RP_VALID] & read_stage_4[RP_LAST];
-    assign p1_iteration0           = read_stage_4[RP_ITERATION0];
     assign q_write_enable          = read_stage_5[RP_VALID];
     assign q_write_bank            = read_stage_5[RP_BANK];
     assign q_write_address         = {read_stage_5[RP_POSITION +: 5], read_stage_5[RP_ROW]};
@@ -485,24 +496,15 @@ module brx_layer_sequencer (
     assign p2_row_early            = write_stage_1[WP_ROW];
     assign p2_position_early       = write_stage_1[WP_POSITION +: 5];
     assign p2_valid                = write_stage_2[WP_VALID];
-    assign p2_row                  = write_stage_2[WP_ROW];
-    assign p2_position             = write_stage_2[WP_POSITION +: 5];
     assign sign_write_enable       = write_stage_2[WP_VALID];
     assign sign_write_bank         = write_stage_2[WP_SIGN_BANK];
     assign sign_write_address      = write_stage_2[WP_SIGN_ADDRESS +: 8];
     assign inverse_valid_early     = write_stage_2[WP_VALID];
     assign inverse_amount_early    = write_stage_2[WP_AMOUNT +: 7];
-    assign inverse_valid           = write_stage_3[WP_VALID];
-    assign inverse_amount          = write_stage_3[WP_AMOUNT +: 7];
     // Banks the decoder uses in the next cycle, so the loader can aim its
     // request at the other one. A read that then stalls only costs a chance.
-    assign load_bank_busy[0]       = (phase1_entry & ~entry_read_column[0]) | (write_stage_4[WP_VALID] & ~write_stage_4[WP_BANK]);
-    assign load_bank_busy[1]       = (phase1_entry & entry_read_column[0]) | (write_stage_4[WP_VALID] & write_stage_4[WP_BANK]);
-    assign posterior_write_enable  = write_stage_5[WP_VALID];
-    assign posterior_write_bank    = write_stage_5[WP_BANK];
-    assign posterior_write_address = write_stage_5[WP_ADDRESS +: 8];
-    assign out_write_enable        = write_stage_5[WP_VALID] & write_stage_5[WP_OUT];
-    assign out_write_address       = write_stage_5[WP_OUT_ADDRESS +: 8];
+    assign load_bank_busy[0]       = (phase1_entry & ~entry_read_column[0]) | (write_stage_4[WP_VALID] & ~write_column[0]);
+    assign load_bank_busy[1]       = (phase1_entry & entry_read_column[0]) | (write_stage_4[WP_VALID] & write_column[0]);
 
     // ------------------------------------------------------------------------
     // Pending-write scoreboard
@@ -512,7 +514,7 @@ module brx_layer_sequencer (
     // read in the cycle after that write passes. A read claims only a clear
     // column, which keeps the stall term out of the claim.
     wire       release_pending = write_stage_4[WP_VALID] & write_stage_4[WP_ROW];
-    wire [6:0] release_column  = write_stage_4[WP_COLUMN +: 7];
+    wire [6:0] release_column  = write_column;
     wire       claim_pending   = phase1_entry & ~entry_read_row;
 
     always @(posedge clk) begin
@@ -580,6 +582,7 @@ module brx_layer_sequencer (
             pipe_busy = pipe_busy | read_pipe[stage_index * RP_WIDTH + RP_VALID];
         for (stage_index = 0; stage_index < WP_STAGES; stage_index = stage_index + 1)
             pipe_busy = pipe_busy | write_pipe[stage_index * WP_WIDTH + WP_VALID];
+        pipe_busy = pipe_busy | posterior_write_enable;
     end
 
     wire       work_in_flight   = (|record_active) | pipe_busy;
@@ -614,8 +617,7 @@ module brx_layer_sequencer (
     assign advance  = parked ? start_ready : ~stall;
     assign park_now = ~parked & ~decoding_valid & ~work_in_flight & ~(period_entry & start_ready);
 
-    wire       final_write      = write_stage_5[WP_VALID] & write_stage_5[WP_FINAL] & draining_valid
-                                & (write_stage_5[WP_SLOT +: 2] == draining_slot);
+    wire       final_write      = posterior_write_enable & final_stage & draining_valid & (final_slot == draining_slot);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -636,6 +638,7 @@ module brx_layer_sequencer (
             decoding_iterations        <= 3'd0;
             decoding_limit             <= 3'd0;
             decoding_early_termination <= 1'b0;
+            generation                 <= 1'b0;
         end else begin
             if (check_tag && decoding_valid) begin
                 if (stop_now)
@@ -653,6 +656,7 @@ module brx_layer_sequencer (
                 decoding_iterations        <= 3'd0;
                 decoding_limit             <= slot_limit[3 * head_slot +: 3];
                 decoding_early_termination <= slot_early_termination[head_slot];
+                generation                 <= ~generation;
             end
         end
     end
@@ -681,17 +685,15 @@ module brx_layer_sequencer (
     // owner is taken without the stall term. Only the release waits for it.
     always @(posedge clk) begin
         if (reset) begin
-            record_active <= 12'd0;
-            record_slot   <= 24'd0;
-            record_region <= 12'd0;
-            layer_ran     <= 12'd0;
+            record_active     <= 12'd0;
+            record_generation <= 12'd0;
+            layer_ran         <= 12'd0;
         end else begin
             if (write_issue && entry_write_last)
                 record_active[entry_write_layer] <= 1'b0;
             if (phase1_entry && entry_read_first) begin
-                record_active[entry_read_layer]          <= 1'b1;
-                record_slot[2 * entry_read_layer +: 2]   <= decoding_slot;
-                record_region[entry_read_layer]          <= decoding_region;
+                record_active[entry_read_layer]     <= 1'b1;
+                record_generation[entry_read_layer] <= generation;
             end
             if (entry_valid && entry_read_valid && entry_read_first)
                 layer_ran[entry_read_layer] <= decoding_valid;
@@ -725,13 +727,16 @@ module brx_layer_sequencer (
                 slot_state_next[2 * slot_index +: 2] = SLOT_FREE;
         end
 
+        // Constant part-selects keep every write inside its vector
         region_state_next = region_state;
-        if (start_taken)
-            region_state_next[2 * decoding_region +: 2] = REGION_WRITING;
-        if (final_write)
-            region_state_next[2 * draining_region +: 2] = REGION_FULL;
-        if (region_release)
-            region_state_next[2 * release_region +: 2] = REGION_FREE;
+        for (region_index = 0; region_index < 2; region_index = region_index + 1) begin
+            if (start_taken && decoding_region == region_index[0])
+                region_state_next[2 * region_index +: 2] = REGION_WRITING;
+            if (final_write && draining_region == region_index[0])
+                region_state_next[2 * region_index +: 2] = REGION_FULL;
+            if (region_release && release_region == region_index[0])
+                region_state_next[2 * region_index +: 2] = REGION_FREE;
+        end
 
         // A start only turns a loaded slot into a decoding one, so the free
         // and busy flags are formed without it.
@@ -776,9 +781,11 @@ module brx_layer_sequencer (
             slot_free    <= slot_free_next;
             slot_id      <= slot_id_next;
             slots_busy   <= slots_busy_next;
-            if (load_start) begin
-                slot_limit[3 * slot_id +: 3]    <= load_limit;
-                slot_early_termination[slot_id] <= load_early_termination;
+            for (limit_index = 0; limit_index < 3; limit_index = limit_index + 1) begin
+                if (load_start && slot_id == limit_index[1:0]) begin
+                    slot_limit[3 * limit_index +: 3]    <= load_limit;
+                    slot_early_termination[limit_index] <= load_early_termination;
+                end
             end
         end
     end
@@ -790,10 +797,11 @@ module brx_layer_sequencer (
     always @* begin
         order_if_hold  = order_slot;
         order_if_start = {2'd0, order_slot[5:2]};
-        if (load_start) begin
-            order_if_hold[2 * order_count +: 2] = slot_id;
-            if (order_count != 2'd0)
-                order_if_start[2 * order_count - 2 +: 2] = slot_id;
+        for (order_index = 0; order_index < 3; order_index = order_index + 1) begin
+            if (load_start && order_count == order_index[1:0])
+                order_if_hold[2 * order_index +: 2] = slot_id;
+            if (load_start && order_count == order_index[1:0] + 2'd1)
+                order_if_start[2 * order_index +: 2] = slot_id;
         end
     end
 
@@ -836,46 +844,45 @@ module brx_layer_sequencer (
     // Performance figures
     // ------------------------------------------------------------------------
 
+    // The iteration and drain timers run a cycle behind their events, so the
+    // value at an event is still there in the next cycle, where the 32-bit
+    // compare and add start from registers.
+    wire       layer0_read = read_stage_0[RP_VALID] & read_stage_0[RP_START];
+
+    reg        layer0_last;
+    reg        stop_last;
+    reg        iteration_sampled;
+    reg        codeword_sampled;
     reg [31:0] iteration_timer;
+    reg [31:0] drain_timer;
 
-    wire layer0_read = read_stage_0[RP_VALID] & read_stage_0[RP_START];
+    always @(posedge clk) begin
+        if (reset) begin
+            layer0_last       <= 1'b0;
+            stop_last         <= 1'b0;
+            iteration_sampled <= 1'b0;
+            codeword_sampled  <= 1'b0;
+        end else begin
+            layer0_last       <= layer0_read;
+            stop_last         <= stopping & decoding_valid;
+            iteration_sampled <= layer0_read & ~read_stage_0[RP_ITERATION0];
+            codeword_sampled  <= final_write;
+        end
+    end
 
+    // A stop and the next codeword's first read are at least two cycles
+    // apart, so the decode timer has not restarted when the drain takes it.
     always @(posedge clk) begin
         if (reset) begin
             iteration_timer <= 32'd0;
             decoding_timer  <= 32'd0;
-            draining_timer  <= 32'd0;
+            drain_timer     <= 32'd0;
         end else begin
-            iteration_timer <= iteration_timer + 32'd1;
+            iteration_timer <= layer0_last ? 32'd1 : iteration_timer + 32'd1;
             decoding_timer  <= decoding_timer + 32'd1;
-            draining_timer  <= draining_timer + 32'd1;
-            if (layer0_read)
-                iteration_timer <= 32'd1;
+            drain_timer     <= stop_last ? decoding_timer : drain_timer + 32'd1;
             if (layer0_read && read_stage_0[RP_ITERATION0])
                 decoding_timer <= 32'd1;
-            if (stopping && decoding_valid)
-                draining_timer <= decoding_timer + 32'd1;
-        end
-    end
-
-    // Samples are taken a cycle ahead of the figures, so that the 32-bit
-    // compare and add start from registers.
-    reg        iteration_sampled;
-    reg [31:0] iteration_sample;
-    reg        codeword_sampled;
-    reg [31:0] codeword_sample;
-
-    always @(posedge clk) begin
-        if (reset) begin
-            iteration_sampled <= 1'b0;
-            iteration_sample  <= 32'd0;
-            codeword_sampled  <= 1'b0;
-            codeword_sample   <= 32'd0;
-        end else begin
-            iteration_sampled <= layer0_read & ~read_stage_0[RP_ITERATION0];
-            iteration_sample  <= iteration_timer;
-            codeword_sampled  <= final_write;
-            codeword_sample   <= draining_timer;
         end
     end
 
@@ -885,10 +892,10 @@ module brx_layer_sequencer (
             codeword_cycles_sum  <= 32'd0;
             codeword_count       <= 32'd0;
         end else begin
-            if (iteration_sampled && iteration_sample > iteration_cycles_max)
-                iteration_cycles_max <= iteration_sample;
+            if (iteration_sampled && iteration_timer > iteration_cycles_max)
+                iteration_cycles_max <= iteration_timer;
             if (codeword_sampled) begin
-                codeword_cycles_sum <= codeword_cycles_sum + codeword_sample;
+                codeword_cycles_sum <= codeword_cycles_sum + drain_timer;
                 codeword_count      <= codeword_count + 32'd1;
             end
         end

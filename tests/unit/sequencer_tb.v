@@ -47,10 +47,6 @@ module sequencer_tb;
     wire        posterior_write_enable;
     wire        posterior_write_bank;
     wire [7:0]  posterior_write_address;
-    wire        forward_valid;
-    wire [6:0]  forward_amount;
-    wire        inverse_valid;
-    wire [6:0]  inverse_amount;
     wire        forward_valid_early;
     wire [6:0]  forward_amount_early;
     wire        inverse_valid_early;
@@ -82,10 +78,7 @@ module sequencer_tb;
     wire [4:0]  p1_position;
     wire        p1_first;
     wire        p1_last;
-    wire        p1_iteration0;
     wire        p2_valid;
-    wire        p2_row;
-    wire [4:0]  p2_position;
     wire [3:0]  writeout_word;
     reg         check_valid = 1'b0;
     reg         check_failed = 1'b0;
@@ -122,10 +115,6 @@ module sequencer_tb;
         .posterior_write_bank    (posterior_write_bank),
         .posterior_write_address (posterior_write_address),
         .load_bank_busy          (load_bank_busy),
-        .forward_valid           (forward_valid),
-        .forward_amount          (forward_amount),
-        .inverse_valid           (inverse_valid),
-        .inverse_amount          (inverse_amount),
         .forward_valid_early     (forward_valid_early),
         .forward_amount_early    (forward_amount_early),
         .inverse_valid_early     (inverse_valid_early),
@@ -157,10 +146,7 @@ module sequencer_tb;
         .p1_position             (p1_position),
         .p1_first                (p1_first),
         .p1_last                 (p1_last),
-        .p1_iteration0           (p1_iteration0),
         .p2_valid                (p2_valid),
-        .p2_row                  (p2_row),
-        .p2_position             (p2_position),
         .writeout_word           (writeout_word),
         .check_valid             (check_valid),
         .check_failed            (check_failed),
@@ -578,6 +564,26 @@ module sequencer_tb;
     // Per-cycle comparison
     // ------------------------------------------------------------------------
 
+    // The rotators and the lane array take only the early copies of these
+    // controls, so they are compared with the schedule a cycle later
+    reg         forward_valid = 1'b0;
+    reg  [6:0]  forward_amount = 7'd0;
+    reg         inverse_valid = 1'b0;
+    reg  [6:0]  inverse_amount = 7'd0;
+    reg         p1_iteration0 = 1'b0;
+    reg         p2_row = 1'b0;
+    reg  [4:0]  p2_position = 5'd0;
+
+    always @(posedge clk) begin
+        forward_valid  <= forward_valid_early;
+        forward_amount <= forward_amount_early;
+        inverse_valid  <= inverse_valid_early;
+        inverse_amount <= inverse_amount_early;
+        p1_iteration0  <= p1_iteration0_early;
+        p2_row         <= p2_row_early;
+        p2_position    <= p2_position_early;
+    end
+
     reg  [GROUPS-1:0] actual_enable;
     reg  [15:0]       actual_data [0:GROUPS-1];
     integer           group;
@@ -634,17 +640,11 @@ module sequencer_tb;
 
     integer compared = 0;
 
-    // Early copies must lead their outputs by exactly one cycle
-    reg [35:0] early_last = 36'd0;
+    // Early copies of outputs must lead them by exactly one cycle
+    reg [7:0] early_last = 8'd0;
 
-    wire [35:0] early_now = {forward_valid_early, forward_valid_early ? forward_amount_early : 7'd0,
-                             inverse_valid_early, inverse_valid_early ? inverse_amount_early : 7'd0,
-                             p1_valid_early, p1_valid_early ? {p1_row_early, p1_position_early, p1_iteration0_early} : 7'd0,
-                             p2_valid_early, p2_valid_early ? {p2_row_early, p2_position_early} : 6'd0};
-    wire [35:0] late_now  = {forward_valid, forward_valid ? forward_amount : 7'd0,
-                             inverse_valid, inverse_valid ? inverse_amount : 7'd0,
-                             p1_valid, p1_valid ? {p1_row, p1_position, p1_iteration0} : 7'd0,
-                             p2_valid, p2_valid ? {p2_row, p2_position} : 6'd0};
+    wire [7:0] early_now = {p1_valid_early, p1_valid_early ? {p1_row_early, p1_position_early} : 6'd0, p2_valid_early};
+    wire [7:0] late_now  = {p1_valid, p1_valid ? {p1_row, p1_position} : 6'd0, p2_valid};
 
     always @(posedge clk) begin
         if (!reset && early_last !== late_now)

@@ -477,19 +477,42 @@ therefore reach 24,576 - 17,280 - 320 - 768 = 6,208 LLRs. A window of at most
 -----------
 
 The macros take 37,330 um2 (6 x 2,793, 8 x 1,404 and 6 x 1,556). The first
-estimate of 12,000 um2 of cells gives a core of about 88,000 um2 at 56%. The
-notched core is 1 - 0.35 x 0.45 = 0.8425 of the rectangle, so H is about
-218 um and W about 480 um. The figures are recomputed from the first synthesis
-in the run records and fixed at RTL freeze.
+estimate of 12,000 um2 of cells gave a core of about 88,000 um2 at 56%. The
+notched core is 1 - 0.35 x 0.45 = 0.8425 of the rectangle.
+
+The floorplan stage computes the outline from the synthesized cell area, so
+that cells and macros fill 56% of the notched core. The table below gives the
+outline of the netlist of commit fc27a14 (``make place``), with 16,362 um2 of
+cells.
+
+=====================  ============
+Item                   Value
+=====================  ============
+Die width              508.896 um
+Die height             231.120 um
+Notch width            177.984 um
+Notch height           103.950 um
+Core area              95,936 um2
+Starting utilization   56.0%
+=====================  ============
+
+The outline is fixed at RTL freeze.
 
 9.4 Size and Vt
 ---------------
 
-The lane count is the parameter LANES, 128 as built. 64 lies in the accepted
-range but cannot meet the throughput, so a cell count off the planned 80,000
-corrects the planned size rather than the lane count, unless synthesis passes
-the 110,000 cells that sign-off fits on this machine. Cells are LVT, with SLVT
-on at most 25% of them, on the paths that need it.
+The lane count is the parameter LANES. At 64 lanes a nonzero block takes four
+cycles, so an iteration needs at least 880 cycles against the budget of 600,
+and the lane count stays at 128. The first full synthesis (commit eb9ac2c, log
+excerpt in ``tools/logs/synth.txt``) gave 117,798 cells, 34,212 of them
+registers, which is 47% over the planned 80,000. Registers that carried
+copies of pipeline fields were removed after it, and the netlist of commit
+fc27a14 has 93,189 cells, 31,421 of them registers, and 117,707 placed
+instances with taps and repair buffers. The planned size is therefore
+corrected to about 94,000 synthesized cells at 128 lanes. This is below the
+110,000 cells that the sign-off command fits on one level on this machine.
+
+Cells are LVT, with SLVT on at most 25% of them, on the paths that need it.
 
 10. Targets measured by the project
 ===================================

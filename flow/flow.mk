@@ -16,13 +16,13 @@ FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(SDC_SOURCES) flow/settings.tcl 
                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl \
                    flow/scan_swap.tcl flow/clock_gates.tcl)
 PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
-                   flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl)
+                   flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/congestion.tcl)
 
 SYNTH_DONE     := $(FLOW_DIR)/synth/key-$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOW_DIR)/floorplan/key-$(FLOORPLAN_KEY)
 PLACE_DONE     := $(FLOW_DIR)/place/key-$(PLACE_KEY)
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place check-floorplan picture
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -66,3 +66,15 @@ check-floorplan: $(PLACE_DONE)
 	DEF=$(FLOW_DIR)/place/brx.def $(PNR_RUN) flow/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_DIR)/place/check_floorplan.txt | grep -E '^(ok|FAIL|check_floorplan)'; \
 	    exit $${PIPESTATUS[0]}
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+
+# OpenROAD draws the placement density of the placed DEF.
+picture: runs/layout_place.png
+
+runs/layout_place.png: $(PLACE_DONE) flow/picture.tcl
+	DEF=$(FLOW_DIR)/place/brx.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/place/picture.log; exit 1; }

@@ -84,3 +84,5 @@ set placement_density 0.70
 set placement_seed    1
 set max_utilization   0.66  ;# placed cells, taps and macros
 set congestion_limit  0.90  ;# peak global-route usage, M2 to M5
+set rotate_strip_height  19.44 ;# under the band keep-out, 36 rows
+set rotate_strip_density 60    ;# percent, global placement only

@@ -226,28 +226,46 @@ module brx_layer_sequencer (
     reg [3:0] entry_state_word;
 
     reg       parked;
+    reg       rom_zero;
+    reg       period_entry;
     wire      advance;
     wire      park_now;
     wire      stall;
+    wire      rom_last = rom_cycle == period - 10'd1;
 
     // A stalled entry is not held. The counter steps back instead and the
     // entry is read again, which keeps the stall off the wide entry register.
     always @(posedge clk) begin
         if (reset) begin
             rom_cycle <= 10'd0;
+            rom_zero  <= 1'b1;
             parked    <= 1'b1;
         end else if (park_now) begin
             rom_cycle <= 10'd0;
+            rom_zero  <= 1'b1;
             parked    <= 1'b1;
         end else if (stall) begin
             rom_cycle <= rom_cycle - 10'd1;
+            rom_zero  <= rom_cycle == 10'd1;
         end else if (advance) begin
             parked <= 1'b0;
-            if (rom_cycle == period - 10'd1)
+            if (rom_last) begin
                 rom_cycle <= 10'd0;
-            else
+                rom_zero  <= 1'b1;
+            end else begin
                 rom_cycle <= rom_cycle + 10'd1;
+                rom_zero  <= 1'b0;
+            end
         end
+    end
+
+    // Entry 0 of a period, taken as a register of its own for the start
+    // decision. A step back onto entry 0 after a stall is not a new period.
+    always @(posedge clk) begin
+        if (reset)
+            period_entry <= 1'b1;
+        else
+            period_entry <= ~stall & (park_now | (advance ? rom_last : rom_zero));
     end
 
     always @(posedge clk) begin
@@ -325,7 +343,7 @@ module brx_layer_sequencer (
     // The last entry of a period cannot hold a read, because the stop decision
     // needs nine cycles after the last one, so the check is left out there.
     // That keeps the stall out of the start decision at the period boundary.
-    assign stall = phase1_entry & ~entry_read_row & pending[entry_read_column] & (rom_cycle != 10'd0);
+    assign stall = phase1_entry & ~entry_read_row & pending[entry_read_column] & ~rom_zero;
 
     wire        read_issue        = phase1_entry & ~stall;
     wire        write_issue       = entry_valid & entry_write_valid & write_owner & ~stall;
@@ -408,7 +426,7 @@ module brx_layer_sequencer (
     wire [RP_WIDTH-1:0] read_stage_3  = read_pipe[3*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_4  = read_pipe[4*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_5  = read_pipe[5*RP_WIDTH +: RP_WIDTH];
-    wire [RP_WIDTH-1:0] read_stage_7  = read_pipe[7*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_6  = read_pipe[6*RP_WIDTH +: RP_WIDTH];
     wire [WP_WIDTH-1:0] write_stage_1 = write_pipe[1*WP_WIDTH +: WP_WIDTH];
     wire [WP_WIDTH-1:0] write_stage_2 = write_pipe[2*WP_WIDTH +: WP_WIDTH];
     wire [WP_WIDTH-1:0] write_stage_4 = write_pipe[4*WP_WIDTH +: WP_WIDTH];
@@ -548,15 +566,12 @@ module brx_layer_sequencer (
     reg [1:0] order_count;
 
     wire [1:0] head_slot     = order_slot[1:0];
-    wire       head_loaded   = (order_count != 2'd0) & (slot_state[2 * head_slot +: 2] == SLOT_LOADED);
-    wire       region_0_free = region_state[1:0] == REGION_FREE;
-    wire       region_1_free = region_state[3:2] == REGION_FREE;
-    wire       start_ready   = head_loaded & (region_0_free | region_1_free);
-    wire       start_region  = ~region_0_free;
 
-    wire [1:0] loaded_count  = {1'b0, slot_state[1:0] == SLOT_LOADED}
-                             + {1'b0, slot_state[3:2] == SLOT_LOADED}
-                             + {1'b0, slot_state[5:4] == SLOT_LOADED};
+    // Start and backlog conditions, registered from the next slot, region
+    // and order state, so that the start decision finds them in flops
+    reg        start_ready;
+    reg        start_region;
+    reg        backlog_stop;
 
     // ------------------------------------------------------------------------
     // Iteration end and period start
@@ -564,12 +579,12 @@ module brx_layer_sequencer (
 
     reg        fail_accumulator;
 
-    wire       check_tag        = read_stage_7[RP_VALID] & read_stage_7[RP_CHECK];
+    reg        check_tag;
     wire       iteration_failed = fail_accumulator | (check_valid & check_failed);
     wire [2:0] iterations_run   = decoding_iterations + 3'd1;
     wire       et_stop          = decoding_early_termination & ~iteration_failed;
-    wire       limit_stop       = iterations_run >= decoding_limit;
-    wire       backlog_stop     = loaded_count == 2'd2;
+    // Loaded with the count or the limit, for the next tag
+    reg        limit_stop;
     wire       stop_now         = et_stop | limit_stop | backlog_stop;
     wire       stopping         = check_tag & stop_now;
     wire       continuing       = decoding_valid & ~stopping;
@@ -587,17 +602,6 @@ module brx_layer_sequencer (
 
     wire       work_in_flight   = (|record_active) | pipe_busy;
 
-    // A step back onto entry 0 after a stall is not a new period
-    reg        stepped_back;
-
-    always @(posedge clk) begin
-        if (reset)
-            stepped_back <= 1'b0;
-        else
-            stepped_back <= stall;
-    end
-
-    wire       period_entry     = (rom_cycle == 10'd0) & ~stepped_back;
     wire       start_now        = period_entry & ~continuing & start_ready;
 
     // The start decision can hang on the last layer's check in the same cycle,
@@ -619,6 +623,14 @@ module brx_layer_sequencer (
 
     wire       final_write      = posterior_write_enable & final_stage & draining_valid & (final_slot == draining_slot);
 
+    // The last layer's check tag, a copy of stage 7 near the decision
+    always @(posedge clk) begin
+        if (reset)
+            check_tag <= 1'b0;
+        else
+            check_tag <= read_stage_6[RP_VALID] & read_stage_6[RP_CHECK];
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             fail_accumulator <= 1'b0;
@@ -639,12 +651,15 @@ module brx_layer_sequencer (
             decoding_limit             <= 3'd0;
             decoding_early_termination <= 1'b0;
             generation                 <= 1'b0;
+            limit_stop                 <= 1'b1;
         end else begin
             if (check_tag && decoding_valid) begin
-                if (stop_now)
+                if (stop_now) begin
                     decoding_valid <= 1'b0;
-                else
+                end else begin
                     decoding_iterations <= iterations_run;
+                    limit_stop          <= iterations_run + 3'd1 >= decoding_limit;
+                end
             end
             if (period_entry && continuing)
                 decoding_iteration0 <= 1'b0;
@@ -655,6 +670,7 @@ module brx_layer_sequencer (
                 decoding_iteration0        <= 1'b1;
                 decoding_iterations        <= 3'd0;
                 decoding_limit             <= slot_limit[3 * head_slot +: 3];
+                limit_stop                 <= slot_limit[3 * head_slot +: 3] <= 3'd1;
                 decoding_early_termination <= slot_early_termination[head_slot];
                 generation                 <= ~generation;
             end
@@ -805,16 +821,37 @@ module brx_layer_sequencer (
         end
     end
 
+    wire [5:0] order_slot_next  = start_taken ? order_if_start : order_if_hold;
+    wire [1:0] order_count_next = order_count + {1'b0, load_start} - {1'b0, start_taken};
+
     always @(posedge clk) begin
         if (reset) begin
             order_slot  <= 6'd0;
             order_count <= 2'd0;
         end else begin
-            if (start_taken)
-                order_slot <= order_if_start;
-            else
-                order_slot <= order_if_hold;
-            order_count <= order_count + {1'b0, load_start} - {1'b0, start_taken};
+            order_slot  <= order_slot_next;
+            order_count <= order_count_next;
+        end
+    end
+
+    // Start and backlog conditions
+    wire [1:0] head_slot_next     = order_slot_next[1:0];
+    wire       head_loaded_next   = (order_count_next != 2'd0) & (slot_state_next[2 * head_slot_next +: 2] == SLOT_LOADED);
+    wire       region_0_free_next = region_state_next[1:0] == REGION_FREE;
+    wire       region_1_free_next = region_state_next[3:2] == REGION_FREE;
+    wire [1:0] loaded_count_next  = {1'b0, slot_state_next[1:0] == SLOT_LOADED}
+                                  + {1'b0, slot_state_next[3:2] == SLOT_LOADED}
+                                  + {1'b0, slot_state_next[5:4] == SLOT_LOADED};
+
+    always @(posedge clk) begin
+        if (reset) begin
+            start_ready  <= 1'b0;
+            start_region <= 1'b0;
+            backlog_stop <= 1'b0;
+        end else begin
+            start_ready  <= head_loaded_next & (region_0_free_next | region_1_free_next);
+            start_region <= ~region_0_free_next;
+            backlog_stop <= loaded_count_next == 2'd2;
         end
     end
 

@@ -555,6 +555,7 @@ module brx (
     brx_output_packer u_output_packer (
         .clk               (clk),
         .reset             (core_reset),
+        .scan_en           (scan_en),
         .out_write_enable  (out_write_enable),
         .out_write_address (out_write_address),
         .out_write_data    (write_back_signs),

@@ -7,6 +7,7 @@
 module brx_output_packer (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         out_write_enable,
     input  wire [7:0]   out_write_address,
@@ -245,38 +246,88 @@ module brx_output_packer (
     // MAC output register
     // ------------------------------------------------------------------------
 
-    // mac_ready selects the output register's next value directly, because a
-    // beat taken at an edge must be replaced at that same edge.
-    wire output_take = ~mac_valid | mac_ready;
+    // The engine sends into the output register, or into the skid register
+    // when the output register is held. It sees only whether the skid register
+    // is full, so mac_ready stays within the few flops near the port. A beat
+    // taken at an edge is replaced at that same edge, from the skid register
+    // if it holds one.
+    reg         skid_valid;
+    reg         skid_last;
+    reg  [15:0] skid_status;
+    reg [127:0] skid_data;
 
-    wire word_send   = (engine_state == ENGINE_WORDS) & offer_due & output_take;
+    wire word_due    = (engine_state == ENGINE_WORDS) & offer_due;
+    wire beat_due    = engine_state == ENGINE_BEATS;
     wire word_final  = send_word == REGION_WORDS - 7'd1;
-    wire beat_send   = (engine_state == ENGINE_BEATS) & output_take;
+    wire word_send   = word_due & ~skid_valid;
+    wire beat_send   = beat_due & ~skid_valid;
+    wire send        = word_send | beat_send;
 
-    assign replay = (engine_state == ENGINE_WORDS) & offer_due & ~output_take;
+    assign replay = word_due & skid_valid;
 
     wire [15:0] beat_status = {current_index, current_second, current_kind == KIND_MISSING,
                                current_kind == KIND_DROPPED, 5'd0};
     wire [15:0] word_status = {current_index, current_second, 2'b00, current_backlog, current_converged,
                                current_iterations};
 
-    always @(posedge clk) begin
+    wire         send_last   = beat_due | (word_due & word_final);
+    wire [15:0]  send_status = beat_due ? beat_status : ((word_due & word_final) ? word_status : 16'd0);
+    wire [127:0] send_data   = beat_due ? 128'd0 : (upper_valid ? word_upper : word_lower);
+
+    // Output and skid registers
+    wire output_take = ~mac_valid | mac_ready;
+    wire output_clk;
+    wire data_clk;
+    wire skid_clk;
+
+    brx_clock_gate u_gate_output (
+        .clk       (clk),
+        .enable    (output_take | reset),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    brx_clock_gate u_gate_data (
+        .clk       (clk),
+        .enable    (output_take & (skid_valid | send)),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk)
+    );
+
+    brx_clock_gate u_gate_skid (
+        .clk       (clk),
+        .enable    (send & ~output_take),
+        .scan_en   (scan_en),
+        .gated_clk (skid_clk)
+    );
+
+    always @(posedge output_clk) begin
         if (reset) begin
             mac_valid  <= 1'b0;
             mac_last   <= 1'b0;
             mac_status <= 16'd0;
-        end else if (output_take) begin
-            mac_valid  <= word_send | beat_send;
-            mac_last   <= beat_send | (word_send & word_final);
-            mac_status <= beat_send ? beat_status : ((word_send & word_final) ? word_status : 16'd0);
+        end else begin
+            mac_valid  <= skid_valid | send;
+            mac_last   <= skid_valid ? skid_last : send_last;
+            mac_status <= skid_valid ? skid_status : send_status;
         end
     end
 
+    always @(posedge data_clk) begin
+        mac_data <= skid_valid ? skid_data : send_data;
+    end
+
+    always @(posedge skid_clk) begin
+        skid_last   <= send_last;
+        skid_status <= send_status;
+        skid_data   <= send_data;
+    end
+
     always @(posedge clk) begin
-        if (beat_send)
-            mac_data <= 128'd0;
-        else if (word_send)
-            mac_data <= upper_valid ? word_upper : word_lower;
+        if (reset || output_take)
+            skid_valid <= 1'b0;
+        else if (send)
+            skid_valid <= 1'b1;
     end
 
     // ------------------------------------------------------------------------

@@ -33,8 +33,10 @@ bench_axi() {
 bench_packer() {
     run_bench packer_tb \
         "$root/rtl/brx_output_packer.v" \
+        "$root/rtl/brx_clock_gate.v" \
         "$root/rtl/brx_sram_256x128.v" \
-        "$root/tb/models/fakeram_256x128.v"
+        "$root/tb/models/fakeram_256x128.v" \
+        "$root/tb/models/kit_cells.v"
 }
 
 bench_frontend() {

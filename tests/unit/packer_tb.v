@@ -49,6 +49,7 @@ module packer_tb;
     brx_output_packer u_output_packer (
         .clk               (clk),
         .reset             (reset),
+        .scan_en           (1'b0),
         .out_write_enable  (out_write_enable),
         .out_write_address (out_write_address),
         .out_write_data    (out_write_data),

@@ -153,9 +153,10 @@ module brx (
     wire         p1_first;
     wire         p1_last;
     wire         p1_valid_early;
-    wire         p1_row_early;
-    wire [4:0]   p1_position_early;
-    wire         p1_iteration0_early;
+    wire         p1_end_early;
+    wire         p1_row_ahead;
+    wire [4:0]   p1_position_ahead;
+    wire         p1_iteration0_ahead;
     wire         p2_valid;
     wire         p2_valid_early;
     wire         p2_row_early;
@@ -405,9 +406,10 @@ module brx (
         .p1_first                (p1_first),
         .p1_last                 (p1_last),
         .p1_valid_early          (p1_valid_early),
-        .p1_row_early            (p1_row_early),
-        .p1_position_early       (p1_position_early),
-        .p1_iteration0_early     (p1_iteration0_early),
+        .p1_end_early            (p1_end_early),
+        .p1_row_ahead            (p1_row_ahead),
+        .p1_position_ahead       (p1_position_ahead),
+        .p1_iteration0_ahead     (p1_iteration0_ahead),
         .p2_valid                (p2_valid),
         .p2_valid_early          (p2_valid_early),
         .p2_row_early            (p2_row_early),
@@ -475,9 +477,10 @@ module brx (
         .reset               (core_reset),
         .scan_en             (scan_en),
         .p1_valid_early      (p1_valid_early),
-        .p1_row_early        (p1_row_early),
-        .p1_position_early   (p1_position_early),
-        .p1_iteration0_early (p1_iteration0_early),
+        .p1_end_early        (p1_end_early),
+        .p1_row_ahead        (p1_row_ahead),
+        .p1_position_ahead   (p1_position_ahead),
+        .p1_iteration0_ahead (p1_iteration0_ahead),
         .p1_old_sign_early   (old_sign_early),
         .p1_valid            (p1_valid),
         .p1_row              (p1_row),

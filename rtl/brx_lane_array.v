@@ -12,9 +12,10 @@ module brx_lane_array #(
     input  wire               scan_en,
 
     input  wire               p1_valid_early,
-    input  wire               p1_row_early,
-    input  wire [4:0]         p1_position_early,
-    input  wire               p1_iteration0_early,
+    input  wire               p1_end_early,
+    input  wire               p1_row_ahead,
+    input  wire [4:0]         p1_position_ahead,
+    input  wire               p1_iteration0_ahead,
     input  wire [LANES-1:0]   p1_old_sign_early,
 
     input  wire               p1_valid,
@@ -141,6 +142,10 @@ module brx_lane_array #(
     wire [GROUPS-1:0]     old_clk;
     wire [GROUPS-1:0]     final_clk;
     wire [GROUPS-1:0]     group_fail;
+    wire [GROUPS-1:0]     group_p1_row;
+    wire [GROUPS*5-1:0]   group_p1_position;
+    wire [GROUPS-1:0]     group_p1_iteration0;
+    wire [GROUPS-1:0]     group_old_bypass;
     wire [GROUPS-1:0]     group_p2_row;
     wire [GROUPS*5-1:0]   group_p2_position;
     wire [LANES-1:0]      lane_fail;
@@ -194,17 +199,30 @@ module brx_lane_array #(
 
             assign group_fail[group] = fail;
 
-            // Phase 2 reads C at u+2, one cycle after its row and position
-            // arrive. Each group keeps its own copy near its lanes.
+            // Phase 1 forms R_old at t+3 and phase 2 reads C at u+2. Each
+            // group keeps its own copy of their controls near its lanes,
+            // loaded a cycle ahead.
+            reg       old_row;
+            reg [4:0] old_position;
+            reg       old_iteration0;
+            reg       old_bypass;
             reg       row;
             reg [4:0] position;
 
             always @(posedge clk) begin
-                row      <= p2_row_early;
-                position <= p2_position_early;
+                old_row        <= p1_row_ahead;
+                old_position   <= p1_position_ahead;
+                old_iteration0 <= p1_iteration0_ahead;
+                old_bypass     <= p1_end_early;
+                row            <= p2_row_early;
+                position       <= p2_position_early;
             end
 
-            assign group_p2_row[group]            = row;
+            assign group_p1_row[group]             = old_row;
+            assign group_p1_position[5*group +: 5] = old_position;
+            assign group_p1_iteration0[group]      = old_iteration0;
+            assign group_old_bypass[group]         = old_bypass;
+            assign group_p2_row[group]             = row;
             assign group_p2_position[5*group +: 5] = position;
         end
     endgenerate
@@ -227,11 +245,11 @@ module brx_lane_array #(
                 .row_clk_1           (row_clk_1[lane/GROUP]),
                 .old_clk             (old_clk[lane/GROUP]),
                 .final_clk           (final_clk[lane/GROUP]),
-                .p1_row_early        (p1_row_early),
-                .p1_position_early   (p1_position_early),
-                .p1_iteration0_early (p1_iteration0_early),
+                .p1_row_early        (group_p1_row[lane/GROUP]),
+                .p1_position_early   (group_p1_position[5*(lane/GROUP) +: 5]),
+                .p1_iteration0_early (group_p1_iteration0[lane/GROUP]),
                 .p1_old_sign_early   (p1_old_sign_early[lane]),
-                .old_bypass          (layer_end),
+                .old_bypass          (group_old_bypass[lane/GROUP]),
                 .p1_row              (p1_row),
                 .p1_start            (p1_start),
                 .p1_position         (p1_position),

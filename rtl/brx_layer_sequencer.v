@@ -42,16 +42,18 @@ module brx_layer_sequencer (
     output reg         state_write,
     output reg  [7:0]  state_address,
 
-    // Lane array, with copies a cycle ahead for the old and final states
+    // Lane array, with copies a cycle ahead for the old and final states and
+    // two cycles ahead for the lane groups' own copies
     output wire        p1_valid,
     output wire        p1_row,
     output wire [4:0]  p1_position,
     output wire        p1_first,
     output wire        p1_last,
     output wire        p1_valid_early,
-    output wire        p1_row_early,
-    output wire [4:0]  p1_position_early,
-    output wire        p1_iteration0_early,
+    output wire        p1_end_early,
+    output wire        p1_row_ahead,
+    output wire [4:0]  p1_position_ahead,
+    output wire        p1_iteration0_ahead,
     output wire        p2_valid,
     output wire        p2_valid_early,
     output wire        p2_row_early,
@@ -423,6 +425,7 @@ module brx_layer_sequencer (
 
     wire [RP_WIDTH-1:0] read_stage_0  = read_pipe[0*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_1  = read_pipe[1*RP_WIDTH +: RP_WIDTH];
+    wire [RP_WIDTH-1:0] read_stage_2  = read_pipe[2*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_3  = read_pipe[3*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_4  = read_pipe[4*RP_WIDTH +: RP_WIDTH];
     wire [RP_WIDTH-1:0] read_stage_5  = read_pipe[5*RP_WIDTH +: RP_WIDTH];
@@ -497,10 +500,11 @@ module brx_layer_sequencer (
     // Pipeline taps
     assign forward_valid_early     = read_stage_1[RP_VALID];
     assign forward_amount_early    = read_stage_1[RP_AMOUNT +: 7];
+    assign p1_row_ahead            = read_stage_2[RP_ROW];
+    assign p1_position_ahead       = read_stage_2[RP_POSITION +: 5];
+    assign p1_iteration0_ahead     = read_stage_2[RP_ITERATION0];
     assign p1_valid_early          = read_stage_3[RP_VALID];
-    assign p1_row_early            = read_stage_3[RP_ROW];
-    assign p1_position_early       = read_stage_3[RP_POSITION +: 5];
-    assign p1_iteration0_early     = read_stage_3[RP_ITERATION0];
+    assign p1_end_early            = read_stage_3[RP_VALID] & read_stage_3[RP_LAST] & read_stage_3[RP_ROW];
     assign p1_valid                = read_stage_4[RP_VALID];
     assign p1_row                  = read_stage_4[RP_ROW];
     assign p1_position             = read_stage_4[RP_POSITION +: 5];

@@ -20,9 +20,10 @@ module lane_array_tb;
     logic                 clk = 1'b0;
     logic                 reset;
     logic                 p1_valid_early;
-    logic                 p1_row_early;
-    logic [4:0]           p1_position_early;
-    logic                 p1_iteration0_early;
+    logic                 p1_end_early;
+    logic                 p1_row_ahead;
+    logic [4:0]           p1_position_ahead;
+    logic                 p1_iteration0_ahead;
     logic [LANES-1:0]     p1_old_sign_early;
     logic                 p1_valid;
     logic                 p1_row;
@@ -55,9 +56,10 @@ module lane_array_tb;
         .reset               (reset),
         .scan_en             (1'b0),
         .p1_valid_early      (p1_valid_early),
-        .p1_row_early        (p1_row_early),
-        .p1_position_early   (p1_position_early),
-        .p1_iteration0_early (p1_iteration0_early),
+        .p1_end_early        (p1_end_early),
+        .p1_row_ahead        (p1_row_ahead),
+        .p1_position_ahead   (p1_position_ahead),
+        .p1_iteration0_ahead (p1_iteration0_ahead),
         .p1_old_sign_early   (p1_old_sign_early),
         .p1_valid            (p1_valid),
         .p1_row              (p1_row),
@@ -385,9 +387,10 @@ module lane_array_tb;
 
         // Idle cycles carry random values to catch any use of them
         p1_valid_early      = 1'b0;
-        p1_row_early        = 1'($urandom());
-        p1_position_early   = 5'($urandom());
-        p1_iteration0_early = 1'($urandom());
+        p1_end_early        = 1'b0;
+        p1_row_ahead        = 1'($urandom());
+        p1_position_ahead   = 5'($urandom());
+        p1_iteration0_ahead = 1'($urandom());
         p1_valid            = 1'b0;
         p1_row              = 1'($urandom());
         p1_position         = 5'($urandom());
@@ -407,14 +410,29 @@ module lane_array_tb;
         prefetch_word_0 = {4{$urandom()}};
         prefetch_word_1 = {4{$urandom()}};
 
+        // The lane groups load their copies of the t+3 controls a cycle
+        // ahead, and the layer end one cycle ahead of t+4.
+        id = (cycle + 1 < CYCLES) ? early_1_at[cycle + 1] : NONE;
+        if (id != NONE) begin
+            layer = id / 64;
+            entry = id % 64;
+            p1_row_ahead        = 1'(entry % 2);
+            p1_position_ahead   = 5'(entry / 2);
+            p1_iteration0_ahead = iteration0[layer];
+        end
+
+        id = (cycle + 1 < CYCLES) ? phase_1_at[cycle + 1] : NONE;
+        if (id != NONE) begin
+            layer = id / 64;
+            entry = id % 64;
+            p1_end_early = (entry == 2 * blocks[layer] - 1) && (entry % 2 == 1);
+        end
+
         id = early_1_at[cycle];
         if (id != NONE) begin
             layer = id / 64;
             entry = id % 64;
-            p1_valid_early      = 1'b1;
-            p1_row_early        = 1'(entry % 2);
-            p1_position_early   = 5'(entry / 2);
-            p1_iteration0_early = iteration0[layer];
+            p1_valid_early = 1'b1;
             for (int lane = 0; lane < LANES; lane++)
                 p1_old_sign_early[lane] = old_sign[layer][entry][lane];
         end

@@ -52,9 +52,10 @@ module sequencer_tb;
     wire        inverse_valid_early;
     wire [6:0]  inverse_amount_early;
     wire        p1_valid_early;
-    wire        p1_row_early;
-    wire [4:0]  p1_position_early;
-    wire        p1_iteration0_early;
+    wire        p1_end_early;
+    wire        p1_row_ahead;
+    wire [4:0]  p1_position_ahead;
+    wire        p1_iteration0_ahead;
     wire        p2_valid_early;
     wire        p2_row_early;
     wire [4:0]  p2_position_early;
@@ -120,9 +121,10 @@ module sequencer_tb;
         .inverse_valid_early     (inverse_valid_early),
         .inverse_amount_early    (inverse_amount_early),
         .p1_valid_early          (p1_valid_early),
-        .p1_row_early            (p1_row_early),
-        .p1_position_early       (p1_position_early),
-        .p1_iteration0_early     (p1_iteration0_early),
+        .p1_end_early            (p1_end_early),
+        .p1_row_ahead            (p1_row_ahead),
+        .p1_position_ahead       (p1_position_ahead),
+        .p1_iteration0_ahead     (p1_iteration0_ahead),
         .p2_valid_early          (p2_valid_early),
         .p2_row_early            (p2_row_early),
         .p2_position_early       (p2_position_early),
@@ -570,18 +572,24 @@ module sequencer_tb;
     reg  [6:0]  forward_amount = 7'd0;
     reg         inverse_valid = 1'b0;
     reg  [6:0]  inverse_amount = 7'd0;
+    reg         p1_row_early = 1'b0;
+    reg  [4:0]  p1_position_early = 5'd0;
+    reg         p1_iteration0_early = 1'b0;
     reg         p1_iteration0 = 1'b0;
     reg         p2_row = 1'b0;
     reg  [4:0]  p2_position = 5'd0;
 
     always @(posedge clk) begin
-        forward_valid  <= forward_valid_early;
-        forward_amount <= forward_amount_early;
-        inverse_valid  <= inverse_valid_early;
-        inverse_amount <= inverse_amount_early;
-        p1_iteration0  <= p1_iteration0_early;
-        p2_row         <= p2_row_early;
-        p2_position    <= p2_position_early;
+        forward_valid       <= forward_valid_early;
+        forward_amount      <= forward_amount_early;
+        inverse_valid       <= inverse_valid_early;
+        inverse_amount      <= inverse_amount_early;
+        p1_row_early        <= p1_row_ahead;
+        p1_position_early   <= p1_position_ahead;
+        p1_iteration0_early <= p1_iteration0_ahead;
+        p1_iteration0       <= p1_iteration0_early;
+        p2_row              <= p2_row_early;
+        p2_position         <= p2_position_early;
     end
 
     reg  [GROUPS-1:0] actual_enable;
@@ -650,6 +658,15 @@ module sequencer_tb;
         if (!reset && early_last !== late_now)
             report("early copy does not lead its output by one cycle");
         early_last <= early_now;
+    end
+
+    // The layer end leads the last row-1 entry of a layer by one cycle
+    reg end_last = 1'b0;
+
+    always @(posedge clk) begin
+        if (!reset && end_last !== (p1_last & p1_row))
+            report("layer end does not lead the last entry by one cycle");
+        end_last <= p1_end_early;
     end
 
     // The bank hint must name every bank the decoder uses a cycle later

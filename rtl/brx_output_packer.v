@@ -274,8 +274,10 @@ module brx_output_packer (
     wire [15:0]  send_status = beat_due ? beat_status : ((word_due & word_final) ? word_status : 16'd0);
     wire [127:0] send_data   = beat_due ? 128'd0 : (upper_valid ? word_upper : word_lower);
 
-    // Output and skid registers
-    wire output_take = ~mac_valid | mac_ready;
+    // Output and skid registers. mac_valid drives only its port, and a copy
+    // of it serves the logic here.
+    reg  output_valid;
+    wire output_take = ~output_valid | mac_ready;
     wire output_clk;
     wire data_clk;
     wire skid_clk;
@@ -303,13 +305,15 @@ module brx_output_packer (
 
     always @(posedge output_clk) begin
         if (reset) begin
-            mac_valid  <= 1'b0;
-            mac_last   <= 1'b0;
-            mac_status <= 16'd0;
+            output_valid <= 1'b0;
+            mac_valid    <= 1'b0;
+            mac_last     <= 1'b0;
+            mac_status   <= 16'd0;
         end else begin
-            mac_valid  <= skid_valid | send;
-            mac_last   <= skid_valid ? skid_last : send_last;
-            mac_status <= skid_valid ? skid_status : send_status;
+            output_valid <= skid_valid | send;
+            mac_valid    <= skid_valid | send;
+            mac_last     <= skid_valid ? skid_last : send_last;
+            mac_status   <= skid_valid ? skid_status : send_status;
         end
     end
 
@@ -343,7 +347,7 @@ module brx_output_packer (
 
     always @(posedge clk) begin
         ready_port        <= mac_ready;
-        offered_last      <= mac_valid & mac_last;
+        offered_last      <= output_valid & mac_last;
         offered_converged <= mac_status[3];
         offered_dropped   <= mac_status[5];
         offered_missing   <= mac_status[6];

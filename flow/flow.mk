@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# flow.mk  Synthesis, floorplan, placement and floorplan check
+# flow.mk  Flow stages from synthesis to GDS, checks and pictures
 # ------------------------------------------------------------------
 # Each stage is keyed on a hash of its inputs, scripts and settings and
 # of the stage before it. A stage runs again only when its key changes,
@@ -16,17 +16,42 @@ FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(SDC_SOURCES) flow/settings.tcl 
                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl \
                    flow/scan_swap.tcl flow/clock_gates.tcl)
 PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
-                   flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/congestion.tcl)
+                   flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/rotate_region.tcl \
+                   flow/lift_nets.tcl flow/congestion.tcl)
+CTS_KEY       := $(call stage_key,$(PLACE_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl flow/cts.tcl)
+REPAIR_KEY    := $(call stage_key,$(CTS_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl flow/repair.tcl)
+GROUTE_KEY    := $(call stage_key,$(REPAIR_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
+                   flow/global_route.tcl flow/rotate_region.tcl flow/lift_nets.tcl flow/congestion.tcl)
+ROUTE_KEY     := $(call stage_key,$(GROUTE_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl flow/route.tcl)
+ECO_KEY       := $(call stage_key,$(ROUTE_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl flow/eco.tcl)
+FILL_KEY      := $(call stage_key,$(ECO_KEY),flow/settings.tcl flow/libraries.tcl flow/fill.tcl)
+FINAL_KEY     := $(call stage_key,$(FILL_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
+                   flow/final.tcl flow/views.tcl flow/stream.sh)
+GDS_RUN       := flow/stream.sh
 
 SYNTH_DONE     := $(FLOW_DIR)/synth/key-$(SYNTH_KEY)
 FLOORPLAN_DONE := $(FLOW_DIR)/floorplan/key-$(FLOORPLAN_KEY)
 PLACE_DONE     := $(FLOW_DIR)/place/key-$(PLACE_KEY)
+CTS_DONE       := $(FLOW_DIR)/cts/key-$(CTS_KEY)
+REPAIR_DONE    := $(FLOW_DIR)/repair/key-$(REPAIR_KEY)
+GROUTE_DONE    := $(FLOW_DIR)/groute/key-$(GROUTE_KEY)
+ROUTE_DONE     := $(FLOW_DIR)/route/key-$(ROUTE_KEY)
+ECO_DONE       := $(FLOW_DIR)/eco/key-$(ECO_KEY)
+FILL_DONE      := $(FLOW_DIR)/fill/key-$(FILL_KEY)
+FINAL_DONE     := $(FLOW_DIR)/final/key-$(FINAL_KEY)
 
-.PHONY: synth floorplan place check-floorplan picture
+.PHONY: synth floorplan place cts repair groute route eco fill final check-floorplan picture
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
 place: $(PLACE_DONE)
+cts: $(CTS_DONE)
+repair: $(REPAIR_DONE)
+groute: $(GROUTE_DONE)
+route: $(ROUTE_DONE)
+eco: $(ECO_DONE)
+fill: $(FILL_DONE)
+final: $(FINAL_DONE)
 
 # ------------------------------------------------------------------
 # Stages
@@ -56,6 +81,55 @@ $(PLACE_DONE): | $(FLOORPLAN_DONE)
 	    $(PNR_RUN) flow/place.tcl > $(FLOW_DIR)/place/log.txt 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/place/log.txt; exit 1; }
 	cat $(FLOW_DIR)/place/place.txt
+	touch $@
+
+# Each later stage reads the database of the one before it and writes
+# its own, with a figures file named after the stage.
+# run_stage STAGE SCRIPT INPUT_VARIABLE INPUT_STAGE
+define run_stage
+	rm -rf $(FLOW_DIR)/$(1)
+	mkdir -p $(FLOW_DIR)/$(1)
+	$(3)=$(FLOW_DIR)/$(4)/brx.odb STAGE_DIR=$(FLOW_DIR)/$(1) \
+	    $(PNR_RUN) $(2) > $(FLOW_DIR)/$(1)/log.txt 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$(1)/log.txt; exit 1; }
+	cat $(FLOW_DIR)/$(1)/$(1).txt
+endef
+
+$(CTS_DONE): | $(PLACE_DONE)
+	$(call run_stage,cts,flow/cts.tcl,PLACE_DB,place)
+	touch $@
+
+$(REPAIR_DONE): | $(CTS_DONE)
+	$(call run_stage,repair,flow/repair.tcl,CTS_DB,cts)
+	touch $@
+
+$(GROUTE_DONE): | $(REPAIR_DONE)
+	$(call run_stage,groute,flow/global_route.tcl,REPAIR_DB,repair)
+	touch $@
+
+$(ROUTE_DONE): | $(GROUTE_DONE)
+	$(call run_stage,route,flow/route.tcl,GROUTE_DB,groute)
+	touch $@
+
+$(ECO_DONE): | $(ROUTE_DONE)
+	$(call run_stage,eco,flow/eco.tcl,ROUTE_DB,route)
+	touch $@
+
+$(FILL_DONE): | $(ECO_DONE)
+	$(call run_stage,fill,flow/fill.tcl,ECO_DB,eco)
+	touch $@
+
+# The views of each corner are written in a session of their own, and
+# the GDS is the routed DEF merged with the cells' GDS.
+$(FINAL_DONE): | $(FILL_DONE)
+	$(call run_stage,final,flow/final.tcl,FILL_DB,fill)
+	for corner in ss ff; do \
+	    CORNER=$$corner FINAL_DB=$(FLOW_DIR)/final/brx.odb STAGE_DIR=$(FLOW_DIR)/final \
+	        $(PNR_RUN) flow/views.tcl > $(FLOW_DIR)/final/views_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/final/views_$$corner.log; exit 1; }; \
+	done
+	$(GDS_RUN) $(FLOW_DIR)/final > $(FLOW_DIR)/final/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/final/gds.log; exit 1; }
 	touch $@
 
 # ------------------------------------------------------------------

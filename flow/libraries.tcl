@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# libraries.tcl  Technology, cells and SRAMs at the slow corner
+# libraries.tcl  Technology, cells and SRAMs by timing corner
 # ------------------------------------------------------------------
 
 set lef_dir $platform_dir/lef
@@ -13,13 +13,27 @@ foreach master $sram_masters {
     read_lef $lef_dir/$master.lef
 }
 
-foreach vt {LVT SLVT} {
-    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-        read_liberty $file
-    }
+# ------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------
+
+# Floorplan and placement time setup at SS alone. A stage that repairs
+# hold sets timing_corners to {ss ff} before it sources this file. The
+# SRAMs have one typical view, which both corners share.
+if {![info exists timing_corners]} {
+    set timing_corners {ss}
 }
-foreach master $sram_masters {
-    read_liberty $lib_dir/$master.lib
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    set tag [string toupper $corner]
+    foreach vt {LVT SLVT} {
+        foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*]] {
+            read_liberty -corner $corner $file
+        }
+    }
+    foreach master $sram_masters {
+        read_liberty -corner $corner $lib_dir/$master.lib
+    }
 }
 
 # Repairs keep to the cells that synthesis may use. The xp cells are too

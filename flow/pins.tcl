@@ -15,8 +15,9 @@ proc port_names {patterns} {
 # ------------------------------------------------------------------
 
 # place_pins keeps to the outer edges of the die, so these pins are put on
-# M5 tracks one by one, in bus order from the west, each shape starting on
-# the notch edge.
+# M5 tracks one by one, in bus order from the west. The router takes the
+# notch for a wide obstruction, so each shape starts two M5 pitches above
+# the notch edge, past the 72 nm spacing of wide metal.
 set llr_ports [list llr_valid]
 for {set bit 0} {$bit < 64} {incr bit} {
     lappend llr_ports "llr_data\[$bit\]"
@@ -29,7 +30,7 @@ set index 0
 foreach name $llr_ports {
     set x [expr {$llr_pin_inset + $index * $llr_step}]
     set x [expr {round(($x - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset}]
-    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$NH + $pin_length / 2}]] \
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x [expr {$NH + 2 * $m5_pitch + $pin_length / 2}]] \
         -pin_size [list 0.024 $pin_length]
     incr index
 }

@@ -55,6 +55,8 @@ set utilization [expr {($cell_area + $macro_area) / $core_area}]
 # Rotate region congestion
 # ------------------------------------------------------------------
 
+source flow/rotate_region.tcl
+source flow/lift_nets.tcl
 global_route -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 source flow/congestion.tcl
 

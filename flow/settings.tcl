@@ -86,3 +86,50 @@ set max_utilization   0.66  ;# placed cells, taps and macros
 set congestion_limit  0.90  ;# peak global-route usage, M2 to M5
 set rotate_strip_height  19.44 ;# under the band keep-out, 36 rows
 set rotate_strip_density 60    ;# percent, global placement only
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_wire_layer   M5
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_max_skew     30      ;# ps, tree and routing reserve
+set clock_cluster_size 24
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_balance_step 10      ;# ps, closest match of two arrivals
+set sram_clock_lead    50      ;# ps ahead of the registers that feed it
+set sram_clock_reach   150.0   ;# um, tree drivers looked at
+set sram_clock_trials  6
+set sram_clock_buffer  BUFx8_ASAP7_75t_L
+set sram_clock_stage   25      ;# ps, its buffer's delay, first guess
+set sram_clock_per_um  0.2     ;# ps, its wire, first guess
+set hold_margin        5       ;# ps at FF
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set port_buffer         BUFx2_ASAP7_75t_L
+set setup_margin        0
+set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_buffer_percent 30
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set lift_span        20.0  ;# um across, nets with a pin in the rotate region
+set lift_layers      M6-M7
+set route_iterations 64
+
+# Decap cells carry M1 that can come too close to routed wires, so the
+# rows are filled with plain fillers only.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------
+
+set eco_rounds      3
+set eco_hold_margin 2    ;# ps, below the earlier repairs, to pad less

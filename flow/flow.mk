@@ -40,7 +40,8 @@ ECO_DONE       := $(FLOW_DIR)/eco/key-$(ECO_KEY)
 FILL_DONE      := $(FLOW_DIR)/fill/key-$(FILL_KEY)
 FINAL_DONE     := $(FLOW_DIR)/final/key-$(FINAL_KEY)
 
-.PHONY: synth floorplan place cts repair groute route eco fill final check-floorplan picture
+.PHONY: synth floorplan place cts repair groute route eco fill final check-floorplan check-targets \
+        check-congestion picture
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOORPLAN_DONE)
@@ -140,6 +141,19 @@ check-floorplan: $(PLACE_DONE)
 	DEF=$(FLOW_DIR)/place/brx.def $(PNR_RUN) flow/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW_DIR)/place/check_floorplan.txt | grep -E '^(ok|FAIL|check_floorplan)'; \
 	    exit $${PIPESTATUS[0]}
+
+# SLVT share and utilization of the DEF of one stage (CHECK_STAGE, by
+# default the placement), and the rotate region's peak usage after the
+# global route.
+CHECK_STAGE ?= place
+
+check-targets:
+	DEF=$(FLOW_DIR)/$(CHECK_STAGE)/brx.def $(PNR_RUN) flow/check_targets.tcl 2>&1 \
+	    | tee $(FLOW_DIR)/$(CHECK_STAGE)/check_targets.txt | grep -E '^(ok|FAIL|check_targets)'; \
+	    exit $${PIPESTATUS[0]}
+
+check-congestion: $(GROUTE_DONE)
+	python3 flow/check_congestion.py $(FLOW_DIR)/groute/congestion_map.csv
 
 # ------------------------------------------------------------------
 # Pictures

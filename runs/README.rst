@@ -55,7 +55,7 @@ does not give.
      - 0.924
      - starting point
    * - 2
-     - see record
+     - 3b35a91
      - place
      - -168.1
      - -38.4
@@ -75,4 +75,8 @@ The records are listed below.
 Record              Decision
 ==================  =======================================================
 place_strip.rst     Density cap of 60% under the posterior band's keep-out
+route_first.rst     First pass to GDS: delay cells for hold, port buffers,
+                    LLR pins off the notch edge, SLVT fillers
+groute_lift.rst     Long wires of the rotate region on M6 and M7
+checks.rst          Project checks and the bad inputs that they fail on
 ==================  =======================================================

@@ -1,0 +1,60 @@
+..
+   --------------------------------------------------------------------------
+   checks.rst  Project checks seen failing on bad inputs
+   --------------------------------------------------------------------------
+
+=====================
+Checks of the project
+=====================
+
+1. Checks
+=========
+
+The targets that sign-off does not measure are held by the project's own
+checks, given below. Each prints one line a check and exits 1 if any fails,
+or if its input is missing or does not parse.
+
+==========================  ===================================  ===========================
+Target                      Check                                Command
+==========================  ===================================  ===========================
+SLVT share, at most 25%     ``flow/check_targets.tcl``           ``make check-targets``
+of the cells
+Utilization over the        ``flow/check_targets.tcl``, and      ``make check-targets``,
+notched core, at most 0.66  ``flow/check_floorplan.tcl``         ``make check-floorplan``
+Rotate region peak usage    ``flow/check_congestion.py``         ``make check-congestion``
+on M2 to M5, at most 0.90
+==========================  ===================================  ===========================
+
+The SLVT share counts every standard cell but taps and fillers. The
+utilization counts cells, taps and macros over the core polygon, with fillers
+as free room. ``make check-targets`` reads the DEF of the placement, or of the
+stage named by ``CHECK_STAGE`` (``make check-targets CHECK_STAGE=final``).
+The congestion check reads the map of the global-route stage.
+
+2. Bad inputs
+=============
+
+Each check was run once on a damaged copy of the placement of commit 3b35a91
+(build/flow/bad). The copies and the results are given below.
+
+=================================================  ========================================
+Bad input                                          Result
+=================================================  ========================================
+DEF with every LVT cell renamed to its SLVT twin   ``FAIL slvt_share  107650 of 107650
+                                                   cells, 1.0000 (at most 0.25)``, exit 1
+DEF with the die cut to 400 x 160 um               ``FAIL utilization  1.3299 of 43098.0
+                                                   um2 (at most 0.66)``, exit 1
+DEF that does not exist                            read error, exit 1
+Map with one M2 block raised to 0.935              ``FAIL rotate_peak_M2  0.935 at (259.9,
+                                                   132.2) um (at most 0.90)``, exit 1
+Map cut off in a line                              ``FAIL congestion_map  line 962 does not
+                                                   parse``, exit 1
+Map with a coordinate that is not a number         ``FAIL congestion_map  line 4 does not
+                                                   parse``, exit 1
+Map that does not exist                            ``FAIL congestion_map  No such file``,
+                                                   exit 1
+=================================================  ========================================
+
+On the undamaged placement every check passed: SLVT share 0.1140 (12,271 of
+107,650 cells), utilization 0.5974, and rotate peaks of 0.892 (M2), 0.535
+(M3), 0.859 (M4) and 0.544 (M5).

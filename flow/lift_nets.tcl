@@ -1,12 +1,13 @@
 # ------------------------------------------------------------------
-# lift_nets.tcl  Long wires of the rotate region on M6 and M7
+# lift_nets.tcl  Long wires of the rotate region off M2 and M3
 # ------------------------------------------------------------------
 # Sourced before global_route with block, region and the settings set.
 # Leaves lifted, the names of the nets.
 
 # The rotators' long wires, the upper shift levels and the posterior read
-# data among them, go on M6 and M7 over the band. Left on M2 to M5 they
-# took M2 of the rotate region to 0.905.
+# data among them, are kept to M4 to M7 over the band. Left on M2 to M5
+# they took M2 of the rotate region to 0.905. Kept to M6 and M7 alone
+# they left the detailed route with over 100,000 shorts on M6.
 lassign $region region_x0 region_y0 region_x1 region_y1
 set lifted {}
 foreach net [$block getNets] {

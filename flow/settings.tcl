@@ -120,7 +120,7 @@ set hold_buffer_percent 30
 # ------------------------------------------------------------------
 
 set lift_span        20.0  ;# um across, nets with a pin in the rotate region
-set lift_layers      M6-M7
+set lift_layers      M4-M7
 set route_iterations 64
 
 # Decap cells carry M1 that can come too close to routed wires, so the

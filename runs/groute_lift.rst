@@ -3,9 +3,9 @@
    groute_lift.rst  Long rotator wires on M6 and M7
    --------------------------------------------------------------------------
 
-===============================
-Long rotator wires on M6 and M7
-===============================
+==================================
+Long rotator wires off M2 and M3
+==================================
 
 1. Cause
 ========
@@ -21,18 +21,19 @@ region, not from its cells. The rotators' wrap-around wires and the
 posterior read data run east and west over it, and only M2 and M4 carry that
 direction below M6. M6 and M7 were nearly empty over the band.
 
-2. Fix
-======
+2. Global route
+===============
 
 Before the global route, ``flow/global_route.tcl`` gives every signal net
-that has a pin in the rotate region and spans 20 um or more in x the layers
-M6 to M7 (``set_net_routing``), which section 8.2 of the specification plans
-for the upper shift levels. On the repaired database of the run before, 2,946
-nets were lifted. The global route of that database with and without the
-lift is given below (setup at SS, hold at FF).
+that has a pin in the rotate region and spans 20 um or more in x a range of
+layers (``set_net_routing``), which section 8.2 of the specification plans
+for the upper shift levels. The placement report does the same for its
+estimate. The first range tried was M6 to M7. On the repaired database of
+the run before, 2,946 nets were lifted, and the global route with and
+without the lift is given below (setup at SS, hold at FF).
 
 =====================  ==========  ==========
-Figure                 Without     With lift
+Figure                 Without     M6 to M7
 =====================  ==========  ==========
 rotate peak, M2        0.905       0.841
 rotate peak, M3        0.542       0.558
@@ -45,10 +46,31 @@ setup TNS (ns)         -12.2       -10.7
 hold WNS (ps)          +5.8        +6.6
 =====================  ==========  ==========
 
-The lifted nets are also faster, since M6 and M7 have less resistance.
+3. Detailed route
+=================
 
-3. Open
+The detailed route did not follow. With the nets held to M6 and M7 it still
+had 170,501 violations after eight iterations, 112,100 of them shorts on M6
+and 18,314 cut spacing faults on V6, although the global route had no
+overflow. The trials below ran on the repaired database of commit 7162300,
+each through the global and the detailed route.
+
+=======================  ======  =====  =====  ========  ========  =============
+Lift                     Nets    M2     M4     WNS (ps)  TNS (ns)  Violations
+=======================  ======  =====  =====  ========  ========  =============
+M6 to M7, 20 um or more  2,899   0.853  0.802  -105.4    -61.9     170,501, cut
+M6 to M7, 40 um or more  1,295   0.879  0.813  -96.6     -51.5     115,074, cut
+M4 to M7, 20 um or more  2,899   0.866  0.864  -114.3    -62.5     0
+=======================  ======  =====  =====  ========  ========  =============
+
+The M2 and M4 peaks and the slacks are those of the global route. The route
+of the last trial closed with no violation, and its extracted setup WNS was
+-88.9 ps (TNS -29.5 ns). The lift therefore keeps the nets to M4 to M7,
+which takes them off M2 and M3 and leaves the router M4 for the way into the
+upper layers.
+
+4. Open
 =======
 
-Detailed routing with the lift was first run in the run that follows in the
-table. The span of 20 um was the first value tried and was not varied.
+The span of 20 um was the first value tried. The cause of the M6 shorts was
+not found.

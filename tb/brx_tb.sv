@@ -36,6 +36,9 @@ localparam logic [31:0] RESET_DELIMITER_HI    = 32'h5AE3_C1D6;
 localparam logic [31:0] RESET_WINDOW          = 32'h0180_0000;
 localparam logic [31:0] RESET_THRESHOLD       = 32'h04B0_0038;
 
+localparam logic [31:0] NOISE_WINDOW          = 32'h0008_0000;
+localparam logic [31:0] ENABLED_CTRL          = RESET_CTRL | 32'd1;
+
 localparam logic [1:0]  OKAY                  = 2'b00;
 localparam logic [1:0]  SLVERR                = 2'b10;
 
@@ -268,6 +271,7 @@ task automatic load_case(input string name);
     $readmemh({folder, "case.hex"}, case_memory);
 
     case_name      = name;
+    built_span     = 0;
     case_words     = int'(case_memory[0]);
     case_delimiter = case_memory[1];
     case_window    = case_memory[2][31:0];
@@ -330,11 +334,12 @@ initial begin : main
         "workload":         watchdog_cycles = 45000;
         "second_candidate": watchdog_cycles = 20000;
         "near_limit":       watchdog_cycles = 16000;
-        "bursts":           watchdog_cycles = 45000;
+        "bursts":           watchdog_cycles = 60000;
         "failing":          watchdog_cycles = 50000;
         "ready_low":        watchdog_cycles = 90000;
         "ready_drops":      watchdog_cycles = 15000;
         "registers":        watchdog_cycles = 15000;
+        "alignment":        watchdog_cycles = 100000;
         "resets":           watchdog_cycles = 170000;
         default:            watchdog_cycles = 1000;
     endcase
@@ -342,8 +347,9 @@ initial begin : main
     case (test_name)
         "basic":            run_basic();
         "workload":         run_workload();
-        "second_candidate": run_single_case("second_candidate");
-        "near_limit":       run_single_case("near_limit");
+        "second_candidate": run_single_case("second_candidate", SECOND_CANDIDATE_WEIGHT);
+        "near_limit":       run_single_case("near_limit", NEAR_LIMIT_WEIGHT);
+        "alignment":        run_alignment();
         "bursts":           run_bursts();
         "failing":          run_failing();
         "ready_low":        run_ready_low();

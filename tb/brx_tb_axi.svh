@@ -269,3 +269,37 @@ initial begin : axi_watch
         irq_previous = irq;
     end
 end
+
+// The slave takes one write and one read at a time, so no address or data
+// may be taken on a channel while its previous response is outstanding.
+// Transfers are counted just after the stimulus of each tick has settled.
+initial begin : axi_order_watch
+    int aw_count;
+    int w_count;
+    int b_count;
+    int ar_count;
+    int r_count;
+    forever begin
+        axi_tick();
+        #0.01;
+        if (!axi_checks) begin
+            aw_count = 0;
+            w_count  = 0;
+            b_count  = 0;
+            ar_count = 0;
+            r_count  = 0;
+        end else begin
+            if (s_axi_awready && aw_count > b_count)
+                fail("awready with a write response outstanding");
+            if (s_axi_wready && w_count > b_count)
+                fail("wready with a write response outstanding");
+            if (s_axi_arready && ar_count > r_count)
+                fail("arready with a read response outstanding");
+            aw_count += int'(s_axi_awvalid && s_axi_awready);
+            w_count  += int'(s_axi_wvalid && s_axi_wready);
+            b_count  += int'(s_axi_bvalid && s_axi_bready);
+            ar_count += int'(s_axi_arvalid && s_axi_arready);
+            r_count  += int'(s_axi_rvalid && s_axi_rready);
+        end
+    end
+end

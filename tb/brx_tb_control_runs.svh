@@ -2,9 +2,6 @@
 // brx_tb_control_runs.svh  Register and reset runs
 // ----------------------------------------------------------------------------
 
-localparam logic [31:0] NOISE_WINDOW = 32'h0008_0000;
-localparam logic [31:0] ENABLED_CTRL = RESET_CTRL | 32'd1;
-
 // ----------------------------------------------------------------------------
 // Common steps
 // ----------------------------------------------------------------------------
@@ -217,6 +214,122 @@ task automatic check_access_types();
     write_register(ADDR_WINDOW, RESET_WINDOW);
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     check_reset_values("after the access checks");
+endtask
+
+// A second transfer offered while the first one's response waits must not
+// be taken before that response. Valid stays high throughout, and each
+// channel switches to the second transfer at the edge that takes the first.
+task automatic check_one_at_a_time();
+    bit aw_done;
+    bit w_done;
+    int ticks;
+
+    // Two reads
+    axi_read_busy = 1'b1;
+    axi_tick();
+    s_axi_araddr  = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    ticks = 0;
+    while (!s_axi_arready && ticks < 40) begin
+        axi_tick();
+        ticks++;
+    end
+    axi_tick();
+    s_axi_araddr = ADDR_THRESHOLD;
+    repeat (20)
+        axi_tick();
+    if (!s_axi_rvalid || s_axi_rdata !== RESET_ID)
+        fail($sformatf("first of two reads: rvalid %0d, data %08h", s_axi_rvalid, s_axi_rdata));
+    s_axi_rready = 1'b1;
+    axi_tick();
+    s_axi_rready = 1'b0;
+    ticks = 0;
+    while (!s_axi_arready && ticks < 40) begin
+        axi_tick();
+        ticks++;
+    end
+    axi_tick();
+    s_axi_arvalid = 1'b0;
+    ticks = 0;
+    while (!s_axi_rvalid && ticks < 40) begin
+        axi_tick();
+        ticks++;
+    end
+    if (!s_axi_rvalid || s_axi_rdata !== RESET_THRESHOLD)
+        fail($sformatf("second of two reads: rvalid %0d, data %08h", s_axi_rvalid, s_axi_rdata));
+    s_axi_rready = 1'b1;
+    axi_tick();
+    s_axi_rready  = 1'b0;
+    axi_read_busy = 1'b0;
+
+    // Two writes
+    axi_write_busy = 1'b1;
+    axi_tick();
+    s_axi_awaddr  = ADDR_DELIMITER_LO;
+    s_axi_wdata   = 32'h6B2D_19F4;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    ticks   = 0;
+    while (!(aw_done && w_done) && ticks < 40) begin
+        bit aw_fire;
+        bit w_fire;
+        aw_fire = !aw_done && s_axi_awready;
+        w_fire  = !w_done && s_axi_wready;
+        axi_tick();
+        ticks++;
+        if (aw_fire) begin
+            aw_done      = 1'b1;
+            s_axi_awaddr = ADDR_DELIMITER_HI;
+        end
+        if (w_fire) begin
+            w_done      = 1'b1;
+            s_axi_wdata = 32'h94D2_E60B;
+        end
+    end
+    repeat (20)
+        axi_tick();
+    if (!s_axi_bvalid || s_axi_bresp !== OKAY)
+        fail($sformatf("first of two writes: bvalid %0d, bresp %0d", s_axi_bvalid, s_axi_bresp));
+    s_axi_bready = 1'b1;
+    axi_tick();
+    s_axi_bready = 1'b0;
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    ticks   = 0;
+    while (!(aw_done && w_done) && ticks < 40) begin
+        bit aw_fire;
+        bit w_fire;
+        aw_fire = !aw_done && s_axi_awready;
+        w_fire  = !w_done && s_axi_wready;
+        axi_tick();
+        ticks++;
+        if (aw_fire) begin
+            aw_done       = 1'b1;
+            s_axi_awvalid = 1'b0;
+        end
+        if (w_fire) begin
+            w_done       = 1'b1;
+            s_axi_wvalid = 1'b0;
+        end
+    end
+    ticks = 0;
+    while (!s_axi_bvalid && ticks < 40) begin
+        axi_tick();
+        ticks++;
+    end
+    s_axi_bready = 1'b1;
+    axi_tick();
+    s_axi_bready   = 1'b0;
+    s_axi_awvalid  = 1'b0;
+    s_axi_wvalid   = 1'b0;
+    axi_write_busy = 1'b0;
+    read_value(ADDR_DELIMITER_LO, 32'h6B2D_19F4, "DELIMITER_LO, first of two writes");
+    read_value(ADDR_DELIMITER_HI, 32'h94D2_E60B, "DELIMITER_HI, second of two writes");
+    write_register(ADDR_DELIMITER_LO, RESET_DELIMITER_LO);
+    write_register(ADDR_DELIMITER_HI, RESET_DELIMITER_HI);
 endtask
 
 // Interrupt status, enables and STATUS, using missing codewords as events.
@@ -443,6 +556,7 @@ task automatic run_registers();
     check_reset_values("reset");
     check_core_reset_values("reset");
     check_access_types();
+    check_one_at_a_time();
     check_events();
     check_clear_against_event();
     check_command_in_core_reset();

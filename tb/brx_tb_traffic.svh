@@ -35,6 +35,10 @@ int descriptor_limit     = 20000;
 int burst_span  [0:BURST_CAPACITY-1];
 int busy_words           = 0;
 int busy_seen            = 0;
+int built_span           = 0;     // 0 from the case, -1 count x 1,080 words
+int words_sent           = 0;
+bit hold_on_accept       = 1'b0;
+bit stream_hold          = 1'b0;
 
 function automatic bit duty_step();
     duty_accumulator += duty_numerator;
@@ -61,14 +65,17 @@ function automatic void stream_cycle();
         if (mac_burst_ready) begin
             busy_words = burst_span[burst_next];
             busy_seen  = 0;
+            descriptor_taken(burst_count[burst_next]);
             burst_next++;
-            descriptors_accepted++;
             descriptor_wait = 0;
+            if (hold_on_accept)
+                stream_hold = 1'b1;
         end
-    end else if (duty_step()) begin
+    end else if (!stream_hold && duty_step()) begin
         llr_valid = 1'b1;
         llr_data  = stream_memory[stream_position];
         stream_position++;
+        words_sent++;
         busy_seen++;
         if (stream_position >= stream_stop) begin
             llr_mode    = LLR_IDLE;
@@ -82,12 +89,13 @@ endfunction
 function automatic void noise_cycle();
     llr_valid = 1'b1;
     llr_data  = 64'd0;
+    words_sent++;
     if (noise_requests > 0) begin
         mac_burst_valid = 1'b1;
         mac_burst_count = noise_count[7:0];
         if (mac_burst_ready) begin
             noise_requests--;
-            descriptors_accepted++;
+            descriptor_taken(noise_count);
         end
     end
 endfunction
@@ -125,13 +133,21 @@ end
 localparam int EXPECT_RECORD  = 0;
 localparam int EXPECT_MISSING = 1;
 localparam int EXPECT_ZERO    = 2;
+localparam int EXPECT_OTHER   = 3;
+localparam int EXPECT_DROPPED = 4;
 
 // A record is a codeword of expect.hex. A missing codeword comes from a
 // noise burst, and a zero codeword from a burst of all-zero LLRs, which
 // passes the early-termination check in every iteration and decodes to 0.
+// An other codeword is decoded from the candidate that the case does not
+// use, so only its status is known, and a dropped one must be discarded.
 int expected_kind       [$];
 int expected_number     [$];
 int expected_iterations [$];
+bit expected_second     [$];
+int expected_end        [$];
+int expected_popped     = 0;
+int expected_assigned   = 0;
 bit drops_allowed       = 1'b0;
 int minimum_iterations  = 1;
 
@@ -144,10 +160,14 @@ int model_iterations    = 0;
 int model_multiple      = 0;
 logic [3:0] irq_model   = 4'd0;
 
-int status_beats        = 0;
-int backlog_beats       = 0;
-int last_status_cycle   = 0;
-int last_status_axi     = 0;
+int status_beats            = 0;
+int backlog_beats           = 0;
+int last_status_cycle       = 0;
+int last_status_axi         = 0;
+int first_beat_word         = 0;
+int slots_full_word         = -1;
+int full_word_at_first_beat = -1;
+bit status_polled           = 1'b0;
 
 function automatic bit converged_after(input int record, input int iterations);
     return expect_memory[record * LINES_PER_RECORD + 1 + (iterations - 1) * LINES_PER_SET][0];
@@ -166,10 +186,38 @@ function automatic int iterations_for(input int record, input logic [31:0] ctrl)
     return limit;
 endfunction
 
-function automatic void push_expected(input int kind, input int number, input int iterations);
+function automatic void push_expected(input int kind, input int number, input int iterations, input bit second);
     expected_kind.push_back(kind);
     expected_number.push_back(number);
     expected_iterations.push_back(iterations);
+    expected_second.push_back(second);
+    expected_end.push_back(-1);
+endfunction
+
+function automatic int pop_expected(output int number, output int iterations, output bit second);
+    int kind;
+    kind       = expected_kind.pop_front();
+    number     = expected_number.pop_front();
+    iterations = expected_iterations.pop_front();
+    second     = expected_second.pop_front();
+    void'(expected_end.pop_front());
+    expected_popped++;
+    return kind;
+endfunction
+
+// Codeword c of a burst whose descriptor is taken after g valid words ends
+// at word g + 4 + 1,080 (c + 1) at the earliest, because its delimiter
+// follows the descriptor. Codewords leave in the order of arrival, so the
+// descriptors fill in the expected codewords in the order they were pushed.
+function automatic void descriptor_taken(input int count);
+    int place;
+    descriptors_accepted++;
+    for (int c = 0; c < count; c++) begin
+        place = expected_assigned - expected_popped;
+        if (place >= 0 && place < expected_end.size())
+            expected_end[place] = words_sent + 4 + (c + 1) * LINE_RATE_WORDS;
+        expected_assigned++;
+    end
 endfunction
 
 function automatic void expect_codeword(input int record, input logic [31:0] ctrl);
@@ -183,23 +231,37 @@ function automatic void expect_codeword(input int record, input logic [31:0] ctr
             fail($sformatf("case %s record %0d: header %h does not match its converged flags",
                            case_name, record, header[31:0]));
     end
-    push_expected(EXPECT_RECORD, record, iterations);
+    push_expected(EXPECT_RECORD, record, iterations, header[16]);
+endfunction
+
+// A codeword decoded from the other candidate, with early termination off
+function automatic void expect_other(input int index, input bit second, input logic [31:0] ctrl);
+    push_expected(EXPECT_OTHER, index, int'(ctrl[6:4]), second);
 endfunction
 
 function automatic void expect_noise_burst(input int count);
     for (int i = 0; i < count; i++)
-        push_expected(EXPECT_MISSING, i, 0);
+        push_expected(EXPECT_MISSING, i, 0, 1'b0);
 endfunction
 
-function automatic void expect_zero_burst(input int count, input logic [31:0] ctrl);
+function automatic void expect_zero_burst(input int count, input logic [31:0] ctrl, input bit second);
     for (int i = 0; i < count; i++)
-        push_expected(EXPECT_ZERO, i, ctrl[1] ? 1 : int'(ctrl[6:4]));
+        push_expected(EXPECT_ZERO, i, ctrl[1] ? 1 : int'(ctrl[6:4]), second);
+endfunction
+
+function automatic void expect_dropped_burst(input int count, input bit second);
+    for (int i = 0; i < count; i++)
+        push_expected(EXPECT_DROPPED, i, 0, second);
 endfunction
 
 function automatic void clear_expected();
     expected_kind.delete();
     expected_number.delete();
     expected_iterations.delete();
+    expected_second.delete();
+    expected_end.delete();
+    expected_popped   = 0;
+    expected_assigned = 0;
 endfunction
 
 function automatic void clear_model_counters();
@@ -258,6 +320,33 @@ function automatic bit choose_ready();
     endcase
 endfunction
 
+// A backlog stop needs two loaded codewords behind the one in decode, so
+// the second codeword with data after it must have arrived in full before
+// its first beat was offered. The three slots stay in use from the later
+// load to the end of the stopped codeword's writeback, so a STATUS poll in
+// that time must have shown them, where the run polls.
+function automatic void check_backlog(input string where);
+    int behind;
+    int arrived;
+
+    behind  = 0;
+    arrived = -1;
+    for (int i = 0; i < expected_kind.size() && behind < 2; i++) begin
+        if (expected_kind[i] != EXPECT_MISSING) begin
+            behind++;
+            arrived = expected_end[i];
+        end
+    end
+    if (behind < 2)
+        fail($sformatf("%s: backlog stop with %0d codewords of the traffic behind it", where, behind));
+    else if (arrived < 0 || arrived > first_beat_word)
+        fail($sformatf("%s: backlog stop, but the second codeword behind it ends at word %0d or later and %0d words had been sent at its first beat",
+                       where, arrived < 0 ? words_sent + 1 : arrived, first_beat_word));
+    if (status_polled && (arrived < 0 || full_word_at_first_beat < arrived))
+        fail($sformatf("%s: backlog stop, but no STATUS poll between the arrival of the codewords behind it and its first beat showed three slots in use",
+                       where));
+endfunction
+
 function automatic void check_status_beat();
     logic [15:0]  status;
     logic [127:0] header;
@@ -273,7 +362,7 @@ function automatic void check_status_beat();
     int           number;
     int           kind;
     int           expected_index;
-    bit           expected_second;
+    bit           expected_second_bit;
     bit           expected_converged;
     int           wanted;
     int           base;
@@ -299,42 +388,41 @@ function automatic void check_status_beat();
         fail({where, ": no codeword expected"});
         return;
     end
-    source = expected_kind.pop_front();
-    number = expected_number.pop_front();
-    wanted = expected_iterations.pop_front();
+    source = pop_expected(number, wanted, expected_second_bit);
     base   = 0;
     case (source)
         EXPECT_RECORD: begin
-            base            = number * LINES_PER_RECORD;
-            header          = expect_memory[base];
-            kind            = int'(header[7:0]);
-            expected_index  = int'(header[15:8]);
-            expected_second = header[16];
+            base           = number * LINES_PER_RECORD;
+            header         = expect_memory[base];
+            kind           = int'(header[7:0]);
+            expected_index = int'(header[15:8]);
         end
         EXPECT_MISSING: begin
-            kind            = 1;
-            expected_index  = number;
-            expected_second = 1'b0;
+            kind           = 1;
+            expected_index = number;
         end
         default: begin
-            kind            = 0;
-            expected_index  = number;
-            expected_second = 1'b0;
+            kind           = 0;
+            expected_index = number;
         end
     endcase
 
     if (index != expected_index)
         fail($sformatf("%s: codeword index %0d, expected %0d", where, index, expected_index));
-    if (second != expected_second)
-        fail($sformatf("%s: second candidate bit %0d, expected %0d", where, second, expected_second));
+    if (second != expected_second_bit)
+        fail($sformatf("%s: second candidate bit %0d, expected %0d", where, second, expected_second_bit));
     if (missing != (kind == 1))
         fail($sformatf("%s: missing bit %0d, expected %0d", where, missing, kind == 1));
+    if (source == EXPECT_DROPPED && !dropped)
+        fail({where, ": codeword sent where it must have been dropped"});
 
     if (kind == 1 || dropped) begin
         if (dropped && kind == 1)
             fail({where, ": dropped in place of a missing codeword"});
-        if (dropped && !drops_allowed)
+        if (dropped && !drops_allowed && source != EXPECT_DROPPED)
             fail({where, ": codeword dropped in a run that must not drop"});
+        if (backlog || converged)
+            fail({where, ": backlog or converged bit on a codeword without data"});
         if (beats_in_codeword != 1)
             fail($sformatf("%s: %0d beats for a codeword without data", where, beats_in_codeword));
         if (codeword_words[0] != 128'd0)
@@ -359,6 +447,7 @@ function automatic void check_status_beat();
     end
     if (backlog) begin
         backlog_beats++;
+        check_backlog(where);
         if (iterations >= wanted)
             fail($sformatf("%s: backlog stop after %0d iterations, expected fewer than %0d", where,
                            iterations, wanted));
@@ -367,27 +456,30 @@ function automatic void check_status_beat();
     end
     if (iterations < minimum_iterations)
         fail($sformatf("%s: %0d iterations, the run needs at least %0d", where, iterations, minimum_iterations));
-    expected_converged = source == EXPECT_RECORD ? converged_after(number, iterations) : 1'b1;
-    if (converged != expected_converged)
-        fail($sformatf("%s: converged %0d, the model gives %0d after %0d iterations", where, converged,
-                       expected_converged, iterations));
 
-    mismatches     = 0;
-    first_mismatch = -1;
-    base           = base + 2 + (iterations - 1) * LINES_PER_SET;
-    for (int w = 0; w < WORDS_PER_CODEWORD && w < beats_in_codeword; w++) begin
-        wanted_word = source == EXPECT_RECORD ? expect_memory[base + w] : 128'd0;
-        if (codeword_words[w] != wanted_word) begin
-            mismatches++;
-            if (first_mismatch < 0)
-                first_mismatch = w;
+    if (source != EXPECT_OTHER) begin
+        expected_converged = source == EXPECT_RECORD ? converged_after(number, iterations) : 1'b1;
+        if (converged != expected_converged)
+            fail($sformatf("%s: converged %0d, the model gives %0d after %0d iterations", where, converged,
+                           expected_converged, iterations));
+
+        mismatches     = 0;
+        first_mismatch = -1;
+        base           = base + 2 + (iterations - 1) * LINES_PER_SET;
+        for (int w = 0; w < WORDS_PER_CODEWORD && w < beats_in_codeword; w++) begin
+            wanted_word = source == EXPECT_RECORD ? expect_memory[base + w] : 128'd0;
+            if (codeword_words[w] != wanted_word) begin
+                mismatches++;
+                if (first_mismatch < 0)
+                    first_mismatch = w;
+            end
         end
+        if (mismatches > 0)
+            fail($sformatf("%s: %0d of %0d words differ after %0d iterations, first word %0d is %h, expected %h",
+                           where, mismatches, WORDS_PER_CODEWORD, iterations, first_mismatch,
+                           codeword_words[first_mismatch],
+                           source == EXPECT_RECORD ? expect_memory[base + first_mismatch] : 128'd0));
     end
-    if (mismatches > 0)
-        fail($sformatf("%s: %0d of %0d words differ after %0d iterations, first word %0d is %h, expected %h",
-                       where, mismatches, WORDS_PER_CODEWORD, iterations, first_mismatch,
-                       codeword_words[first_mismatch],
-                       source == EXPECT_RECORD ? expect_memory[base + first_mismatch] : 128'd0));
 
     model_decoded++;
     model_iterations += iterations;
@@ -412,6 +504,7 @@ function automatic void take_beat();
     if (mac_last) begin
         check_status_beat();
         beats_in_codeword = 0;
+        first_offered     = 1'b0;
     end else if (beats_in_codeword == WORDS_PER_CODEWORD) begin
         fail($sformatf("status beat %0d: beat %0d of a codeword without mac_last", status_beats,
                        WORDS_PER_CODEWORD));
@@ -419,13 +512,29 @@ function automatic void take_beat();
 endfunction
 
 // A beat offered without ready must stay as it is until it is taken. A core
-// reset may withdraw it.
+// reset may withdraw it. From the core reset to the first beat after it,
+// mac_last and mac_status must be 0 as well.
+bit first_offered = 1'b0;
+bit output_quiet  = 1'b0;
+
 initial begin : mac_monitor
     bit ready;
     forever begin
         clk_tick();
         if (core_guard && (mac_valid || mac_burst_ready))
             fail($sformatf("core in reset: mac_valid %0d, mac_burst_ready %0d", mac_valid, mac_burst_ready));
+        if (core_guard)
+            output_quiet = 1'b1;
+        else if (mac_valid)
+            output_quiet = 1'b0;
+        if (output_quiet && (mac_last || mac_status != 16'd0))
+            fail($sformatf("mac_last %0d, mac_status %04h before the first beat after a core reset", mac_last,
+                           mac_status));
+        if (mac_valid && !first_offered && !core_guard) begin
+            first_offered           = 1'b1;
+            first_beat_word         = words_sent;
+            full_word_at_first_beat = slots_full_word;
+        end
         if (!monitor_enable) begin
             mac_ready = 1'b0;
         end else begin
@@ -459,6 +568,7 @@ function automatic void core_reset_released();
     clear_expected();
     beats_in_codeword = 0;
     held_valid        = 1'b0;
+    first_offered     = 1'b0;
     clear_model_counters();
 endfunction
 
@@ -514,7 +624,11 @@ task automatic start_stream(input int first_word, input int numerator, input int
     end
     record = 0;
     for (int b = 0; b < burst_total; b++) begin
-        if (expect_memory[record * LINES_PER_RECORD][7:0] == 8'd1)
+        if (built_span > 0)
+            burst_span[b] = built_span;
+        else if (built_span < 0)
+            burst_span[b] = burst_count[b] * LINE_RATE_WORDS;
+        else if (expect_memory[record * LINES_PER_RECORD][7:0] == 8'd1)
             burst_span[b] = int'(case_window[15:0]) + int'(case_window[24:16]);
         else
             burst_span[b] = burst_count[b] * LINE_RATE_WORDS;
@@ -530,6 +644,7 @@ task automatic start_stream(input int first_word, input int numerator, input int
     duty_denominator = denominator;
     duty_accumulator = 0;
     descriptor_wait  = 0;
+    stream_hold      = 1'b0;
     stream_done      = 1'b0;
     llr_mode         = LLR_STREAM;
 endtask

@@ -74,7 +74,8 @@
       "+test=ready_low",
       "+test=ready_drops +seed=3",
       "+test=registers",
-      "+test=resets +seed=5"
+      "+test=resets +seed=5",
+      "+test=alignment"
     ]
   },
   "spec": "doc/plan.rst",

@@ -46,4 +46,5 @@ clean:
 	rm -rf $(BUILD)/*
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk

@@ -212,6 +212,7 @@ module brx_layer_sequencer (
     reg [4:0] entry_read_position;
     reg       entry_read_row;
     reg [6:0] entry_read_column;
+    reg [6:0] pending_column;
     reg [7:0] entry_read_shift;
     reg [7:0] entry_read_sign_address;
     reg       entry_write_valid;
@@ -230,6 +231,7 @@ module brx_layer_sequencer (
     reg       parked;
     reg       rom_zero;
     reg       period_entry;
+    reg       rom_period_entry;
     wire      advance;
     wire      park_now;
     wire      stall;
@@ -263,11 +265,17 @@ module brx_layer_sequencer (
 
     // Entry 0 of a period, taken as a register of its own for the start
     // decision. A step back onto entry 0 after a stall is not a new period.
+    // The counter control keeps a copy of its own.
+    wire      period_entry_next = ~stall & (park_now | (advance ? rom_last : rom_zero));
+
     always @(posedge clk) begin
-        if (reset)
-            period_entry <= 1'b1;
-        else
-            period_entry <= ~stall & (park_now | (advance ? rom_last : rom_zero));
+        if (reset) begin
+            period_entry     <= 1'b1;
+            rom_period_entry <= 1'b1;
+        end else begin
+            period_entry     <= period_entry_next;
+            rom_period_entry <= period_entry_next;
+        end
     end
 
     always @(posedge clk) begin
@@ -285,6 +293,7 @@ module brx_layer_sequencer (
         entry_read_position      <= rom_read_position;
         entry_read_row           <= rom_read_row;
         entry_read_column        <= rom_read_column;
+        pending_column           <= rom_read_column;
         entry_read_shift         <= rom_read_shift;
         entry_read_sign_address  <= rom_read_sign_address;
         entry_write_valid        <= rom_write_valid;
@@ -306,6 +315,7 @@ module brx_layer_sequencer (
     // ------------------------------------------------------------------------
 
     reg        decoding_valid;
+    reg        decoding_active;  // copy for the stop and start decision
     reg [1:0]  decoding_slot;
     reg        decoding_region;
     reg        decoding_iteration0;
@@ -345,7 +355,8 @@ module brx_layer_sequencer (
     // The last entry of a period cannot hold a read, because the stop decision
     // needs nine cycles after the last one, so the check is left out there.
     // That keeps the stall out of the start decision at the period boundary.
-    assign stall = phase1_entry & ~entry_read_row & pending[entry_read_column] & ~rom_zero;
+    // The scoreboard is looked up with a copy of the column of its own.
+    assign stall = phase1_entry & ~entry_read_row & pending[pending_column] & ~rom_zero;
 
     wire        read_issue        = phase1_entry & ~stall;
     wire        write_issue       = entry_valid & entry_write_valid & write_owner & ~stall;
@@ -574,6 +585,7 @@ module brx_layer_sequencer (
     // Start and backlog conditions, registered from the next slot, region
     // and order state, so that the start decision finds them in flops
     reg        start_ready;
+    reg        rom_start_ready;
     reg        start_region;
     reg        backlog_stop;
 
@@ -591,7 +603,7 @@ module brx_layer_sequencer (
     reg        limit_stop;
     wire       stop_now         = et_stop | limit_stop | backlog_stop;
     wire       stopping         = check_tag & stop_now;
-    wire       continuing       = decoding_valid & ~stopping;
+    wire       continuing       = decoding_active & ~stopping;
 
     reg        pipe_busy;
 
@@ -622,8 +634,8 @@ module brx_layer_sequencer (
 
     // The counter parks at 0 once no phase-2 work is left, so that a codeword
     // started from there never meets the previous one in the pipeline.
-    assign advance  = parked ? start_ready : ~stall;
-    assign park_now = ~parked & ~decoding_valid & ~work_in_flight & ~(period_entry & start_ready);
+    assign advance  = parked ? rom_start_ready : ~stall;
+    assign park_now = ~parked & ~decoding_valid & ~work_in_flight & ~(rom_period_entry & rom_start_ready);
 
     wire       final_write      = posterior_write_enable & final_stage & draining_valid & (final_slot == draining_slot);
 
@@ -648,6 +660,7 @@ module brx_layer_sequencer (
     always @(posedge clk) begin
         if (reset) begin
             decoding_valid             <= 1'b0;
+            decoding_active            <= 1'b0;
             decoding_slot              <= 2'd0;
             decoding_region            <= 1'b0;
             decoding_iteration0        <= 1'b0;
@@ -657,9 +670,10 @@ module brx_layer_sequencer (
             generation                 <= 1'b0;
             limit_stop                 <= 1'b1;
         end else begin
-            if (check_tag && decoding_valid) begin
+            if (check_tag && decoding_active) begin
                 if (stop_now) begin
-                    decoding_valid <= 1'b0;
+                    decoding_valid  <= 1'b0;
+                    decoding_active <= 1'b0;
                 end else begin
                     decoding_iterations <= iterations_run;
                     limit_stop          <= iterations_run + 3'd1 >= decoding_limit;
@@ -669,6 +683,7 @@ module brx_layer_sequencer (
                 decoding_iteration0 <= 1'b0;
             if (start_now) begin
                 decoding_valid             <= 1'b1;
+                decoding_active            <= 1'b1;
                 decoding_slot              <= head_slot;
                 decoding_region            <= start_region;
                 decoding_iteration0        <= 1'b1;
@@ -689,7 +704,7 @@ module brx_layer_sequencer (
             draining_iterations <= 3'd0;
             draining_converged  <= 1'b0;
             draining_backlog    <= 1'b0;
-        end else if (stopping && decoding_valid) begin
+        end else if (stopping && decoding_active) begin
             draining_valid      <= 1'b1;
             draining_slot       <= decoding_slot;
             draining_region     <= decoding_region;
@@ -843,19 +858,22 @@ module brx_layer_sequencer (
     wire       head_loaded_next   = (order_count_next != 2'd0) & (slot_state_next[2 * head_slot_next +: 2] == SLOT_LOADED);
     wire       region_0_free_next = region_state_next[1:0] == REGION_FREE;
     wire       region_1_free_next = region_state_next[3:2] == REGION_FREE;
+    wire       start_ready_next   = head_loaded_next & (region_0_free_next | region_1_free_next);
     wire [1:0] loaded_count_next  = {1'b0, slot_state_next[1:0] == SLOT_LOADED}
                                   + {1'b0, slot_state_next[3:2] == SLOT_LOADED}
                                   + {1'b0, slot_state_next[5:4] == SLOT_LOADED};
 
     always @(posedge clk) begin
         if (reset) begin
-            start_ready  <= 1'b0;
-            start_region <= 1'b0;
-            backlog_stop <= 1'b0;
+            start_ready     <= 1'b0;
+            rom_start_ready <= 1'b0;
+            start_region    <= 1'b0;
+            backlog_stop    <= 1'b0;
         end else begin
-            start_ready  <= head_loaded_next & (region_0_free_next | region_1_free_next);
-            start_region <= ~region_0_free_next;
-            backlog_stop <= loaded_count_next == 2'd2;
+            start_ready     <= start_ready_next;
+            rom_start_ready <= start_ready_next;
+            start_region    <= ~region_0_free_next;
+            backlog_stop    <= loaded_count_next == 2'd2;
         end
     end
 
@@ -905,7 +923,7 @@ module brx_layer_sequencer (
             codeword_sampled  <= 1'b0;
         end else begin
             layer0_last       <= layer0_read;
-            stop_last         <= stopping & decoding_valid;
+            stop_last         <= stopping & decoding_active;
             iteration_sampled <= layer0_read & ~read_stage_0[RP_ITERATION0];
             codeword_sampled  <= final_write;
         end

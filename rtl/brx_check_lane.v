@@ -51,21 +51,6 @@ module brx_check_lane #(
         end
     endfunction
 
-    // min(max(|sum| - 1, 0), 7), where |sum| - 1 is ~sum for a negative sum
-    function [2:0] offset_magnitude;
-        input [6:0] sum;
-        begin
-            if (sum[6])
-                offset_magnitude = (sum[5:3] == 3'b111) ? ~sum[2:0] : 3'd7;
-            else if (sum[5:3] != 3'b000)
-                offset_magnitude = 3'd7;
-            else if (sum[2:0] == 3'd0)
-                offset_magnitude = 3'd0;
-            else
-                offset_magnitude = sum[2:0] - 3'd1;
-        end
-    endfunction
-
     // ------------------------------------------------------------------------
     // Row-state sets A, B, C
     // ------------------------------------------------------------------------
@@ -151,17 +136,30 @@ module brx_check_lane #(
     // Phase 1, stage t+4: Q and row-state update
     // ------------------------------------------------------------------------
 
-    // Saturation leaves the offset magnitude at 7, so the magnitude is taken
-    // from the 7-bit sum and the saturation stays off the row-state path.
-    wire [6:0]  posterior_wide   = {p1_posterior[5], p1_posterior};
-    wire [6:0]  q_sum            = posterior_wide + {{4{old_positive}}, old_addend} + {6'd0, old_positive};
-    wire        q_negative       = q_sum[6];
+    // Q is added in two parts, the high part ready for either carry out of
+    // the low one. The saturation stays off the row-state path.
+    wire [3:0]  q_low            = {1'b0, p1_posterior[2:0]} + {1'b0, old_addend} + {3'd0, old_positive};
+    wire [3:0]  q_high_base      = {p1_posterior[5], p1_posterior[5:3]} + {4{old_positive}};
+    wire [3:0]  q_high_carry     = q_high_base + 4'd1;
+    wire [3:0]  q_high           = q_low[3] ? q_high_carry : q_high_base;
+    wire [6:0]  q_sum            = {q_high, q_low[2:0]};
+    wire        q_negative       = q_high[3];
 
+    // The edge magnitude is min(max(|Q| - 1, 0), 7), where |Q| - 1 is ~Q for
+    // a negative Q. Only the low three bits of Q reach the compares, for
+    // both signs at once, and the sign and range of Q pick the result.
     wire [11:0] row_state_held   = p1_row ? row_state_1 : row_state_0;
     wire [11:0] row_state_base   = p1_start ? INITIAL_STATE : row_state_held;
-    wire [2:0]  edge_magnitude   = offset_magnitude(q_sum);
-    wire        below_min1       = edge_magnitude < row_state_base[2:0];
-    wire        below_min2       = edge_magnitude < row_state_base[5:3];
+    wire [2:0]  low_negative     = ~q_low[2:0];
+    wire [2:0]  low_positive     = (q_low[2:0] == 3'd0) ? 3'd0 : q_low[2:0] - 3'd1;
+    wire        small_negative   = q_high[2:0] == 3'b111;
+    wire        small_positive   = q_high[2:0] == 3'b000;
+    wire        edge_small       = q_negative ? small_negative : small_positive;
+    wire [2:0]  edge_magnitude   = edge_small ? (q_negative ? low_negative : low_positive) : 3'd7;
+    wire        below_min1       = q_negative ? small_negative & (low_negative < row_state_base[2:0])
+                                              : small_positive & (low_positive < row_state_base[2:0]);
+    wire        below_min2       = q_negative ? small_negative & (low_negative < row_state_base[5:3])
+                                              : small_positive & (low_positive < row_state_base[5:3]);
 
     always @* begin
         row_state_next[11] = row_state_base[11] ^ q_negative;

@@ -107,6 +107,7 @@ module brx_aligner (
     reg        valid_port;
     reg [7:0]  count_port;
     reg        accept_port;
+    reg        descriptor_ready;
 
     reg [2:0]  state;
 
@@ -119,17 +120,22 @@ module brx_aligner (
     // mac_burst_ready must fall on the edge that takes a descriptor. The
     // loader's queue is not waited for. A burst item waits in this unit
     // instead, to avoid holding the next descriptor back past its window.
-    wire burst_taken = mac_burst_ready & mac_burst_valid;
+    // mac_burst_ready drives only its port, and a copy of it takes the
+    // descriptor.
+    wire burst_taken = descriptor_ready & mac_burst_valid;
+    wire ready_next  = enable & (state == STATE_IDLE) & ~accept_port & ~burst_taken;
 
     always @(posedge clk) begin
         if (reset) begin
-            valid_port      <= 1'b0;
-            accept_port     <= 1'b0;
-            mac_burst_ready <= 1'b0;
+            valid_port       <= 1'b0;
+            accept_port      <= 1'b0;
+            descriptor_ready <= 1'b0;
+            mac_burst_ready  <= 1'b0;
         end else begin
-            valid_port      <= llr_valid;
-            accept_port     <= burst_taken;
-            mac_burst_ready <= enable & (state == STATE_IDLE) & ~accept_port & ~burst_taken;
+            valid_port       <= llr_valid;
+            accept_port      <= burst_taken;
+            descriptor_ready <= ready_next;
+            mac_burst_ready  <= ready_next;
         end
     end
 

@@ -275,11 +275,13 @@ module brx_output_packer (
     wire [127:0] send_data   = beat_due ? 128'd0 : (upper_valid ? word_upper : word_lower);
 
     // Output and skid registers. mac_valid drives only its port, and a copy
-    // of it serves the logic here.
+    // of it serves the logic here. mac_data is not defined without
+    // mac_valid, so it loads with the others, and the skid register loads
+    // while it is empty and the output register is held. No gate enable then
+    // waits for the engine.
     reg  output_valid;
     wire output_take = ~output_valid | mac_ready;
     wire output_clk;
-    wire data_clk;
     wire skid_clk;
 
     brx_clock_gate u_gate_output (
@@ -289,16 +291,9 @@ module brx_output_packer (
         .gated_clk (output_clk)
     );
 
-    brx_clock_gate u_gate_data (
-        .clk       (clk),
-        .enable    (output_take & (skid_valid | send)),
-        .scan_en   (scan_en),
-        .gated_clk (data_clk)
-    );
-
     brx_clock_gate u_gate_skid (
         .clk       (clk),
-        .enable    (send & ~output_take),
+        .enable    (~output_take & ~skid_valid),
         .scan_en   (scan_en),
         .gated_clk (skid_clk)
     );
@@ -315,9 +310,6 @@ module brx_output_packer (
             mac_last     <= skid_valid ? skid_last : send_last;
             mac_status   <= skid_valid ? skid_status : send_status;
         end
-    end
-
-    always @(posedge data_clk) begin
         mac_data <= skid_valid ? skid_data : send_data;
     end
 

@@ -563,9 +563,14 @@ module brx_layer_sequencer (
         end
     end
 
-    // Stall check
+    // Stall check. It waits until reset has acted, because the state before
+    // it is not defined. Only the check reads this flag.
+    reg reset_acted = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset)
+        if (reset)
+            reset_acted <= 1'b1;
+        else if (reset_acted)
             assert (!stall);
     end
 

@@ -323,8 +323,14 @@ module brx_loader (
 
     // Overwrite check. The loader has no way to drop a codeword once it has
     // started, so a buffer word overwritten before its read is reported.
+    // The check waits until reset has acted, because the state before it is
+    // not defined. Only the check reads this flag.
+    reg reset_acted = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset && read_granted)
+        if (reset)
+            reset_acted <= 1'b1;
+        else if (reset_acted && read_granted)
             assert (ready_margin[23] || ready_margin <= OVERWRITE_MARGIN);
     end
 

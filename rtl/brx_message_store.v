@@ -147,8 +147,14 @@ module brx_message_store (
     // Schedule checks
     // ------------------------------------------------------------------------
 
+    // The checks wait until reset has acted, because the state before it is
+    // not defined. Only the checks read this flag.
+    reg reset_acted = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset) begin
+        if (reset) begin
+            reset_acted <= 1'b1;
+        end else if (reset_acted) begin
             assert (!(sign_read_enable && sign_write_enable && sign_read_bank == sign_write_bank));
             assert (!(state_read && state_write));
         end

@@ -139,8 +139,14 @@ module brx_posterior_store (
     // Schedule check
     // ------------------------------------------------------------------------
 
+    // The check waits until reset has acted, because the state before it is
+    // not defined. Only the check reads this flag.
+    reg reset_acted = 1'b0;
+
     always @(posedge clk) begin
-        if (!reset)
+        if (reset)
+            reset_acted <= 1'b1;
+        else if (reset_acted)
             assert (!(read_enable && write_enable && read_bank == write_bank));
     end
 

@@ -61,17 +61,45 @@ bench_message_store() {
         "$root/tb/models/fakeram_256x128.v"
 }
 
+# A bank conflict before reset must pass unjudged, and one after reset must
+# end the run through the unit's assertion
+run_conflict() {
+    local bench=$1
+    local unit=$2
+    local log="$build/$bench/conflict.log"
+    if "$build/$bench/V$bench" +verilator+rand+reset+2 +verilator+seed+"$seed" +conflict > "$log" 2>&1; then
+        echo "FAIL $unit conflict: the run ended without the assertion"
+        return 1
+    fi
+    if ! grep -A 1000 "^reset released" "$log" | grep -q "Assertion failed in $bench.u_$unit"; then
+        echo "FAIL $unit conflict: no assertion after reset"
+        tail -5 "$log"
+        return 1
+    fi
+    if grep -B 1000 "^reset released" "$log" | grep -q "Assertion failed"; then
+        echo "FAIL $unit conflict: the assertion fired before reset"
+        return 1
+    fi
+    echo "PASS $unit conflict: assertion fired only after reset"
+}
+
 case "${1:-all}" in
     lane_array)      bench_lane_array ;;
     rotate)          bench_rotate ;;
-    posterior_store) bench_posterior_store ;;
-    q_buffer)        bench_q_buffer ;;
-    message_store)   bench_message_store ;;
+    posterior_store) bench_posterior_store
+                     run_conflict posterior_store_tb posterior_store ;;
+    q_buffer)        bench_q_buffer
+                     run_conflict q_buffer_tb q_buffer ;;
+    message_store)   bench_message_store
+                     run_conflict message_store_tb message_store ;;
     all)             bench_lane_array
                      bench_rotate
                      bench_posterior_store
+                     run_conflict posterior_store_tb posterior_store
                      bench_q_buffer
-                     bench_message_store ;;
+                     run_conflict q_buffer_tb q_buffer
+                     bench_message_store
+                     run_conflict message_store_tb message_store ;;
     *)               echo "usage: $0 [lane_array|rotate|posterior_store|q_buffer|message_store|all]" >&2
                      exit 2 ;;
 esac

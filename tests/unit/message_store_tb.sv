@@ -83,7 +83,38 @@ module message_store_tb;
             $display("mismatch: %s at cycle %0d", what, cycle);
     endtask
 
+    // With +conflict, sign reads and writes take one bank and the state is
+    // read and written before reset, which the checks must not judge, and
+    // again after reset, which must end the run.
     initial begin
+        if ($test$plusargs("conflict")) begin
+            reset              = 1'b0;
+            sign_read_enable   = 1'b1;
+            sign_read_bank     = 1'b0;
+            sign_read_address  = 8'd0;
+            sign_write_enable  = 1'b1;
+            sign_write_bank    = 1'b0;
+            sign_write_address = 8'd0;
+            sign_write_data    = '0;
+            state_read         = 1'b1;
+            state_write        = 1'b1;
+            state_address      = 8'd0;
+            writeout_data_0    = '0;
+            writeout_data_1    = '0;
+            repeat (3) @(negedge clk);
+            reset = 1'b1;
+            repeat (4) @(negedge clk);
+            reset = 1'b0;
+            $display("reset released");
+            repeat (3) @(negedge clk);
+            $display("FAIL message_store: the conflict after reset passed");
+            $finish;
+        end
+    end
+
+    initial begin
+        if ($test$plusargs("conflict"))
+            wait (0);
         reset              = 1'b1;
         sign_read_enable   = 1'b0;
         sign_read_bank     = 1'b0;

@@ -80,7 +80,36 @@ module posterior_store_tb;
             $display("mismatch: %s at cycle %0d", what, cycle);
     endtask
 
+    // With +conflict, a read and a write take one bank before reset, which
+    // the check must not judge, and again after reset, which must end the run.
     initial begin
+        if ($test$plusargs("conflict")) begin
+            reset         = 1'b0;
+            read_enable   = 1'b1;
+            write_enable  = 1'b1;
+            load_request  = 1'b0;
+            read_bank     = 1'b0;
+            write_bank    = 1'b0;
+            load_bank     = 1'b0;
+            read_address  = 8'd0;
+            write_address = 8'd0;
+            load_address  = 8'd0;
+            write_data    = '0;
+            load_data     = '0;
+            repeat (3) @(negedge clk);
+            reset = 1'b1;
+            repeat (4) @(negedge clk);
+            reset = 1'b0;
+            $display("reset released");
+            repeat (3) @(negedge clk);
+            $display("FAIL posterior_store: the conflict after reset passed");
+            $finish;
+        end
+    end
+
+    initial begin
+        if ($test$plusargs("conflict"))
+            wait (0);
         reset         = 1'b1;
         read_enable   = 1'b0;
         write_enable  = 1'b0;

@@ -52,7 +52,32 @@ module q_buffer_tb;
     int errors = 0;
     int reads  = 0;
 
+    // With +conflict, both sides take one bank before reset, which the check
+    // must not judge, and again after reset, which must end the run.
     initial begin
+        if ($test$plusargs("conflict")) begin
+            reset         = 1'b0;
+            write_enable  = 1'b1;
+            write_bank    = 1'b0;
+            write_address = 6'd0;
+            write_data    = '0;
+            read_enable   = 1'b1;
+            read_bank     = 1'b0;
+            read_address  = 6'd0;
+            repeat (3) @(negedge clk);
+            reset = 1'b1;
+            repeat (4) @(negedge clk);
+            reset = 1'b0;
+            $display("reset released");
+            repeat (3) @(negedge clk);
+            $display("FAIL q_buffer: the conflict after reset passed");
+            $finish;
+        end
+    end
+
+    initial begin
+        if ($test$plusargs("conflict"))
+            wait (0);
         reset         = 1'b1;
         write_enable  = 1'b0;
         write_bank    = 1'b0;

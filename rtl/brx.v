@@ -135,6 +135,8 @@ module brx (
     wire [767:0] posterior_read_data;
     wire         posterior_write_enable;
     wire         posterior_write_bank;
+    wire [2:0]   posterior_write_even;
+    wire [2:0]   posterior_write_odd;
     wire [7:0]   posterior_write_address;
 
     // Rotators and lanes
@@ -379,6 +381,8 @@ module brx (
         .posterior_read_address  (posterior_read_address),
         .posterior_write_enable  (posterior_write_enable),
         .posterior_write_bank    (posterior_write_bank),
+        .posterior_write_even    (posterior_write_even),
+        .posterior_write_odd     (posterior_write_odd),
         .posterior_write_address (posterior_write_address),
         .load_bank_busy          (load_bank_busy),
         .forward_valid_early     (forward_valid_early),
@@ -449,6 +453,8 @@ module brx (
         .read_data     (posterior_read_data),
         .write_enable  (posterior_write_enable),
         .write_bank    (posterior_write_bank),
+        .write_even    (posterior_write_even),
+        .write_odd     (posterior_write_odd),
         .write_address (posterior_write_address),
         .write_data    (write_back),
         .load_request  (load_request),

@@ -14,6 +14,8 @@ module brx_layer_sequencer (
     output reg  [7:0]  posterior_read_address,
     output reg         posterior_write_enable,
     output reg         posterior_write_bank,
+    output reg  [2:0]  posterior_write_even,
+    output reg  [2:0]  posterior_write_odd,
     output reg  [7:0]  posterior_write_address,
     output wire [1:0]  load_bank_busy,
 
@@ -459,6 +461,8 @@ module brx_layer_sequencer (
         if (reset) begin
             posterior_write_enable  <= 1'b0;
             posterior_write_bank    <= 1'b0;
+            posterior_write_even    <= 3'd0;
+            posterior_write_odd     <= 3'd0;
             posterior_write_address <= 8'd0;
             out_write_enable        <= 1'b0;
             out_write_address       <= 8'd0;
@@ -467,6 +471,9 @@ module brx_layer_sequencer (
         end else begin
             posterior_write_enable  <= write_stage_4[WP_VALID];
             posterior_write_bank    <= write_column[0];
+            // One copy of the bank selects for each pair of posterior macros
+            posterior_write_even    <= {3{write_stage_4[WP_VALID] & ~write_column[0]}};
+            posterior_write_odd     <= {3{write_stage_4[WP_VALID] & write_column[0]}};
             posterior_write_address <= write_address;
             out_write_enable        <= write_stage_4[WP_VALID] & write_information;
             out_write_address       <= out_address;

@@ -15,6 +15,8 @@ module brx_posterior_store (
 
     input  wire         write_enable,
     input  wire         write_bank,
+    input  wire [2:0]   write_even,
+    input  wire [2:0]   write_odd,
     input  wire [7:0]   write_address,
     input  wire [767:0] write_data,
 
@@ -31,28 +33,23 @@ module brx_posterior_store (
 
     wire read_even  = read_enable & ~read_bank;
     wire read_odd   = read_enable & read_bank;
-    wire write_even = write_enable & ~write_bank;
-    wire write_odd  = write_enable & write_bank;
-    wire even_busy  = read_even | write_even;
-    wire odd_busy   = read_odd | write_odd;
+    wire even_busy  = read_even | (write_enable & ~write_bank);
+    wire odd_busy   = read_odd | (write_enable & write_bank);
 
     assign load_grant = load_request & (load_bank ? ~odd_busy : ~even_busy);
 
     wire load_even = load_grant & ~load_bank;
     wire load_odd  = load_grant & load_bank;
 
-    // Bank E
-    wire         even_enable  = even_busy | load_even;
-    wire         even_write   = write_even | load_even;
-    wire [7:0]   even_address = write_even ? write_address : (load_even ? load_address : read_address);
-    wire [767:0] even_data    = write_even ? write_data : load_data;
+    // Each pair of macros takes its own copy of the write selects, so that
+    // no select net spans the band.
+    wire [2:0]   even_enable = {3{read_even | load_even}} | write_even;
+    wire [2:0]   even_write  = {3{load_even}} | write_even;
+    wire [2:0]   odd_enable  = {3{read_odd | load_odd}} | write_odd;
+    wire [2:0]   odd_write   = {3{load_odd}} | write_odd;
+    wire [7:0]   even_other  = load_even ? load_address : read_address;
+    wire [7:0]   odd_other   = load_odd ? load_address : read_address;
     wire [767:0] even_read_data;
-
-    // Bank O
-    wire         odd_enable   = odd_busy | load_odd;
-    wire         odd_write    = write_odd | load_odd;
-    wire [7:0]   odd_address  = write_odd ? write_address : (load_odd ? load_address : read_address);
-    wire [767:0] odd_data     = write_odd ? write_data : load_data;
     wire [767:0] odd_read_data;
 
     // ------------------------------------------------------------------------
@@ -61,55 +58,55 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_e0 (
         .clk        (clk),
-        .enable     (even_enable),
-        .write      (even_write),
-        .address    (even_address),
-        .write_data (even_data[255:0]),
+        .enable     (even_enable[0]),
+        .write      (even_write[0]),
+        .address    (write_even[0] ? write_address : even_other),
+        .write_data (write_even[0] ? write_data[255:0] : load_data[255:0]),
         .read_data  (even_read_data[255:0])
     );
 
     brx_sram_256x256 u_bank_e1 (
         .clk        (clk),
-        .enable     (even_enable),
-        .write      (even_write),
-        .address    (even_address),
-        .write_data (even_data[511:256]),
+        .enable     (even_enable[1]),
+        .write      (even_write[1]),
+        .address    (write_even[1] ? write_address : even_other),
+        .write_data (write_even[1] ? write_data[511:256] : load_data[511:256]),
         .read_data  (even_read_data[511:256])
     );
 
     brx_sram_256x256 u_bank_e2 (
         .clk        (clk),
-        .enable     (even_enable),
-        .write      (even_write),
-        .address    (even_address),
-        .write_data (even_data[767:512]),
+        .enable     (even_enable[2]),
+        .write      (even_write[2]),
+        .address    (write_even[2] ? write_address : even_other),
+        .write_data (write_even[2] ? write_data[767:512] : load_data[767:512]),
         .read_data  (even_read_data[767:512])
     );
 
     brx_sram_256x256 u_bank_o0 (
         .clk        (clk),
-        .enable     (odd_enable),
-        .write      (odd_write),
-        .address    (odd_address),
-        .write_data (odd_data[255:0]),
+        .enable     (odd_enable[0]),
+        .write      (odd_write[0]),
+        .address    (write_odd[0] ? write_address : odd_other),
+        .write_data (write_odd[0] ? write_data[255:0] : load_data[255:0]),
         .read_data  (odd_read_data[255:0])
     );
 
     brx_sram_256x256 u_bank_o1 (
         .clk        (clk),
-        .enable     (odd_enable),
-        .write      (odd_write),
-        .address    (odd_address),
-        .write_data (odd_data[511:256]),
+        .enable     (odd_enable[1]),
+        .write      (odd_write[1]),
+        .address    (write_odd[1] ? write_address : odd_other),
+        .write_data (write_odd[1] ? write_data[511:256] : load_data[511:256]),
         .read_data  (odd_read_data[511:256])
     );
 
     brx_sram_256x256 u_bank_o2 (
         .clk        (clk),
-        .enable     (odd_enable),
-        .write      (odd_write),
-        .address    (odd_address),
-        .write_data (odd_data[767:512]),
+        .enable     (odd_enable[2]),
+        .write      (odd_write[2]),
+        .address    (write_odd[2] ? write_address : odd_other),
+        .write_data (write_odd[2] ? write_data[767:512] : load_data[767:512]),
         .read_data  (odd_read_data[767:512])
     );
 

@@ -37,6 +37,8 @@ module posterior_store_tb;
         .read_data     (read_data),
         .write_enable  (write_enable),
         .write_bank    (write_bank),
+        .write_even    ({3{write_enable & ~write_bank}}),
+        .write_odd     ({3{write_enable & write_bank}}),
         .write_address (write_address),
         .write_data    (write_data),
         .load_request  (load_request),

@@ -46,6 +46,8 @@ module sequencer_tb;
     wire [7:0]  posterior_read_address;
     wire        posterior_write_enable;
     wire        posterior_write_bank;
+    wire [2:0]  posterior_write_even;
+    wire [2:0]  posterior_write_odd;
     wire [7:0]  posterior_write_address;
     wire        forward_valid_early;
     wire [6:0]  forward_amount_early;
@@ -114,6 +116,8 @@ module sequencer_tb;
         .posterior_read_address  (posterior_read_address),
         .posterior_write_enable  (posterior_write_enable),
         .posterior_write_bank    (posterior_write_bank),
+        .posterior_write_even    (posterior_write_even),
+        .posterior_write_odd     (posterior_write_odd),
         .posterior_write_address (posterior_write_address),
         .load_bank_busy          (load_bank_busy),
         .forward_valid_early     (forward_valid_early),
@@ -658,6 +662,13 @@ module sequencer_tb;
         if (!reset && early_last !== late_now)
             report("early copy does not lead its output by one cycle");
         early_last <= early_now;
+    end
+
+    // Every copy of the posterior bank selects follows the write
+    always @(posedge clk) begin
+        if (!reset && (posterior_write_even !== {3{posterior_write_enable & ~posterior_write_bank}}
+                       || posterior_write_odd !== {3{posterior_write_enable & posterior_write_bank}}))
+            report("posterior bank selects differ from the write");
     end
 
     // The layer end leads the last row-1 entry of a layer by one cycle

@@ -257,6 +257,7 @@ module brx_loader (
     reg  [1:0]  bank_closing;
 
     reg  [23:0] ready_position;
+    reg  [23:0] ready_start;
     reg  [7:0]  reads_left;
     reg         read_first;
     reg  [2:0]  issue_chunk;
@@ -295,6 +296,13 @@ module brx_loader (
         end
     end
 
+    // The first ready position is formed a cycle early, like the start
+    // distance. codeword_start and offset hold for two cycles before a load
+    // starts, so it is always current when load_start takes it.
+    always @(posedge clk) begin
+        ready_start <= codeword_start - {17'd0, offset} + WORD_LLRS;
+    end
+
     always @(posedge clk) begin
         if (reset) begin
             read_address   <= 8'd0;
@@ -305,7 +313,7 @@ module brx_loader (
             issue_bank     <= 1'b1;
         end else if (load_start) begin
             read_address   <= codeword_word;
-            ready_position <= codeword_start - {17'd0, offset} + WORD_LLRS;
+            ready_position <= ready_start;
             reads_left     <= CODEWORD_WORDS + {7'd0, offset != 7'd0};
             read_first     <= 1'b1;
             issue_chunk    <= 3'd4;
@@ -322,16 +330,21 @@ module brx_loader (
     end
 
     // Overwrite check. The loader has no way to drop a codeword once it has
-    // started, so a buffer word overwritten before its read is reported.
-    // The check waits until reset has acted, because the state before it is
-    // not defined. Only the check reads this flag.
+    // started, so a buffer word overwritten before its read is reported. The
+    // early ready position is checked too. The checks wait until reset has
+    // acted, because the state before it is not defined. Only the checks
+    // read this flag.
     reg reset_acted = 1'b0;
 
     always @(posedge clk) begin
-        if (reset)
+        if (reset) begin
             reset_acted <= 1'b1;
-        else if (reset_acted && read_granted)
-            assert (ready_margin[23] || ready_margin <= OVERWRITE_MARGIN);
+        end else if (reset_acted) begin
+            if (read_granted)
+                assert (ready_margin[23] || ready_margin <= OVERWRITE_MARGIN);
+            if (load_start)
+                assert (ready_start == codeword_start - {17'd0, offset} + WORD_LLRS);
+        end
     end
 
     // Read tags, in step with the two-cycle buffer latency

@@ -384,21 +384,32 @@ module brx_loader (
         word_rest <= read_data[383:128];
     end
 
+    // The wide chunk mux takes copies of the word and phase flags that have
+    // no other load.
+    reg          data_arrives;
+    reg          data_rest_low;
+
     always @(posedge clk) begin
         if (reset) begin
-            rest_phase <= 2'd0;
-            rest_keep  <= 2'd0;
-        end else if (word_arrives) begin
-            rest_phase <= 2'b01;
-            rest_keep  <= tag_keep[5:4];
+            rest_phase    <= 2'd0;
+            rest_keep     <= 2'd0;
+            data_arrives  <= 1'b0;
+            data_rest_low <= 1'b0;
         end else begin
-            rest_phase <= {rest_phase[0], 1'b0};
+            data_arrives  <= tag_valid[0];
+            data_rest_low <= word_arrives;
+            if (word_arrives) begin
+                rest_phase <= 2'b01;
+                rest_keep  <= tag_keep[5:4];
+            end else begin
+                rest_phase <= {rest_phase[0], 1'b0};
+            end
         end
     end
 
     wire         chunk_active = word_arrives | (|rest_phase);
-    wire [127:0] chunk_data   = word_arrives  ? read_data[127:0]
-                              : rest_phase[0] ? word_rest[127:0]
+    wire [127:0] chunk_data   = data_arrives  ? read_data[127:0]
+                              : data_rest_low ? word_rest[127:0]
                               : word_rest[255:128];
     wire         chunk_keep   = word_arrives  ? tag_keep[3]
                               : rest_phase[0] ? rest_keep[0]
@@ -422,7 +433,7 @@ module brx_loader (
     // Fine shift
     wire [255:0] chunk_pair   = {chunk_data, previous_chunk} << {fine_shift, 2'b00};
 
-    wire         zero_place   = zeros_left != 4'd0;
+    reg          zero_place;
     wire         place_valid  = zero_place | (chunk_active & chunk_keep);
     wire [127:0] place_data   = zero_place ? 128'd0 : chunk_pair[255:128];
 
@@ -469,11 +480,14 @@ module brx_loader (
     always @(posedge clk) begin
         if (reset || done_now) begin
             zeros_left   <= 4'd12;
+            zero_place   <= 1'b1;
             place_chunk  <= 3'd0;
             place_column <= 7'd0;
         end else begin
-            if (zero_place)
+            if (zero_place) begin
                 zeros_left <= zeros_left - 4'd1;
+                zero_place <= zeros_left != 4'd1;
+            end
             if (place_valid)
                 place_chunk <= place_chunk + 3'd1;
             if (place_closes)

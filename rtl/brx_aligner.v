@@ -300,13 +300,24 @@ module brx_aligner (
     // ------------------------------------------------------------------------
 
     reg        two_valid;
-    reg        two_window;
     reg        two_last;
     reg [15:0] two_hard;
     reg [19:0] two_position;
     reg [7:0]  two_word;
     reg [2:0]  two_slot;
     reg [6:0]  two_score [0:15];
+    reg [15:0] two_pass;
+    reg [6:0]  score_sum [0:15];
+
+    // The threshold is applied here, with the value that held_score takes
+    // at this edge, so that stage 3 starts from the pass flags.
+    wire [6:0] pass_score = accept_port ? setting_score : held_score;
+
+    always @* begin
+        for (d = 0; d < 16; d = d + 1)
+            score_sum[d] = {2'd0, one_groups[4 * d]} + {2'd0, one_groups[4 * d + 1]} +
+                           {2'd0, one_groups[4 * d + 2]} + {2'd0, one_groups[4 * d + 3]};
+    end
 
     always @(posedge clk) begin
         if (reset)
@@ -316,15 +327,15 @@ module brx_aligner (
     end
 
     always @(posedge clk) begin
-        two_window   <= one_window;
         two_last     <= one_last;
         two_hard     <= one_hard;
         two_position <= one_position;
         two_word     <= one_word;
         two_slot     <= one_slot;
-        for (d = 0; d < 16; d = d + 1)
-            two_score[d] <= {2'd0, one_groups[4 * d]} + {2'd0, one_groups[4 * d + 1]} +
-                            {2'd0, one_groups[4 * d + 2]} + {2'd0, one_groups[4 * d + 3]};
+        for (d = 0; d < 16; d = d + 1) begin
+            two_score[d] <= score_sum[d];
+            two_pass[d]  <= one_window & (score_sum[d] >= pass_score);
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -337,7 +348,7 @@ module brx_aligner (
 
     always @* begin
         for (d = 0; d < 16; d = d + 1)
-            candidate[d] = {two_window & (two_score[d] >= held_score), two_score[d], d[3:0]};
+            candidate[d] = {two_pass[d], two_score[d], d[3:0]};
         for (d = 0; d < 8; d = d + 1)
             pair_best[d] = merge(candidate[2 * d], NO_CANDIDATE, candidate[2 * d + 1], NO_CANDIDATE);
         for (d = 0; d < 4; d = d + 1)

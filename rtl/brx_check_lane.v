@@ -200,8 +200,18 @@ module brx_check_lane #(
     wire        final_match       = p2_position == final_row_state[10:6];
     wire [2:0]  message_magnitude = final_match ? final_row_state[5:3] : final_row_state[2:0];
     wire        message_negative  = final_row_state[11] ^ p2_q[5];
-    wire [6:0]  q_wide            = {p2_q[5], p2_q};
-    wire [6:0]  posterior_sum     = message_negative ? q_wide - {4'd0, message_magnitude} : q_wide + {4'd0, message_magnitude};
+
+    // The sum is formed as Q + R in two parts. The high part of Q can only
+    // step by one, so both steps are ready when the carry of the low part
+    // arrives.
+    wire [3:0]  sum_low           = {1'b0, p2_q[2:0]} + {1'b0, message_magnitude ^ {3{message_negative}}}
+                                  + {3'd0, message_negative};
+    wire [3:0]  p2_q_high         = {p2_q[5], p2_q[5:3]};
+    wire [3:0]  p2_q_high_up      = p2_q_high + 4'd1;
+    wire [3:0]  p2_q_high_down    = p2_q_high - 4'd1;
+    wire [3:0]  sum_high          = (sum_low[3] == message_negative) ? p2_q_high
+                                  : (message_negative ? p2_q_high_down : p2_q_high_up);
+    wire [6:0]  posterior_sum     = {sum_high, sum_low[2:0]};
     reg  [5:0]  posterior_inverted;
 
     always @(posedge pipe_clk) begin

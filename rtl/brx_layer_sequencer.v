@@ -150,6 +150,7 @@ module brx_layer_sequencer (
     // ------------------------------------------------------------------------
 
     reg  [9:0] rom_cycle;
+    reg  [9:0] rom_address;
     wire [9:0] period;
 
     wire       rom_read_valid;
@@ -176,7 +177,7 @@ module brx_layer_sequencer (
     wire [3:0] rom_state_word;
 
     brx_schedule_rom u_schedule_rom (
-        .cycle              (rom_cycle),
+        .cycle              (rom_address),
         .read_valid         (rom_read_valid),
         .read_first         (rom_read_first),
         .read_last          (rom_read_last),
@@ -241,26 +242,30 @@ module brx_layer_sequencer (
 
     // A stalled entry is not held. The counter steps back instead and the
     // entry is read again, which keeps the stall off the wide entry register.
+    // The ROM reads a copy of the counter that has no other load.
+    wire [9:0] rom_cycle_next = park_now ? 10'd0
+                              : stall    ? rom_cycle - 10'd1
+                              : ~advance ? rom_cycle
+                              : rom_last ? 10'd0
+                              : rom_cycle + 10'd1;
+
     always @(posedge clk) begin
         if (reset) begin
-            rom_cycle <= 10'd0;
-            rom_zero  <= 1'b1;
-            parked    <= 1'b1;
-        end else if (park_now) begin
-            rom_cycle <= 10'd0;
-            rom_zero  <= 1'b1;
-            parked    <= 1'b1;
-        end else if (stall) begin
-            rom_cycle <= rom_cycle - 10'd1;
-            rom_zero  <= rom_cycle == 10'd1;
-        end else if (advance) begin
-            parked <= 1'b0;
-            if (rom_last) begin
-                rom_cycle <= 10'd0;
-                rom_zero  <= 1'b1;
-            end else begin
-                rom_cycle <= rom_cycle + 10'd1;
-                rom_zero  <= 1'b0;
+            rom_cycle   <= 10'd0;
+            rom_address <= 10'd0;
+            rom_zero    <= 1'b1;
+            parked      <= 1'b1;
+        end else begin
+            rom_cycle   <= rom_cycle_next;
+            rom_address <= rom_cycle_next;
+            if (park_now) begin
+                rom_zero <= 1'b1;
+                parked   <= 1'b1;
+            end else if (stall) begin
+                rom_zero <= rom_cycle == 10'd1;
+            end else if (advance) begin
+                rom_zero <= rom_last;
+                parked   <= 1'b0;
             end
         end
     end

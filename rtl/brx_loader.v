@@ -76,6 +76,36 @@ module brx_loader (
 
     integer element;
 
+    // 24-bit sum with a parallel-prefix carry, for the sums that must settle
+    // within a cycle. Synthesis would build a ripple adder from '+'.
+    function [23:0] prefix_sum;
+        input [23:0] a;
+        input [23:0] b;
+        input        carry_in;
+        reg   [23:0] generate_bits;
+        reg   [23:0] propagate_bits;
+        reg   [23:0] next_generate;
+        reg   [23:0] next_propagate;
+        integer      span;
+        integer      bit_index;
+        begin
+            generate_bits  = a & b;
+            propagate_bits = a ^ b;
+            generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+            for (span = 1; span < 24; span = span * 2) begin
+                next_generate  = generate_bits;
+                next_propagate = propagate_bits;
+                for (bit_index = span; bit_index < 24; bit_index = bit_index + 1) begin
+                    next_generate[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+                    next_propagate[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+                end
+                generate_bits  = next_generate;
+                propagate_bits = next_propagate;
+            end
+            prefix_sum = (a ^ b) ^ {generate_bits[22:0], carry_in};
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Burst and codeword state
     // ------------------------------------------------------------------------
@@ -100,7 +130,7 @@ module brx_loader (
     reg         overrun;
     reg         distance_valid;
 
-    wire [23:0] start_distance = written_position - codeword_start;
+    wire [23:0] start_distance = prefix_sum(written_position, ~codeword_start, 1'b1);
 
     wire        entry_open     = ~entry_valid | entry_ready;
     wire [7:0]  entry_end      = entry_index + entry_count;
@@ -258,6 +288,7 @@ module brx_loader (
 
     reg  [23:0] ready_position;
     reg  [23:0] ready_start;
+    reg  [7:0]  start_adjust;
     reg  [7:0]  reads_left;
     reg         read_first;
     reg  [2:0]  issue_chunk;
@@ -299,8 +330,13 @@ module brx_loader (
     // The first ready position is formed a cycle early, like the start
     // distance. codeword_start and offset hold for two cycles before a load
     // starts, so it is always current when load_start takes it.
+    // start_adjust holds 96 - offset, loaded with the offset.
     always @(posedge clk) begin
-        ready_start <= codeword_start - {17'd0, offset} + WORD_LLRS;
+        if (reset)
+            start_adjust <= WORD_LLRS[7:0];
+        else if (accept)
+            start_adjust <= WORD_LLRS[7:0] - {1'b0, burst_offset};
+        ready_start <= prefix_sum(codeword_start, {{16{start_adjust[7]}}, start_adjust}, 1'b0);
     end
 
     always @(posedge clk) begin
@@ -525,7 +561,11 @@ module brx_loader (
     wire        take         = (state == STATE_LOAD) & request_open & (|candidate);
     wire        take_bank    = ~candidate[0];
     wire        take_half    = next_half[take_bank];
-    wire [6:0]  take_column  = take_bank ? flush_column_1 : flush_column_0;
+
+    // The address of each bank's next half word is ready before the bank is
+    // chosen
+    wire [7:0]  take_address_0 = slot_base(1'b0, load_slot) + {1'b0, flush_column_0[6:1], next_half[0]};
+    wire [7:0]  take_address_1 = slot_base(1'b1, load_slot) + {1'b0, flush_column_1[6:1], next_half[1]};
 
     // The last grant is the one that leaves no column to place or take
     assign load_finished = load_granted & (place_column == COLUMNS) & (bank_flushing == 2'b00);
@@ -572,7 +612,7 @@ module brx_loader (
         end else if (take) begin
             load_request <= 1'b1;
             load_bank    <= take_bank;
-            load_address <= slot_base(take_bank, load_slot) + {1'b0, take_column[6:1], take_half};
+            load_address <= take_bank ? take_address_1 : take_address_0;
         end else if (request_open) begin
             load_request <= 1'b0;
         end

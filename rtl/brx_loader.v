@@ -485,13 +485,43 @@ module brx_loader (
     wire          place_closes = place_valid & (place_chunk == 3'd7);
     wire [2047:0] staging;
 
+    // A placed chunk waits a cycle in this register before it enters its
+    // chunk of the staging, which gives its fan-out across the staging a
+    // cycle of its own. A take in that cycle reads the closing chunk from
+    // here, and no other chunk of a flushing bank is ever on its way.
+    reg           staged_valid;
+    reg           staged_bank;
+    reg  [2:0]    staged_chunk;
+    reg  [127:0]  staged_data;
+    wire          staged_clk;
+
+    brx_clock_gate u_gate_staged (
+        .clk       (clk),
+        .enable    (place_valid),
+        .scan_en   (scan_en),
+        .gated_clk (staged_clk)
+    );
+
+    always @(posedge staged_clk) begin
+        staged_data <= place_data;
+    end
+
+    always @(posedge clk) begin
+        if (reset)
+            staged_valid <= 1'b0;
+        else
+            staged_valid <= place_valid;
+        staged_bank  <= place_column[0];
+        staged_chunk <= place_chunk;
+    end
+
     genvar bank;
     genvar chunk;
 
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : g_bank
             for (chunk = 0; chunk < 8; chunk = chunk + 1) begin : g_chunk
-                wire         write_chunk = place_valid & (place_column[0] == bank) & (place_chunk == chunk);
+                wire         write_chunk = staged_valid & (staged_bank == bank) & (staged_chunk == chunk);
                 wire         gated_chunk_clk;
                 reg  [127:0] chunk_value;
 
@@ -503,7 +533,7 @@ module brx_loader (
                 );
 
                 always @(posedge gated_chunk_clk) begin
-                    chunk_value <= place_data;
+                    chunk_value <= staged_data;
                 end
 
                 assign staging[1024 * bank + 128 * chunk +: 128] = chunk_value;
@@ -577,8 +607,13 @@ module brx_loader (
     reg  [511:0]  take_data;
     reg  [511:0]  load_value_n;
 
+    // The staging as a take sees it, with a closing chunk still on its way
+    wire [1:0]    staged_close = {2{staged_valid & (staged_chunk == 3'd7)}} & {staged_bank, ~staged_bank};
+    wire [2047:0] staging_seen = {staged_close[1] ? staged_data : staging[2047:1920], staging[1919:1024],
+                                  staged_close[0] ? staged_data : staging[1023:896], staging[895:0]};
+
     always @* begin
-        take_staging = take_bank ? staging[2047:1024] : staging[1023:0];
+        take_staging = take_bank ? staging_seen[2047:1024] : staging_seen[1023:0];
         for (element = 0; element < 128; element = element + 1)
             take_data[4 * element +: 4] = take_staging[8 * element + 4 * take_half +: 4];
     end
@@ -594,6 +629,12 @@ module brx_loader (
 
     always @(posedge gated_request_clk) begin
         load_value_n <= ~take_data;
+    end
+
+    // A take meets no chunk of its bank on its way but the closing one
+    always @(posedge clk) begin
+        if (reset_acted && !reset && take && staged_valid && staged_bank == take_bank)
+            assert (staged_chunk == 3'd7);
     end
 
     genvar lane;

@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# scan.mk  Scan shift simulation of the final netlist
+# ------------------------------------------------------------------
+
+.PHONY: scan-shift
+
+scan-shift:
+	tools/scan_shift.sh

@@ -7,6 +7,7 @@ import argparse
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
 from prepare import CHAIN_HEADER, CHAIN_ROW  # noqa: E402
 

@@ -47,4 +47,5 @@ clean:
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/scan.mk
 include flow/flow.mk

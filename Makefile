@@ -40,7 +40,26 @@ vectors:
 # Sign-off -------------------------------------------------------------------
 
 signoff-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench --out $(BUILD)/signoff/function
+
+signoff-early: place
+	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/brx.def --out $(BUILD)/signoff/early
+
+# The whole run on the final layout, then the project's own checks. Every
+# step runs, so one report shows all misses, and the target fails if any did.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+signoff: final
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-targets CHECK_STAGE=final || echo check-targets >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-congestion || echo check-congestion >> $(SIGNOFF_FAILED)
+	$(PYTHON) model/schedule.py --check || echo schedule-check >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff: every step passed"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -8,7 +8,7 @@ BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
 
 .PHONY: all test model-test schedule-check unit bench rom vectors \
-        signoff-function signoff-early signoff clean
+        signoff-function signoff-early signoff check-route clean
 
 all: test
 
@@ -45,6 +45,14 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/brx.def --out $(BUILD)/signoff/early
 
+# Routed layout against the CI gates: router violations, unrouted nets,
+# macros, supply pins, and slack at both corners unless signoff/pending
+# lists it.
+check-route: final
+	FINAL_DIR=$(FLOW_DIR)/final DRC_REPORT=$(FLOW_DIR)/eco/drc.rpt PENDING=signoff/pending \
+	    $(PNR_RUN) flow/check_route.tcl 2>&1 | tee $(FLOW_DIR)/final/check_route.txt \
+	    | grep -E '^(ok|FAIL|check_route)'; exit $${PIPESTATUS[0]}
+
 # The whole run on the final layout, then the project's own checks. Every
 # step runs, so one report shows all misses, and the target fails if any did.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
@@ -57,6 +65,7 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-targets CHECK_STAGE=final || echo check-targets >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-congestion || echo check-congestion >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-route || echo check-route >> $(SIGNOFF_FAILED)
 	$(PYTHON) model/schedule.py --check || echo schedule-check >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"

@@ -337,9 +337,9 @@ endfunction
 // the packer's queue. A burst of five zero codewords that has a copy of the
 // delimiter just ahead of the true one, so that candidate 2 is used, then
 // takes both output regions and all three slots, and every codeword of the
-// burst of three behind it is discarded. The first discard follows codewords
-// with the second-candidate bit set, and the queue is full, so the later
-// ones merge into one entry.
+// burst of five behind it is discarded. The first discard follows codewords
+// with the second-candidate bit set, and the queue fills behind it, so the
+// last ones merge into one entry.
 localparam int QUEUE_NOISE_BURSTS = 12;
 
 task automatic build_queue_bursts();
@@ -347,7 +347,7 @@ task automatic build_queue_bursts();
     int words;
 
     second_word = 8 + 5 * LINE_RATE_WORDS;
-    words       = second_word + 4 + 3 * LINE_RATE_WORDS + 1600;
+    words       = second_word + 4 + 5 * LINE_RATE_WORDS + 1600;
     clear_stream(words);
     place_delimiter({RESET_DELIMITER_HI, RESET_DELIMITER_LO}, 63);
     place_delimiter({RESET_DELIMITER_HI, RESET_DELIMITER_LO}, 127);
@@ -356,8 +356,8 @@ task automatic build_queue_bursts();
     case_burst_word[0]  = 0;
     case_burst_count[0] = 5;
     case_burst_word[1]  = second_word;
-    case_burst_count[1] = 3;
-    case_beats          = 8;
+    case_burst_count[1] = 5;
+    case_beats          = 10;
 endtask
 
 task automatic queue_discards();
@@ -370,7 +370,7 @@ task automatic queue_discards();
     write_register(ADDR_THRESHOLD, 32'h0000_003C);
     write_register(ADDR_CTRL, ctrl);
     drops_allowed   = 1'b0;
-    stretch_cycles  = 11000;
+    stretch_cycles  = 14000;
     slow_period     = 1;
     stretch_started = 1'b0;
 
@@ -386,7 +386,7 @@ task automatic queue_discards();
 
     build_queue_bursts();
     expect_zero_burst(5, ctrl, 1'b1);
-    expect_dropped_burst(3, 1'b0);
+    expect_dropped_burst(5, 1'b0);
     start_stream(0, 1, 1, 0);
     wait_case(case_timeout(1, 1) + stretch_cycles, "discards behind a full queue");
 endtask
@@ -452,6 +452,28 @@ task automatic score_trial(input int w, input int d, input int flip_group, input
                                             score));
 endtask
 
+// With a score threshold of 30 every position of the zero words qualifies,
+// so the best two come from ties in every group of a word. The delimiter
+// must still be used, and with a copy 64 LLRs ahead of it and a syndrome
+// limit of 0 the later of the two must.
+task automatic crowded_trial(input bit copy);
+    int words;
+
+    words = SCORE_LEAD + 14 + LINE_RATE_WORDS;
+    clear_stream(words);
+    place_delimiter({RESET_DELIMITER_HI, RESET_DELIMITER_LO}, 16 * (SCORE_LEAD + 8) + 9);
+    if (copy)
+        place_delimiter({RESET_DELIMITER_HI, RESET_DELIMITER_LO}, 16 * (SCORE_LEAD + 4) + 9);
+    bench_bursts(words, 1);
+    case_burst_word[0]  = SCORE_LEAD;
+    case_burst_count[0] = 1;
+    case_beats          = 1;
+    write_register(ADDR_THRESHOLD, copy ? 32'h0000_001E : {RESET_THRESHOLD[31:7], 7'd30});
+    expect_zero_burst(1, ENABLED_CTRL, copy);
+    start_stream(0, 1, 1, 0);
+    wait_case(case_timeout(1, 1), $sformatf("score threshold 30, %0d delimiters", copy ? 2 : 1));
+endtask
+
 task automatic run_alignment();
     start_up(1'b0);
     write_register(ADDR_WINDOW, SCORE_WINDOW);
@@ -470,5 +492,8 @@ task automatic run_alignment();
     score_trial(10, 0, -1, 64, 1'b0);
     score_trial(2, 0, -1, 64, 1'b1);
     score_trial(9, 15, -1, 64, 1'b1);
+
+    crowded_trial(1'b0);
+    crowded_trial(1'b1);
     finish_case("alignment");
 endtask

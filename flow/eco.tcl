@@ -33,6 +33,21 @@ unset_dont_use $hold_cells
 repair_routed_timing -rounds $eco_rounds -hold_margin $eco_hold_margin \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -hold_args [list -max_buffer_percent $hold_buffer_percent]
+
+# Shift mode has hold paths of its own, from the scan inputs that the
+# functional constraints hold at 0. Its constraints are read over the
+# functional ones for one more repair and the functional ones after it.
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc constraints/brx_shift.sdc
+set_propagated_clock [all_clocks]
+set shift_before [worst_slack -min]
+repair_routed_timing -rounds 1 -hold_margin $eco_hold_margin -skip_design \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -hold_args [list -max_buffer_percent $hold_buffer_percent]
+set shift_after [worst_slack -min]
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/brx_func.sdc
+set_propagated_clock [all_clocks]
 set_dont_use $hold_cells
 
 write_db $stage_dir/brx.odb
@@ -66,6 +81,8 @@ foreach corner $timing_corners {
     puts $figures [format "%-28s %12.1f" hold_wns_${corner}_ps [worst_slack -min -scene $corner]]
     puts $figures [format "%-28s %12.1f" hold_tns_${corner}_ps [total_negative_slack -min -scene $corner]]
 }
+puts $figures [format "%-28s %12.1f" hold_wns_shift_before_ps $shift_before]
+puts $figures [format "%-28s %12.1f" hold_wns_shift_ps $shift_after]
 puts $figures [format "%-28s %12d" cells_added [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $figures [format "%-28s %12d" drc_violations $violations]
 puts $figures [format "%-28s %12d" wiring_faults $faults]

@@ -77,3 +77,4 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
+include tools/equiv.mk

@@ -106,7 +106,8 @@ are those of the top-level testbench (*brx testbench*, section 2).
        sustain three iterations at line rate, and lowers the mean codeword time.
      - Medium
      - The workload fails on any codeword of fewer than three iterations.
-     - Bench run workload.
+     - Bench run workload; in the other runs every backlog stop is checked
+       against codeword arrival and the slot count in STATUS.
    * - S3
      - A window longer than the buffer supports lets candidate 2's data be
        overwritten before candidate 1's syndrome is known.

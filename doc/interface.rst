@@ -124,7 +124,8 @@ Bits     Field       Meaning
 5        dropped     discarded before loading, because the alignment buffer would
                      have overflowed
 6        missing     the burst's delimiter was not found in the window
-7        second      decoded from the second candidate
+7        second      decoded from the second candidate; a discarded codeword
+                     carries the candidate of its burst
 15:8     index       codeword index within its burst, 0 to count - 1
 =======  ==========  ================================================================
 
@@ -194,9 +195,10 @@ write of COMMAND, core reset before it acknowledges      SLVERR when the reset i
 any other access                                         OKAY
 =======================================================  ==============================
 
-The slave handles one write and one read at a time. The response to a write of
-COMMAND waits for the core, and no further write is taken until it has been
-sent.
+The slave handles one write and one read at a time. No address or data is
+taken on a channel while the response of the previous transfer on that channel
+is outstanding. The response to a write of COMMAND waits for the core, and no
+further write is taken until it has been sent.
 
 6. Resets
 =========

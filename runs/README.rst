@@ -173,3 +173,15 @@ of the packer's clock gates ``u_gate_skid`` and ``u_gate_output``. A clock
 gate is clocked about 270 ps before the registers that it feeds, so an input
 with a budget of 355 ps cannot reach its enable in time. That is mended in the
 RTL, by a register between the port and the gate, not in the layout.
+
+``signoff run signoff/brx.toml -j 4 --only drc,slack --out
+build/signoff/run7_drc_slack`` on run 7 failed slack on one item only, with
+41 of 42 passed:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.10983 ns (at least 0), mac_ready to
+   u_output_packer.u_gate_skid.u_cell/ENA; 2 of 68233 endpoints miss, by
+   0.2161 ns in all
+
+Hold in shift mode, which failed in run 6, and setup at TT now pass.

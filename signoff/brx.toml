@@ -72,3 +72,13 @@ scheme = "reset"
 from   = ["rst_n", "axi_rst_n"]
 modes  = ["func"]
 reason = "outside reset pins, asserted asynchronously and released through brx_reset_sync"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
+reason = "registers are whole 32-bit words, so the interface specification ignores the two low address bits, the byte strobes and the protection bits"

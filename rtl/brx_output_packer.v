@@ -28,7 +28,7 @@ module brx_output_packer (
     output reg          region_release,
     output reg          release_region,
 
-    output reg  [127:0] mac_data,
+    output wire [127:0] mac_data,
     output reg          mac_valid,
     output reg          mac_last,
     output reg  [15:0]  mac_status,
@@ -254,7 +254,6 @@ module brx_output_packer (
     reg         skid_valid;
     reg         skid_last;
     reg  [15:0] skid_status;
-    reg [127:0] skid_data;
 
     wire word_due    = (engine_state == ENGINE_WORDS) & offer_due;
     wire beat_due    = engine_state == ENGINE_BEATS;
@@ -280,25 +279,32 @@ module brx_output_packer (
     // while it is empty and the output register is held. No gate enable then
     // waits for the engine.
     reg  output_valid;
-    wire output_take = ~output_valid | mac_ready;
-    wire output_clk;
-    wire skid_clk;
+    wire output_take   = ~output_valid | mac_ready;
+    wire output_enable = output_take | reset;
+    wire skid_enable   = ~output_take & ~skid_valid;
+
+    // mac_ready reaches these gates within the cycle. Each gate holds only a
+    // 16-bit slice or the controls, so the clock tree reaches it close to its
+    // flops and the enable is timed against a late clock, not one near the
+    // tree's root.
+    wire output_control_clk;
+    wire skid_control_clk;
 
     brx_clock_gate u_gate_output (
         .clk       (clk),
-        .enable    (output_take | reset),
+        .enable    (output_enable),
         .scan_en   (scan_en),
-        .gated_clk (output_clk)
+        .gated_clk (output_control_clk)
     );
 
     brx_clock_gate u_gate_skid (
         .clk       (clk),
-        .enable    (~output_take & ~skid_valid),
+        .enable    (skid_enable),
         .scan_en   (scan_en),
-        .gated_clk (skid_clk)
+        .gated_clk (skid_control_clk)
     );
 
-    always @(posedge output_clk) begin
+    always @(posedge output_control_clk) begin
         if (reset) begin
             output_valid <= 1'b0;
             mac_valid    <= 1'b0;
@@ -310,14 +316,44 @@ module brx_output_packer (
             mac_last     <= skid_valid ? skid_last : send_last;
             mac_status   <= skid_valid ? skid_status : send_status;
         end
-        mac_data <= skid_valid ? skid_data : send_data;
     end
 
-    always @(posedge skid_clk) begin
+    always @(posedge skid_control_clk) begin
         skid_last   <= send_last;
         skid_status <= send_status;
-        skid_data   <= send_data;
     end
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 8; slice = slice + 1) begin : g_slice
+            wire        output_clk;
+            wire        skid_clk;
+            reg  [15:0] output_data;
+            reg  [15:0] held_data;
+
+            brx_clock_gate u_gate_output (
+                .clk       (clk),
+                .enable    (output_enable),
+                .scan_en   (scan_en),
+                .gated_clk (output_clk)
+            );
+
+            brx_clock_gate u_gate_skid (
+                .clk       (clk),
+                .enable    (skid_enable),
+                .scan_en   (scan_en),
+                .gated_clk (skid_clk)
+            );
+
+            always @(posedge output_clk)
+                output_data <= skid_valid ? held_data : send_data[16 * slice +: 16];
+
+            always @(posedge skid_clk)
+                held_data <= send_data[16 * slice +: 16];
+
+            assign mac_data[16 * slice +: 16] = output_data;
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (reset || output_take)

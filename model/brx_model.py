@@ -38,7 +38,7 @@ QUANTIZER_SCALE = 6.0
 # Register reset values
 DELIMITER = 0x5AE3_C1D6_B2C5_0FA1
 SCORE_THRESHOLD = 56
-SYNDROME_THRESHOLD = 1200
+SYNDROME_THRESHOLD = 900
 
 
 # ----------------------------------------------------------------------------

@@ -189,7 +189,7 @@ module brx_registers (
             window_delay       <= 16'd0;
             window_length      <= 9'd384;
             score_threshold    <= 7'd56;
-            syndrome_threshold <= 12'd1200;
+            syndrome_threshold <= 12'd900;
             irq_enable         <= 4'd0;
         end else if (write_accepted) begin
             case (write_address)

@@ -34,7 +34,7 @@ localparam logic [31:0] RESET_CTRL            = 32'h0000_0062;
 localparam logic [31:0] RESET_DELIMITER_LO    = 32'hB2C5_0FA1;
 localparam logic [31:0] RESET_DELIMITER_HI    = 32'h5AE3_C1D6;
 localparam logic [31:0] RESET_WINDOW          = 32'h0180_0000;
-localparam logic [31:0] RESET_THRESHOLD       = 32'h04B0_0038;
+localparam logic [31:0] RESET_THRESHOLD       = 32'h0384_0038;
 
 localparam logic [31:0] NOISE_WINDOW          = 32'h0008_0000;
 localparam logic [31:0] ENABLED_CTRL          = RESET_CTRL | 32'd1;

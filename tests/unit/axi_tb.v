@@ -503,7 +503,7 @@ module axi_tb;
         expect_read(12'h008, 32'hB2C5_0FA1, OKAY, "DELIMITER_LO reset value");
         expect_read(12'h00C, 32'h5AE3_C1D6, OKAY, "DELIMITER_HI reset value");
         expect_read(12'h010, 32'h0180_0000, OKAY, "WINDOW reset value");
-        expect_read(12'h014, 32'h04B0_0038, OKAY, "THRESHOLD reset value");
+        expect_read(12'h014, 32'h0384_0038, OKAY, "THRESHOLD reset value");
         expect_read(12'h018, 32'h0000_0000, OKAY, "STATUS reset value");
         expect_read(12'h01C, 32'h0000_0000, OKAY, "IRQ_STATUS reset value");
         expect_read(12'h020, 32'h0000_0000, OKAY, "IRQ_ENABLE reset value");

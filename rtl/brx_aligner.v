@@ -300,24 +300,13 @@ module brx_aligner (
     // ------------------------------------------------------------------------
 
     reg        two_valid;
+    reg        two_window;
     reg        two_last;
     reg [15:0] two_hard;
     reg [19:0] two_position;
     reg [7:0]  two_word;
     reg [2:0]  two_slot;
     reg [6:0]  two_score [0:15];
-    reg [15:0] two_pass;
-    reg [6:0]  score_sum [0:15];
-
-    // The threshold is applied here, with the value that held_score takes
-    // at this edge, so that stage 3 starts from the pass flags.
-    wire [6:0] pass_score = accept_port ? setting_score : held_score;
-
-    always @* begin
-        for (d = 0; d < 16; d = d + 1)
-            score_sum[d] = {2'd0, one_groups[4 * d]} + {2'd0, one_groups[4 * d + 1]} +
-                           {2'd0, one_groups[4 * d + 2]} + {2'd0, one_groups[4 * d + 3]};
-    end
 
     always @(posedge clk) begin
         if (reset)
@@ -327,15 +316,15 @@ module brx_aligner (
     end
 
     always @(posedge clk) begin
+        two_window   <= one_window;
         two_last     <= one_last;
         two_hard     <= one_hard;
         two_position <= one_position;
         two_word     <= one_word;
         two_slot     <= one_slot;
-        for (d = 0; d < 16; d = d + 1) begin
-            two_score[d] <= score_sum[d];
-            two_pass[d]  <= one_window & (score_sum[d] >= pass_score);
-        end
+        for (d = 0; d < 16; d = d + 1)
+            two_score[d] <= {2'd0, one_groups[4 * d]} + {2'd0, one_groups[4 * d + 1]} +
+                            {2'd0, one_groups[4 * d + 2]} + {2'd0, one_groups[4 * d + 3]};
     end
 
     // ------------------------------------------------------------------------
@@ -348,7 +337,7 @@ module brx_aligner (
 
     always @* begin
         for (d = 0; d < 16; d = d + 1)
-            candidate[d] = {two_pass[d], two_score[d], d[3:0]};
+            candidate[d] = {two_window & (two_score[d] >= held_score), two_score[d], d[3:0]};
         for (d = 0; d < 8; d = d + 1)
             pair_best[d] = merge(candidate[2 * d], NO_CANDIDATE, candidate[2 * d + 1], NO_CANDIDATE);
         for (d = 0; d < 4; d = d + 1)
@@ -385,63 +374,12 @@ module brx_aligner (
     // Stage 4: best two of the word
     // ------------------------------------------------------------------------
 
-    // The two halves merge as merge() does. The compares of the word merge
-    // are made for every value a half can take, beside those of the halves,
-    // and the halves' compares then only select among them.
-    reg  [11:0] half_0_best_from [0:1];
-    reg  [11:0] half_0_next_from [0:3];
-    reg  [11:0] half_1_best_from [0:1];
-    reg  [11:0] half_1_next_from [0:3];
-    reg  [3:0]  best_over_best;
-    reg  [7:0]  next_over_best;
-    reg  [7:0]  best_over_next;
-    integer     a;
-    integer     b;
-
-    always @* begin
-        half_0_best_from[0] = three_quads[0][23:12];
-        half_0_best_from[1] = three_quads[1][23:12];
-        half_0_next_from[0] = three_quads[0][11:0];
-        half_0_next_from[1] = three_quads[1][23:12];
-        half_0_next_from[2] = three_quads[0][23:12];
-        half_0_next_from[3] = three_quads[1][11:0];
-        half_1_best_from[0] = three_quads[2][23:12];
-        half_1_best_from[1] = three_quads[3][23:12];
-        half_1_next_from[0] = three_quads[2][11:0];
-        half_1_next_from[1] = three_quads[3][23:12];
-        half_1_next_from[2] = three_quads[2][23:12];
-        half_1_next_from[3] = three_quads[3][11:0];
-        for (a = 0; a < 2; a = a + 1)
-            for (b = 0; b < 2; b = b + 1)
-                best_over_best[2 * a + b] = better(half_0_best_from[a], half_1_best_from[b]);
-        for (a = 0; a < 4; a = a + 1)
-            for (b = 0; b < 2; b = b + 1)
-                next_over_best[2 * a + b] = better(half_0_next_from[a], half_1_best_from[b]);
-        for (a = 0; a < 2; a = a + 1)
-            for (b = 0; b < 4; b = b + 1)
-                best_over_next[4 * a + b] = better(half_0_best_from[a], half_1_next_from[b]);
-    end
-
-    // Choices of the halves, as indices into the lists above
-    wire        first_0     = better(three_quads[0][23:12], three_quads[1][23:12]);
-    wire        first_1     = better(three_quads[2][23:12], three_quads[3][23:12]);
-    wire        best_0      = ~first_0;
-    wire        best_1      = ~first_1;
-    wire [1:0]  next_0      = first_0 ? (better(three_quads[0][11:0], three_quads[1][23:12]) ? 2'd0 : 2'd1)
-                                      : (better(three_quads[0][23:12], three_quads[1][11:0]) ? 2'd2 : 2'd3);
-    wire [1:0]  next_1      = first_1 ? (better(three_quads[2][11:0], three_quads[3][23:12]) ? 2'd0 : 2'd1)
-                                      : (better(three_quads[2][23:12], three_quads[3][11:0]) ? 2'd2 : 2'd3);
-
-    wire [11:0] half_0_best = half_0_best_from[best_0];
-    wire [11:0] half_0_next = half_0_next_from[next_0];
-    wire [11:0] half_1_best = half_1_best_from[best_1];
-    wire [11:0] half_1_next = half_1_next_from[next_1];
-
-    wire        word_first  = best_over_best[{best_0, best_1}];
-    wire        word_next_0 = next_over_best[{next_0, best_1}];
-    wire        word_next_1 = best_over_next[{best_0, next_1}];
-    wire [23:0] word_best   = word_first ? {half_0_best, word_next_0 ? half_0_next : half_1_best}
-                                         : {half_1_best, word_next_1 ? half_0_best : half_1_next};
+    wire [23:0] half_best_0 = merge(three_quads[0][23:12], three_quads[0][11:0],
+                                    three_quads[1][23:12], three_quads[1][11:0]);
+    wire [23:0] half_best_1 = merge(three_quads[2][23:12], three_quads[2][11:0],
+                                    three_quads[3][23:12], three_quads[3][11:0]);
+    wire [23:0] word_best   = merge(half_best_0[23:12], half_best_0[11:0],
+                                    half_best_1[23:12], half_best_1[11:0]);
 
     reg        four_valid;
     reg        four_last;

@@ -283,34 +283,16 @@ module brx_output_packer (
     wire output_enable = output_take | reset;
     wire skid_enable   = ~output_take & ~skid_valid;
 
-    // mac_ready reaches these gates within the cycle. Each gate holds only a
-    // 16-bit slice or the controls, so the clock tree reaches it close to its
-    // flops and the enable is timed against a late clock, not one near the
-    // tree's root.
-    wire output_control_clk;
-    wire skid_control_clk;
-
-    brx_clock_gate u_gate_output (
-        .clk       (clk),
-        .enable    (output_enable),
-        .scan_en   (scan_en),
-        .gated_clk (output_control_clk)
-    );
-
-    brx_clock_gate u_gate_skid (
-        .clk       (clk),
-        .enable    (skid_enable),
-        .scan_en   (scan_en),
-        .gated_clk (skid_control_clk)
-    );
-
-    always @(posedge output_control_clk) begin
+    // The controls load through enables. mac_ready reaches the data gates
+    // within the cycle, so each gate holds only a 16-bit slice, and the clock
+    // tree reaches it close to its flops rather than near the root.
+    always @(posedge clk) begin
         if (reset) begin
             output_valid <= 1'b0;
             mac_valid    <= 1'b0;
             mac_last     <= 1'b0;
             mac_status   <= 16'd0;
-        end else begin
+        end else if (output_enable) begin
             output_valid <= skid_valid | send;
             mac_valid    <= skid_valid | send;
             mac_last     <= skid_valid ? skid_last : send_last;
@@ -318,9 +300,11 @@ module brx_output_packer (
         end
     end
 
-    always @(posedge skid_control_clk) begin
-        skid_last   <= send_last;
-        skid_status <= send_status;
+    always @(posedge clk) begin
+        if (skid_enable) begin
+            skid_last   <= send_last;
+            skid_status <= send_status;
+        end
     end
 
     genvar slice;

@@ -123,7 +123,7 @@ does not give.
      - 0
      - 20,459
      - 0.854
-     - see below
+     - section 3
 
 2. Records
 ==========
@@ -184,4 +184,7 @@ build/signoff/run7_drc_slack`` on run 7 failed slack on one item only, with
    u_output_packer.u_gate_skid.u_cell/ENA; 2 of 68233 endpoints miss, by
    0.2161 ns in all
 
-Hold in shift mode, which failed in run 6, and setup at TT now pass.
+Hold in shift mode, which failed in run 6, and setup at TT now pass. The drc
+check passed (3 of 3 items), with no V6.S.1-2-3 marker in the 250 windows
+that the deck drew, against 18,180 in run 6. The run took 50 min at four
+cores.

@@ -80,6 +80,7 @@ every corner (+2.6 ps at FF).
 ==============
 
 Commit 7b388f6 repairs shift-mode hold in the ECO stage and gives the power
-stacks a cut pitch of 78 nm. Run 7 carries both, and its check of drc and
-slack alone is in the run table. The unread AXI inputs, the clock-gate
+stacks a cut pitch of 78 nm. Run 7 carries both. Its check of drc and slack
+alone passed drc and failed only setup at SS on the two mac_ready paths
+(-0.10983 ns), as section 3 of the run table gives. The unread AXI inputs, the clock-gate
 enables driven by mac_ready and the record row are not mended by the flow.

@@ -481,22 +481,21 @@ estimate of 12,000 um2 of cells gave a core of about 88,000 um2 at 56%. The
 notched core is 1 - 0.35 x 0.45 = 0.8425 of the rectangle.
 
 The floorplan stage computes the outline from the synthesized cell area, so
-that cells and macros fill 56% of the notched core. The table below gives the
-outline of the netlist of commit fc27a14 (``make place``), with 16,362 um2 of
-cells.
+that cells and macros fill 56% of the notched core. The RTL is frozen at
+commit d506539, and the table below gives the outline that its netlist, with
+16,802 um2 of cells, sets (``make floorplan``). A later change to the RTL needs
+a reason from a report, a review or a failing test.
 
 =====================  ============
 Item                   Value
 =====================  ============
-Die width              508.896 um
-Die height             231.120 um
-Notch width            177.984 um
-Notch height           103.950 um
-Core area              95,936 um2
+Die width              511.056 um
+Die height             232.200 um
+Notch width            178.848 um
+Notch height           104.490 um
+Core area              96,787 um2
 Starting utilization   56.0%
 =====================  ============
-
-The outline is fixed at RTL freeze.
 
 9.4 Size and Vt
 ---------------
@@ -506,10 +505,11 @@ cycles, so an iteration needs at least 880 cycles against the budget of 600,
 and the lane count stays at 128. The first full synthesis (commit eb9ac2c, log
 excerpt in ``tools/logs/synth.txt``) gave 117,798 cells, 34,212 of them
 registers, which is 47% over the planned 80,000. Registers that carried
-copies of pipeline fields were removed after it, and the netlist of commit
-fc27a14 has 93,189 cells, 31,421 of them registers, and 117,707 placed
-instances with taps and repair buffers. The planned size is therefore
-corrected to about 94,000 synthesized cells at 128 lanes. This is below the
+copies of pipeline fields were removed after it, and registers were
+duplicated where timing needed them. The netlist of the frozen RTL (commit
+d506539) has 97,230 cells, 31,895 of them registers, and its placement has
+120,585 instances with taps and repair buffers. The planned size is therefore
+corrected to about 97,000 synthesized cells at 128 lanes. This is below the
 110,000 cells that the sign-off command fits on one level on this machine.
 
 Cells are LVT, with SLVT on at most 25% of them, on the paths that need it.
@@ -518,22 +518,25 @@ Cells are LVT, with SLVT on at most 25% of them, on the paths that need it.
 ===================================
 
 The sign-off command does not measure the targets below, so the project's own
-scripts do.
+checks do. ``make signoff`` runs each of them after the whole sign-off run.
 
-==========================================  ========================================
-Target                                      Script
-==========================================  ========================================
-Utilization over the notched core           floorplan check (``make check-floorplan``)
-Outline, notch, pin edges, macro             floorplan check
+==========================================  ==========================================
+Target                                      Check
+==========================================  ==========================================
+Utilization over the notched core           ``make check-floorplan``,
+                                            ``make check-targets``
+Outline, notch, pin edges, macro            ``make check-floorplan``
 orientation, keep-outs, routing layers
-Scan chain count and balance                floorplan check
-Scan shift through every chain              scan shift simulation
-SLVT share (at most 25% of cells)           Vt share check
-Rotate region peak global-route usage       congestion record of each run
+Scan chain count and balance                ``make check-floorplan``
+Scan shift through every chain              ``make scan-shift``
+SLVT share (at most 25% of cells)           ``make check-targets``
+Rotate region peak global-route usage       ``make check-congestion``
 (at most 90% on M2 to M5)
-Layer turnaround (at most 12 cycles)        schedule generator
-No control output unknown after reset       four-state simulation
-==========================================  ========================================
+Layer turnaround (at most 12 cycles)        ``make schedule-check``
+No control output unknown after reset       ``make xcheck``
+Routed layout: router violations, unrouted  ``make check-route``
+nets, macros, supply pins, slack
+==========================================  ==========================================
 
 The block is one level, so there is no flat timing across a hierarchy to
 check.

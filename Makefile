@@ -8,7 +8,7 @@ BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
 
 .PHONY: all test model-test schedule-check unit bench rom vectors \
-        signoff-function signoff-early signoff check-route clean
+        signoff-function signoff-early signoff check-route picture-route clean
 
 all: test
 
@@ -52,6 +52,12 @@ check-route: final
 	FINAL_DIR=$(FLOW_DIR)/final DRC_REPORT=$(FLOW_DIR)/eco/drc.rpt PENDING=signoff/pending \
 	    $(PNR_RUN) flow/check_route.tcl 2>&1 | tee $(FLOW_DIR)/final/check_route.txt \
 	    | grep -E '^(ok|FAIL|check_route)'; exit $${PIPESTATUS[0]}
+
+# Layout picture of the final DEF for the README
+picture-route: final
+	DEF=$(FLOW_DIR)/final/brx.def IMAGE=runs/layout_route.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
+	    > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 
 # The whole run on the final layout, then the project's own checks. Every
 # step runs, so one report shows all misses, and the target fails if any did.

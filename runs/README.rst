@@ -124,6 +124,17 @@ does not give.
      - 20,459
      - 0.854
      - section 3
+   * - 8
+     - d506539, frozen RTL
+     - final
+     - +0.6
+     - 0.0
+     - +2.2
+     - 0
+     - 0
+     - 20,395
+     - 0.807
+     - ``frozen_rtl.rst``
 
 2. Records
 ==========
@@ -139,6 +150,8 @@ route_first.rst     First pass to GDS: delay cells for hold, port buffers,
 groute_lift.rst     Long wires of the rotate region on M6 and M7
 checks.rst          Project checks and the bad inputs that they fail on
 signoff_full.rst    Whole sign-off of run 6, its failing checks and causes
+frozen_rtl.rst      Run 8 on the frozen RTL: packer gates split and the
+                    controls on enables, and its whole sign-off
 ==================  =======================================================
 
 3. Latest run

@@ -6,6 +6,8 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
+# Options of the whole sign-off run, such as -j 8 --record.
+SIGNOFF_ARGS ?=
 
 .PHONY: all test model-test schedule-check unit bench rom vectors \
         signoff-function signoff-early signoff check-route picture-route clean
@@ -66,7 +68,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 signoff: final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CFG) --out $(BUILD)/signoff/full || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || echo "signoff run" >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-targets CHECK_STAGE=final || echo check-targets >> $(SIGNOFF_FAILED)

@@ -62,6 +62,12 @@ odb::dbBlockage_destroy $strip
 # places let the keep-outs and taps be checked on this database.
 estimate_parasitics -placement
 repair_design
+
+# Setup repair on the estimated wires. Without it repair_design leaves
+# weak drivers on long nets, such as an INVx1 on 16 fF in the fan-out of
+# mac_ready, and the placement missed its limit by 82 ps on such cells
+# rather than on logic depth.
+repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
 write_db $stage_dir/brx.odb

@@ -528,6 +528,7 @@ Utilization over the notched core           ``make check-floorplan``,
 Outline, notch, pin edges, macro            ``make check-floorplan``
 orientation, keep-outs, routing layers
 Scan chain count and balance                ``make check-floorplan``
+Placed setup WNS at SS (at least -35 ps)    ``make check-floorplan``
 Scan shift through every chain              ``make scan-shift``
 SLVT share (at most 25% of cells)           ``make check-targets``
 Rotate region peak global-route usage       ``make check-congestion``

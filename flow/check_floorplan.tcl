@@ -31,6 +31,7 @@ set target_orientations  {R0 MY}
 set target_chains        16
 set target_balance       0.01
 set target_top_layer     M7
+set target_placed_wns    -35.0 ;# ps, 5% of the period at SS
 
 # ------------------------------------------------------------------
 # Settings
@@ -314,6 +315,28 @@ foreach net [$block getNets] {
     }
 }
 result routing_layers [expr {$high_wires == 0}] "$high_wires signal nets above $target_top_layer"
+
+# ------------------------------------------------------------------
+# Placed timing
+# ------------------------------------------------------------------
+
+# The placement stage writes its figures beside the DEF.
+set figures_file [file join [file dirname $::env(DEF)] place.txt]
+set placed_wns ""
+if {[file readable $figures_file]} {
+    set handle [open $figures_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[lindex $line 0] eq "setup_wns_ps"} {
+            set placed_wns [lindex $line 1]
+        }
+    }
+    close $handle
+}
+if {[string is double -strict $placed_wns]} {
+    result placed_wns [expr {$placed_wns >= $target_placed_wns}] "$placed_wns ps at SS (at least $target_placed_wns)"
+} else {
+    result placed_wns 0 "no setup_wns_ps in $figures_file"
+}
 
 if {$failures > 0} {
     puts "check_floorplan: $failures checks FAILED"

@@ -23,6 +23,8 @@ Utilization over the        ``flow/check_targets.tcl``, and      ``make check-ta
 notched core, at most 0.66  ``flow/check_floorplan.tcl``         ``make check-floorplan``
 Rotate region peak usage    ``flow/check_congestion.py``         ``make check-congestion``
 on M2 to M5, at most 0.90
+Placed setup WNS at SS, no  ``flow/check_floorplan.tcl``         ``make check-floorplan``
+worse than -35 ps
 ==========================  ===================================  ===========================
 
 The SLVT share counts every standard cell but taps and fillers. The
@@ -53,6 +55,21 @@ Map with a coordinate that is not a number         ``FAIL congestion_map  line 4
                                                    parse``, exit 1
 Map that does not exist                            ``FAIL congestion_map  No such file``,
                                                    exit 1
+=================================================  ========================================
+
+The placed WNS item reads ``setup_wns_ps`` from the figures that the
+placement stage writes beside its DEF. It was run on a copy of the
+placement folder of the branch that added it (build/flow/place of run 9),
+once with the figure set to -116.8 and once with the line removed. The
+results are given below.
+
+=================================================  ========================================
+Bad input                                          Result
+=================================================  ========================================
+Placement figures with WNS -116.8 ps               ``FAIL placed_wns  -116.8 ps at SS (at
+                                                   least -35.0)``, exit 1
+Placement figures without the WNS line             ``FAIL placed_wns  no setup_wns_ps in
+                                                   .../place.txt``, exit 1
 =================================================  ========================================
 
 On the undamaged placement every check passed: SLVT share 0.1140 (12,271 of

@@ -135,6 +135,17 @@ does not give.
      - 20,395
      - 0.807
      - ``frozen_rtl.rst``
+   * - 9
+     - df3e0f4, frozen RTL
+     - final
+     - +0.5
+     - 0.0
+     - +4.0
+     - 0
+     - 0
+     - 20,495
+     - 0.806
+     - ``place_repair.rst``
 
 2. Records
 ==========
@@ -152,52 +163,33 @@ checks.rst          Project checks and the bad inputs that they fail on
 signoff_full.rst    Whole sign-off of run 6, its failing checks and causes
 frozen_rtl.rst      Run 8 on the frozen RTL: packer gates split and the
                     controls on enables, and its whole sign-off
+place_repair.rst    Setup repair at placement, run 9
 ==================  =======================================================
 
 3. Latest run
 =============
 
-Run 7 is ``make final`` on commit 7b388f6, whose RTL is that of f3c8f06. It
-took 10 min 4 s at four threads from synthesis to the GDS. The figures of
-its stages are given below (setup at SS, hold at FF).
+Run 9 is ``make final`` on a clean clone of commit df3e0f4, whose RTL is the
+frozen one of d506539. It took 13 min 33 s at four threads from synthesis to
+the GDS. The figures of its stages are given below (setup at SS, hold at FF,
+from each stage's figures file).
 
 ==============  ========  ========  =========  ==============================
 Stage           WNS (ps)  TNS (ns)  Hold (ps)  Other
 ==============  ========  ========  =========  ==============================
-place           -57.7     -0.5      \-         M2 peak 0.864, ideal clocks
-clock tree      -252.9    \-        -40.3      see below
-repair          -180.7    -2.6      +5.1       14,173 delay cells
-global route    -155.9    -0.3      +5.8       overflow 0, 3,173 nets lifted
-detailed route  -106.4    -0.8      -5.9       0 violations
-ECO             -105.8    -0.2      +2.4       shift hold -72.4 to +2.5 ps
-final           -106.4    -0.2      +2.4       GDS and views written
+place           +4.1      0.0       \-         ideal clocks, SLVT 7.0%
+clock tree      -240.5    \-        -54.3      see below
+repair          -45.9     -2.1      +5.1       15,166 delay cells
+global route    +1.6      0.0       +7.0       overflow 0, 3,064 nets lifted
+detailed route  -19.5     -0.3      -2.3       0 violations
+ECO             +0.5      0.0       +3.9       shift hold -85.8 to +2.3 ps
+final           +0.5      0.0       +4.0       GDS and views written
 ==============  ========  ========  =========  ==============================
 
-The core tree reaches its registers at 460 ps on average at SS, spread over
-77 ps (55 ps at FF). Registers behind clock gates arrive at 459 ps and free
-ones at 464 ps. The AXI tree is matched to 460 ps with a spread of 1 ps.
-Every SRAM is clocked 46 to 55 ps ahead of the mean launch of its input
-registers. After the global route the rotate region peaks at 0.854 (M2),
-0.633 (M3), 0.869 (M4) and 0.693 (M5). On the final DEF the SLVT share is
-0.1187 and the utilization 0.6199 (``make check-targets CHECK_STAGE=final``).
-
-The only setup misses left are the two paths from ``mac_ready`` to the enables
-of the packer's clock gates ``u_gate_skid`` and ``u_gate_output``. A clock
-gate is clocked about 270 ps before the registers that it feeds, so an input
-with a budget of 355 ps cannot reach its enable in time. That is mended in the
-RTL, by a register between the port and the gate, not in the layout.
-
-``signoff run signoff/brx.toml -j 4 --only drc,slack --out
-build/signoff/run7_drc_slack`` on run 7 failed slack on one item only, with
-41 of 42 passed:
-
-.. code-block:: text
-
-   fail setup/func/SS: -0.10983 ns (at least 0), mac_ready to
-   u_output_packer.u_gate_skid.u_cell/ENA; 2 of 68233 endpoints miss, by
-   0.2161 ns in all
-
-Hold in shift mode, which failed in run 6, and setup at TT now pass. The drc
-check passed (3 of 3 items), with no V6.S.1-2-3 marker in the 250 windows
-that the deck drew, against 18,180 in run 6. The run took 50 min at four
-cores.
+The core tree reaches its registers at 429 ps on average at SS, spread over
+92 ps (66 ps at FF). Registers behind clock gates arrive at 427 ps and free
+ones at 433 ps. The AXI tree is matched to 435 ps with a spread of 1 ps.
+Every SRAM is clocked 38 to 55 ps ahead of the mean launch of its input
+registers. After the global route the rotate region peaks at 0.806 (M2),
+0.613 (M3), 0.875 (M4) and 0.643 (M5). On the final DEF the SLVT share is
+0.1020 and the utilization 0.6192 (``make check-targets CHECK_STAGE=final``).

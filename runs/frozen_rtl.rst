@@ -40,8 +40,9 @@ Synthesized cells          \-            97,230
 =========================  ============  ============
 
 The placement of run 8 gives WNS -116.8 ps with ideal clocks, on mac_ready
-into the 37 control flops before repair buffers the fan-out. This misses the
-placement limit of -35 ps and stands in the pending list.
+into the 37 control flops before repair buffers the fan-out. This missed the
+placement limit of -35 ps. Run 9 mends it by a setup repair at placement
+(``place_repair.rst``).
 
 3. Whole sign-off
 =================

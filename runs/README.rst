@@ -146,11 +146,24 @@ does not give.
      - 20,495
      - 0.806
      - ``place_repair.rst``
+   * - 10
+     - 1d733a4, frozen RTL
+     - final
+     - +6.5
+     - 0.0
+     - +4.0
+     - 0
+     - 0
+     - 20,495
+     - 0.806
+     - ``signoff_final.rst``
 
 2. Records
 ==========
 
-The records are listed below.
+The records are listed below. ``signoff.csv`` holds the main figures of
+the last whole sign-off run (run 10), written by ``signoff run --record``
+and not edited by hand.
 
 ==================  =======================================================
 Record              Decision
@@ -164,6 +177,8 @@ signoff_full.rst    Whole sign-off of run 6, its failing checks and causes
 frozen_rtl.rst      Run 8 on the frozen RTL: packer gates split and the
                     controls on enables, and its whole sign-off
 place_repair.rst    Setup repair at placement, run 9
+signoff_final.rst   Whole sign-off of runs 9 and 10, setup margin of the
+                    ECO stage
 ==================  =======================================================
 
 3. Latest run
@@ -185,6 +200,11 @@ detailed route  -19.5     -0.3      -2.3       0 violations
 ECO             +0.5      0.0       +3.9       shift hold -85.8 to +2.3 ps
 final           +0.5      0.0       +4.0       GDS and views written
 ==============  ========  ========  =========  ==============================
+
+Run 10 (commit 1d733a4) differs only from the ECO stage on, which repairs
+setup to a margin of 5 ps. Its final stage reads +6.5 ps of setup
+at SS and +4.0 ps of hold at FF, with 47 cells added, no router violation
+and shift hold at +2.3 ps.
 
 The core tree reaches its registers at 429 ps on average at SS, spread over
 92 ps (66 ps at FF). Registers behind clock gates arrive at 427 ps and free

@@ -1,0 +1,16 @@
+name,figure,value
+brx,bench_codeword_cycles,1507
+brx,bench_iteration_cycles,490
+brx,cell_area_um2,22292.7
+brx,core_area_um2,115475
+brx,die_area_um2,118667
+brx,excepted_endpoints,32
+brx,exceptions,8
+brx,hold_slack_ns,0.001112
+brx,max_delays_ns,2.127
+brx,period_ns,0.709
+brx,power_mw,264.829
+brx,setup_slack_ns,0.005577
+brx,synth_cells,97210
+brx,timed_endpoints,136852
+brx,wire_length_um,1.55915e+06

@@ -507,9 +507,9 @@ excerpt in ``tools/logs/synth.txt``) gave 117,798 cells, 34,212 of them
 registers, which is 47% over the planned 80,000. Registers that carried
 copies of pipeline fields were removed after it, and registers were
 duplicated where timing needed them. The netlist of the frozen RTL (commit
-d506539) has 97,230 cells, 31,895 of them registers, and its placement has
-120,585 instances with taps and repair buffers. The planned size is therefore
-corrected to about 97,000 synthesized cells at 128 lanes. This is below the
+d506539) has 97,230 cells, 31,895 of them registers, and its placement in
+run 10 has 119,493 instances with taps and repair buffers. The planned size
+is therefore corrected to about 97,000 synthesized cells at 128 lanes. This is below the
 110,000 cells that the sign-off command fits on one level on this machine.
 
 Cells are LVT, with SLVT on at most 25% of them, on the paths that need it.

@@ -86,3 +86,5 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
+include eco/eco.mk

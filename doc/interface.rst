@@ -144,7 +144,7 @@ Reserved bits read 0 and ignore writes.
 ======  ================  =======  ====================================================  ==============
 Offset  Name              Access   Fields                                                Reset
 ======  ================  =======  ====================================================  ==============
-0x000   ID                RO       block identifier                                      0x4252_5801
+0x000   ID                RO       block identifier                                      0x4252_5802
 0x004   CTRL              RW       [0] enable, [1] early termination,                    0x0000_0062
                                    [6:4] iteration limit (1 to 6)
 0x008   DELIMITER_LO      RW       delimiter bits 31:0                                   0xB2C5_0FA1
@@ -156,8 +156,9 @@ Offset  Name              Access   Fields                                       
 0x018   STATUS            RO       [0] core in reset, [1] burst in progress,             0
                                    [4:2] slots loaded or decoding,
                                    [5] command pending
-0x01C   IRQ_STATUS        RW1C     [0] decoded, [1] failed, [2] dropped, [3] missing     0
-0x020   IRQ_ENABLE        RW       [3:0] enables of the IRQ_STATUS bits                  0
+0x01C   IRQ_STATUS        RW1C     [0] decoded, [1] failed, [2] dropped, [3] missing,    0
+                                   [4] backlog
+0x020   IRQ_ENABLE        RW       [4:0] enables of the IRQ_STATUS bits                  0
 0x024   COMMAND           WO       [0] clear the core's counters                         reads 0
 0x030   DECODED_COUNT     RO       decoded codewords sent                                0
 0x034   FAILED_COUNT      RO       decoded codewords sent not converged                  0
@@ -167,16 +168,23 @@ Offset  Name              Access   Fields                                       
 0x044   ITERATION_CYCLES  RO       longest iteration, in clk cycles                      0
 0x048   CODEWORD_CYCLES   RO       sum of codeword times, in clk cycles                  0
 0x04C   CODEWORD_COUNT    RO       codewords in CODEWORD_CYCLES                          0
+0x050   BACKLOG_COUNT     RO       decoded codewords sent with the backlog bit set       0
 ======  ================  =======  ====================================================  ==============
 
 The counters count at the transfer of each mac_last beat, by the kind of its
-codeword, and wrap at 2^32. IRQ_STATUS bits are set by the same events, and irq
+codeword, and wrap at 2^32. BACKLOG_COUNT counts the decoded codewords whose
+status word has the backlog bit set. IRQ_STATUS bits are set by the same events, and irq
 is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An iteration lasts
 from the first read of layer 0 to the first read of layer 0 of the codeword's
 next iteration, and a codeword time from its first read to its last posterior
 write. The counters, STATUS[4:2] and the performance registers read 0 while the
 core is in reset, and the COMMAND clears the counters and the performance
 registers.
+
+The table gives release 1.1. Release 1.0 (ID 0x4252_5801) has no
+BACKLOG_COUNT, so a read or write of 0x050 answers SLVERR with read data 0 there,
+and bit 4 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores writes. Nothing else
+differs at the ports or registers.
 
 The responses are given below. A write with SLVERR has no effect.
 
@@ -252,10 +260,10 @@ Requests                                             Outcome
 ===================================================  ==================================================
 AXI write and read taken in the same cycle           the write takes effect first; the read returns the
                                                      new value
-IRQ_STATUS write of 1 and an event on the same bit   the bit stays set
+IRQ_STATUS write of 1 and an event on the same bit   the bit stays set, bit 4 (backlog) included
 in one cycle
-COMMAND written, clear and a counting beat in the    the beat is counted after the clear
-same core cycle
+COMMAND written, clear and a counting beat in the    the beat is counted after the clear, in
+same core cycle                                      BACKLOG_COUNT as in the other counters
 register write during a burst                        applies from the next descriptor
 decoder and loader on one posterior bank             the decoder; the loader waits for an idle cycle
 decoder write and packer read on the output buffer   the write; the packer waits

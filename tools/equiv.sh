@@ -2,7 +2,8 @@
 # ----------------------------------------------------------------------------
 # equiv.sh  Equivalence of the flow's netlists with the RTL
 # ----------------------------------------------------------------------------
-# Usage: tools/equiv.sh STAGE [--mutant]
+# Usage: tools/equiv.sh STAGE [--mutant], with FLOW_DIR, EQUIV_RTL and
+# EQUIV_WORK naming another flow, its RTL and a work folder.
 # STAGE is the latest layout stage (final, route or place). With --mutant
 # the synthesized netlist has one gate changed, and the proof must fail.
 
@@ -14,10 +15,11 @@ mutant=${2:-}
 threads=${EQUIV_THREADS:-4}
 budget=${EQUIV_BUDGET_S:-480}
 flow=${FLOW_DIR:-build/flow}
+rtl=${EQUIV_RTL:-rtl}
 
 # eqcheck refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with the inputs one below.
-work=$(realpath -m build)/equiv/check
+work=$(realpath -m "${EQUIV_WORK:-build/equiv/check}")
 inputs=$work/in
 rm -rf "$work"
 mkdir -p "$inputs/synth" "$inputs/layout"
@@ -48,9 +50,9 @@ done
 # The RTL ties scan_out to zero, and the stitched layout drives it from the
 # chains, so the layout reference goes without it.
 gatesyn ref --top brx "${lib_options[@]}" --threads "$threads" \
-    --findings "$inputs/ref_findings.txt" -o "$inputs/ref.v" rtl/*.v > "$work/ref.log" 2>&1
+    --findings "$inputs/ref_findings.txt" -o "$inputs/ref.v" "$rtl"/*.v > "$work/ref.log" 2>&1
 gatesyn ref --top brx "${lib_options[@]}" --threads "$threads" --remove-port scan_out \
-    -o "$inputs/ref_scan.v" rtl/*.v > "$work/ref_scan.log" 2>&1
+    -o "$inputs/ref_scan.v" "$rtl"/*.v > "$work/ref_scan.log" 2>&1
 
 # ----------------------------------------------------------------------------
 # Netlists

@@ -6,10 +6,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/xcheck
+root=${XCHECK_ROOT:-.}
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 
-sources=(tb/brx_xcheck_tb.sv rtl/*.v tb/models/*.v)
+sources=("$root"/tb/brx_xcheck_tb.sv "$root"/rtl/*.v "$root"/tb/models/*.v)
 
 run_poppy() {
     local log="$1"

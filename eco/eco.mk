@@ -18,7 +18,8 @@ ECO_SRC_KEY    := $(call stage_key,eco-src,$(RTL_SOURCES) $(BENCH_FILES) design.
 ECO_SYNTH_KEY  := $(call stage_key,eco-synth,$(RTL_SOURCES) eco/rtl.patch $(SDC_SOURCES) $(SYNTH_SCRIPTS) tools/tools.mk)
 ECO_PATCH_KEY  := $(call stage_key,eco-patch,eco/brx_backlog_patch.v eco/brx_backlog_patch.sdc $(PATCH_SYNTH_SCRIPTS))
 ECO_LAYOUT_KEY := $(call stage_key,$(FINAL_KEY) $(ECO_SYNTH_KEY) $(ECO_PATCH_KEY),$(SDC_SOURCES) \
-                    flow/settings.tcl flow/libraries.tcl eco/layout.tcl)
+                    flow/settings.tcl flow/libraries.tcl eco/layout.tcl \
+                    flow/rotate_region.tcl flow/congestion.tcl)
 ECO_REPAIR_KEY := $(call stage_key,$(ECO_LAYOUT_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
                     eco/repair.tcl)
 ECO_FILL_KEY   := $(call stage_key,$(ECO_REPAIR_KEY),flow/settings.tcl flow/libraries.tcl flow/fill.tcl)
@@ -136,3 +137,30 @@ $(ECO_FINAL_DONE): | $(ECO_FILL_DONE)
 	$(GDS_RUN) $(ECO_DIR)/final > $(ECO_DIR)/final/gds.log 2>&1 \
 	    || { tail -20 $(ECO_DIR)/final/gds.log; exit 1; }
 	touch $@
+
+# ------------------------------------------------------------------
+# Checks of the ECO layout
+# ------------------------------------------------------------------
+
+.PHONY: eco-check-route eco-check-targets eco-check-congestion eco-picture-route
+
+eco-check-route: $(ECO_FINAL_DONE)
+	FINAL_DIR=$(ECO_DIR)/final DRC_REPORT=$(ECO_DIR)/repair/drc.rpt PENDING=signoff/pending PENDING_NAME=brx_backlog \
+	    $(PNR_RUN) flow/check_route.tcl 2>&1 | tee $(ECO_DIR)/final/check_route.txt \
+	    | grep -E '^(ok|FAIL|check_route)'; exit $${PIPESTATUS[0]}
+
+eco-check-targets: $(ECO_FINAL_DONE)
+	DEF=$(ECO_DIR)/final/brx.def $(PNR_RUN) flow/check_targets.tcl 2>&1 \
+	    | tee $(ECO_DIR)/final/check_targets.txt | grep -E '^(ok|FAIL|check_targets)'; \
+	    exit $${PIPESTATUS[0]}
+
+# The release's global-route map, and the usage that the ECO's router
+# read in the rotate region before and after the edits
+eco-check-congestion: $(ECO_LAYOUT_DONE) $(GROUTE_DONE)
+	python3 flow/check_congestion.py $(FLOW_DIR)/groute/congestion_map.csv \
+	    $(ECO_DIR)/layout/congestion_before.csv $(ECO_DIR)/layout/congestion_map.csv
+
+eco-picture-route: $(ECO_FINAL_DONE)
+	DEF=$(ECO_DIR)/final/brx.def IMAGE=runs/layout_eco_backlog.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
+	    > $(ECO_DIR)/final/picture.log 2>&1 || { tail -20 $(ECO_DIR)/final/picture.log; exit 1; }

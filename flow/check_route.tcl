@@ -48,9 +48,16 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# Rows of the configuration that PENDING_NAME gives, brx by default
+set pending_name brx
+if {[info exists ::env(PENDING_NAME)]} {
+    set pending_name $::env(PENDING_NAME)
+}
+
 proc listed {check} {
+    set name $::pending_name
     foreach key $::pending_keys {
-        if {[string match "brx:$check" $key] || [string match "brx:$check:*" $key]} {
+        if {[string match "$name:$check" $key] || [string match "$name:$check:*" $key]} {
             return 1
         }
     }

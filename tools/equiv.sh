@@ -3,7 +3,9 @@
 # equiv.sh  Equivalence of the flow's netlists with the RTL
 # ----------------------------------------------------------------------------
 # Usage: tools/equiv.sh STAGE [--mutant], with FLOW_DIR, EQUIV_RTL and
-# EQUIV_WORK naming another flow, its RTL and a work folder.
+# EQUIV_WORK naming another flow, its RTL and a work folder. With
+# EQUIV_LAYOUT_AGAINST=synth the layout is proved equal to the synthesized
+# netlist, which is itself proved equal to the RTL.
 # STAGE is the latest layout stage (final, route or place). With --mutant
 # the synthesized netlist has one gate changed, and the proof must fail.
 
@@ -88,8 +90,11 @@ EOF
         > "$work/write_netlist.log" 2>&1
 fi
 
-# The scan outputs become internal wires in the copy of the layout netlist
-python3 - "$work/layout_full.v" "$inputs/layout/brx.v" <<'EOF'
+# The scan outputs become internal wires in the copy of the layout netlist,
+# and in a copy of the synthesized netlist when the layout is proved
+# against it
+drop_scan_out() {
+    python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -98,9 +103,11 @@ header_end = text.index(");")
 header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[:header_end], count=1)
 body, count = re.subn(r"\boutput\s+\[15:0\]\s+scan_out\s*;", "wire [15:0] scan_out;", text[header_end:], count=1)
 if header == text[:header_end] or count != 1:
-    sys.exit("scan_out not found in the layout netlist")
+    sys.exit(f"scan_out not found in {sys.argv[1]}")
 open(sys.argv[2], "w").write(header + body)
 EOF
+}
+drop_scan_out "$work/layout_full.v" "$inputs/layout/brx.v"
 
 # ----------------------------------------------------------------------------
 # Proofs
@@ -108,7 +115,7 @@ EOF
 
 cd "$work"
 
-# write_job NAME REFERENCE NETLIST EXTRA_LINES
+# write_job NAME REFERENCE NETLIST HINTS_LINE EXTRA_LINES
 write_job() {
     cat > "$1.yaml" <<EOF
 input_paths:
@@ -122,12 +129,12 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk', 'axi_clk']
 control_rule: off
-hints: ['in/synth/stages']
+$4
 threads: $threads
 budget_wall_s: $budget
 report_json: '$1_report.json'
 log_file: '$1.log'
-$4
+$5
 EOF
 }
 
@@ -139,8 +146,19 @@ run_job() {
     return $status
 }
 
-write_job synth in/ref.v in/synth/brx.v ""
-write_job layout in/ref_scan.v in/layout/brx.v "constants: {scan_en: 0}"
+write_job synth in/ref.v in/synth/brx.v "hints: ['in/synth/stages']" ""
+
+# An ECO's layout keeps the cell and net names of the release before it,
+# so the stages of its own synthesis name nothing in it and the proof
+# against the RTL finds no registers to pair. Its registers carry the names
+# of its synthesized netlist, which it is proved against instead.
+if [ "${EQUIV_LAYOUT_AGAINST:-rtl}" = synth ]; then
+    drop_scan_out "$inputs/synth/brx.v" "$inputs/synth_scan.v"
+    cp "$inputs/ref_scan.v.boxes" "$inputs/synth_scan.v.boxes"
+    write_job layout in/synth_scan.v in/layout/brx.v "" "constants: {scan_en: 0}"
+else
+    write_job layout in/ref_scan.v in/layout/brx.v "hints: ['in/synth/stages']" "constants: {scan_en: 0}"
+fi
 
 status=0
 run_job synth || status=1

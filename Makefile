@@ -16,7 +16,7 @@ all: test
 
 # Test command ---------------------------------------------------------------
 
-test: model-test schedule-check unit bench
+test: model-test schedule-check unit bench eco-bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -88,3 +88,4 @@ include flow/flow.mk
 include tools/equiv.mk
 include tools/eco.mk
 include eco/eco.mk
+include tools/eco_checks.mk

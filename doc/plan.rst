@@ -541,3 +541,98 @@ nets, macros, supply pins, slack
 
 The block is one level, so there is no flat timing across a hierarchy to
 check.
+
+11. Release 1.1, backlog count ECO
+==================================
+
+11.1 Change
+-----------
+
+Release 1.1 gives the control software a count and an interrupt for the
+codewords whose decoding the backlog rule stopped, and reads 0x4252_5802 in
+ID. The registers are given in the interface specification, section 5. The
+change is a functional ECO on the signed-off layout of release 1.0 (commit
+308f0cd). The RTL, testbench and flow scripts of release 1.0 are left as they
+are, so ``make final`` still builds that layout. The RTL and testbench changes
+are patches in ``eco/``, which ``make eco-sources`` applies to a copy in
+``build/eco/src``.
+
+11.2 Patch logic
+----------------
+
+The patched RTL adds 72 registers. It changes the next state of 34
+registers of release 1.0 (``s_axi_rdata``, ``s_axi_rresp[1]`` and ``irq``) and
+of no other. The logic between these registers is written once more as a
+combinational module, ``eco/brx_backlog_patch.v``. Its inputs are register
+outputs and the D nets that release 1.0 gives the changed registers, and its
+outputs are the next states of the new and changed registers. Because
+release 1.0 reads 0 with SLVERR at 0x050 and 0 in bit 4 of the interrupt
+registers, the new read data are ORed into the old D nets, and only bits 1:0
+change for ID. Synthesis maps the module with a delay bound of 250 ps
+(``eco/brx_backlog_patch.sdc``). Sign-off's equivalence check proves the ECO
+netlist against the synthesized netlist of the patched RTL.
+
+11.3 Layout
+-----------
+
+The ECO stage (``eco/layout.tcl``) reads the final database of release 1.0
+and finds every object by name. Each new register is a scan flop of the
+master that synthesis gave it. It is placed beside a register of the same
+kind and clock (its anchor, such as ``second_count[i]`` for
+``backlog_count[i]``), takes the anchor's clock leaf and scan enable, and
+follows the anchor in its scan chain. Patch cells start at the mean place of
+the registers and cells that they join. Every cell of release 1.0 is locked
+while the new cells are legalized in free sites and while timing is
+repaired, so none moves or changes master. The changed nets lose their wires
+and are routed again incrementally. Repair (``eco/repair.tcl``) uses the
+margins of the release's ECO stage, 5 ps for setup and 6 ps for hold,
+functional mode first and shift mode after it. Fill, views, parasitics and
+GDS come from the release's own final stage scripts.
+
+11.4 Size of the change
+-----------------------
+
+The table below estimates the cells that the ECO adds. Sign-off bounds the
+count at twice the estimate, 800 cells, and allows no cell of release 1.0 to
+move or go.
+
+===================================================  =======
+Item                                                 Cells
+===================================================  =======
+Registers                                            72
+Counter next state, about 3 gates a bit              100
+Shadow register reset, one gate a bit                32
+Read data, one gate a bit, and address decoders      42
+Event, status, enable and interrupt logic            15
+Inverters on register outputs (the flops have QN)    30
+Hold and load buffers, about one a new register      100
+Total                                                about 400
+===================================================  =======
+
+11.5 Checks of release 1.1
+--------------------------
+
+Release 1.1 has its own sign-off configuration, ``signoff/brx_backlog.toml``,
+which includes the same locked limits. Its frozen table starts from the
+final DEF of release 1.0 and keeps ports, pins, pin order, outline, placement
+and the M8, V8 and M9 layers. The project's own checks run on the ECO's layout
+as below.
+
+==========================================  ==========================================
+Target                                      Check
+==========================================  ==========================================
+Scan shift through every chain              ``make eco-scan-shift``
+SLVT share and utilization                  ``make eco-check-targets``
+Rotate region peak global-route usage       ``make eco-check-congestion``
+Layer turnaround                            ``make schedule-check`` (unchanged)
+No control output unknown after reset       ``make eco-xcheck``
+Routed layout gates                         ``make eco-check-route``
+Equivalence with the patched RTL            ``make eco-equiv``
+Interface timing at the port budgets        ``make eco-interface-timing``
+==========================================  ==========================================
+
+The ECO does not run a global route of the whole layout, so the rotate region
+keeps the global-route usage of release 1.0. The router's usage of the
+region's routed wires is read before and after the edits, and
+``make eco-check-congestion`` requires every block of the region to read the
+same.

@@ -164,3 +164,16 @@ eco-picture-route: $(ECO_FINAL_DONE)
 	DEF=$(ECO_DIR)/final/brx.def IMAGE=runs/layout_eco_backlog.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(ECO_DIR)/final/picture.log 2>&1 || { tail -20 $(ECO_DIR)/final/picture.log; exit 1; }
+
+# Liberty views against flat timing at the port budgets, as for release 1.0
+.PHONY: eco-interface-timing
+
+eco-interface-timing: $(ECO_FINAL_DONE)
+	for corner in ss ff; do \
+	    FINAL_DIR=$(ECO_DIR)/final CORNER=$$corner REPORT=$(ECO_DIR)/final/interface_timing_$$corner.txt \
+	        $(PNR_RUN) flow/interface_timing.tcl > $(ECO_DIR)/final/interface_timing_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_DIR)/final/interface_timing_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO_DIR)/final/interface_timing_ss.txt $(ECO_DIR)/final/interface_timing_ff.txt \
+	    > $(ECO_DIR)/final/interface_timing.txt
+	cat $(ECO_DIR)/final/interface_timing.txt

@@ -21,14 +21,12 @@ gds   = "build/eco/final/brx.gds"
 
 # The logic, the netlist and the clock tree's sinks change with the
 # function, and the new cells and their wires take free sites and tracks
-# on the base layers and M1 to M7, so those are not kept. Fillers give
-# way to new cells and are laid again around them.
+# on the base layers and M1 to M7, so those are not kept.
 [frozen]
 start  = "build/flow/final/brx.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "V8", "M9"]
-except = ["FILLER_*"]
-reason = "functional ECO: new registers and patch logic in free sites, fillers laid again around them"
+reason = "functional ECO: new registers, patch logic and buffers in free sites, routed on M1 to M7"
 
 # ------------------------------------------------------------------
 # Goals of the ECO

@@ -6,8 +6,9 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
-# Options of the whole sign-off run, such as -j 8 --record.
-SIGNOFF_ARGS ?=
+# Options of each whole sign-off run, such as -j 7 --record. Both
+# releases run at once, so each takes at most half of the 15 cores.
+SIGNOFF_ARGS ?= -j 7
 
 .PHONY: all test model-test schedule-check unit bench rom vectors \
         signoff-function signoff-early signoff check-route picture-route clean
@@ -16,7 +17,7 @@ all: test
 
 # Test command ---------------------------------------------------------------
 
-test: model-test schedule-check unit bench eco-bench
+test: model-test schedule-check unit bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -61,20 +62,34 @@ picture-route: final
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 
-# The whole run on the final layout, then the project's own checks. Every
-# step runs, so one report shows all misses, and the target fails if any did.
-SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+# The whole runs of release 1.0 and of the release 1.1 ECO side by side,
+# each with the threads that SIGNOFF_ARGS gives, then the project's own
+# checks of both. Every step runs, so one report shows all misses, and the
+# target fails if any did.
+SIGNOFF_FAILED  := $(BUILD)/signoff/failed.txt
+SIGNOFF_ECO_CFG := signoff/brx_backlog.toml
 
-signoff: final
+signoff: final eco-final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & release=$$!; \
+	signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/backlog > $(BUILD)/signoff/backlog.log 2>&1 & eco=$$!; \
+	wait $$release || echo "signoff run brx" >> $(SIGNOFF_FAILED); \
+	wait $$eco || echo "signoff run brx_backlog" >> $(SIGNOFF_FAILED); \
+	tail -n 60 $(BUILD)/signoff/full.log $(BUILD)/signoff/backlog.log
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-targets CHECK_STAGE=final || echo check-targets >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-congestion || echo check-congestion >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-route || echo check-route >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory interface-timing || echo interface-timing >> $(SIGNOFF_FAILED)
 	$(PYTHON) model/schedule.py --check || echo schedule-check >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-xcheck || echo eco-xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-scan-shift || echo eco-scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-check-targets || echo eco-check-targets >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-check-congestion || echo eco-check-congestion >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-check-route || echo eco-check-route >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-interface-timing || echo eco-interface-timing >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"
 

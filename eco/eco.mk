@@ -177,3 +177,4 @@ eco-interface-timing: $(ECO_FINAL_DONE)
 	cat $(ECO_DIR)/final/interface_timing_ss.txt $(ECO_DIR)/final/interface_timing_ff.txt \
 	    > $(ECO_DIR)/final/interface_timing.txt
 	cat $(ECO_DIR)/final/interface_timing.txt
+	! grep -q "misses" $(ECO_DIR)/final/interface_timing.txt || { echo "interface-timing: a budget is missed"; exit 1; }

@@ -145,31 +145,39 @@ $(FINAL_DONE): | $(FILL_DONE)
 # Hand-off views
 # ------------------------------------------------------------------
 
-# The views of the final stage, and the constraints of both modes
-# written out with their budgets resolved, are collected in one folder.
-# A view that is missing or empty fails the target.
-HANDOFF_DIR   := build/handoff
+# The views of a final stage, and the constraints of both modes written
+# out with their budgets resolved, are collected in one folder. A view
+# that is missing or empty fails the target. make handoff gives release
+# 1.1, the ECO's layout, and make handoff-1.0 release 1.0.
 HANDOFF_VIEWS := brx.gds brx.lef brx.v brx.spef brx_ss.lib brx_ff.lib
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0
 
-handoff: $(FINAL_DONE)
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+# collect_views FINAL_DIR HANDOFF_DIR
+define collect_views
+	rm -rf $(2)
+	mkdir -p $(2)
 	for view in $(HANDOFF_VIEWS); do \
-	    cp $(FLOW_DIR)/final/$$view $(HANDOFF_DIR)/$$view || exit 1; \
+	    cp $(1)/$$view $(2)/$$view || exit 1; \
 	done
 	for mode in func shift; do \
-	    MODE=$$mode FINAL_DB=$(FLOW_DIR)/final/brx.odb OUT=$(HANDOFF_DIR)/brx_$$mode.sdc \
-	        $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 \
-	        || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	    MODE=$$mode FINAL_DB=$(1)/brx.odb OUT=$(2)/brx_$$mode.sdc \
+	        $(PNR_RUN) flow/handoff.tcl > $(2)/sdc_$$mode.log 2>&1 \
+	        || { tail -20 $(2)/sdc_$$mode.log; exit 1; }; \
 	done
-	rm -f $(HANDOFF_DIR)/sdc_*.log
+	rm -f $(2)/sdc_*.log
 	for view in $(HANDOFF_VIEWS) brx_func.sdc brx_shift.sdc; do \
-	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	    test -s $(2)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	cd $(HANDOFF_DIR) && sha256sum $(HANDOFF_VIEWS) brx_func.sdc brx_shift.sdc > SHA256SUMS
-	@ls -l $(HANDOFF_DIR)
+	cd $(2) && sha256sum $(HANDOFF_VIEWS) brx_func.sdc brx_shift.sdc > SHA256SUMS
+	@ls -l $(2)
+endef
+
+handoff: eco-final
+	$(call collect_views,build/eco/final,build/handoff/release-1.1)
+
+handoff-1.0: $(FINAL_DONE)
+	$(call collect_views,$(FLOW_DIR)/final,build/handoff/release-1.0)
 
 # ------------------------------------------------------------------
 # Checks
@@ -221,7 +229,8 @@ picture-congestion: $(GROUTE_DONE)
 
 # The Liberty view of each corner against flat timing of the final
 # layout at the port budgets, and the clock insertion delays, one corner
-# in each session.
+# in each session. A budget that the model or the flat timing misses
+# fails the target.
 .PHONY: interface-timing
 
 interface-timing: $(FINAL_DONE)
@@ -233,3 +242,4 @@ interface-timing: $(FINAL_DONE)
 	cat $(FLOW_DIR)/final/interface_timing_ss.txt $(FLOW_DIR)/final/interface_timing_ff.txt \
 	    > $(FLOW_DIR)/final/interface_timing.txt
 	cat $(FLOW_DIR)/final/interface_timing.txt
+	! grep -q "misses" $(FLOW_DIR)/final/interface_timing.txt || { echo "interface-timing: a budget is missed"; exit 1; }

@@ -179,6 +179,17 @@ does not give.
      - 20,495
      - 0.806
      - ``correlation.rst``, ``release.rst``
+   * - 13
+     - 5814557, release 1.1 ECO on run 12
+     - final
+     - +7.5
+     - 0.0
+     - +6.2
+     - \-
+     - 0
+     - 22,350
+     - 0.806
+     - ``eco_backlog.rst``
 
 2. Records
 ==========
@@ -208,6 +219,7 @@ interface_timing.rst    Liberty views against port budgets and flat timing,
                         clock insertion, run 11
 release.rst             Whole sign-off of run 11 and the release run 12,
                         throughput, power and IR drop
+eco_backlog.rst         Release 1.1 backlog ECO on run 12, run 13
 ======================  =======================================================
 
 3. Latest run

@@ -14,3 +14,18 @@ brx,setup_slack_ns,0.005577
 brx,synth_cells,97210
 brx,timed_endpoints,136852
 brx,wire_length_um,1.55915e+06
+brx_backlog,bench_codeword_cycles,1507
+brx_backlog,bench_iteration_cycles,490
+brx_backlog,cell_area_um2,22350.2
+brx_backlog,core_area_um2,115475
+brx_backlog,die_area_um2,118667
+brx_backlog,excepted_endpoints,32
+brx_backlog,exceptions,8
+brx_backlog,hold_slack_ns,0.004138
+brx_backlog,max_delays_ns,2.127
+brx_backlog,period_ns,0.709
+brx_backlog,power_mw,264.897
+brx_backlog,setup_slack_ns,0.008469
+brx_backlog,synth_cells,97648
+brx_backlog,timed_endpoints,137140
+brx_backlog,wire_length_um,1.56367e+06

@@ -32,7 +32,7 @@ reason = "functional ECO: new registers, patch logic and buffers in free sites, 
 # Goals of the ECO
 # ------------------------------------------------------------------
 
-# The plan estimates 400 added cells, section 9.
+# The plan estimates 400 added cells, section 11.4.
 [[goal]]
 figure = "cells_added"
 max    = 800

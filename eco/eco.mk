@@ -142,7 +142,7 @@ $(ECO_FINAL_DONE): | $(ECO_FILL_DONE)
 # Checks of the ECO layout
 # ------------------------------------------------------------------
 
-.PHONY: eco-check-route eco-check-targets eco-check-congestion eco-picture-route
+.PHONY: eco-check-route eco-check-targets eco-check-congestion eco-picture-route eco-picture-cells
 
 eco-check-route: $(ECO_FINAL_DONE)
 	FINAL_DIR=$(ECO_DIR)/final DRC_REPORT=$(ECO_DIR)/repair/drc.rpt PENDING=signoff/pending PENDING_NAME=brx_backlog \
@@ -164,6 +164,10 @@ eco-picture-route: $(ECO_FINAL_DONE)
 	DEF=$(ECO_DIR)/final/brx.def IMAGE=runs/layout_eco_backlog.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(ECO_DIR)/final/picture.log 2>&1 || { tail -20 $(ECO_DIR)/final/picture.log; exit 1; }
+
+eco-picture-cells: $(ECO_FINAL_DONE)
+	python3 eco/picture.py $(FLOW_DIR)/final/brx.def $(ECO_DIR)/final/brx.def \
+	    $(ECO_DIR)/layout/added_cells.txt runs/layout_eco_cells.png
 
 # Liberty views against flat timing at the port budgets, as for release 1.0
 .PHONY: eco-interface-timing

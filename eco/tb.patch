@@ -1,4 +1,4 @@
-Release 1.1 testbench: BACKLOG_COUNT, IRQ_STATUS bit 4, ID 0x4252_5802 and the backlog run.
+Release 1.1 testbench: BACKLOG_COUNT, IRQ_STATUS bit 4, ID 0x4252_5802, the backlog run, and the backlog_fullrate run kept as a listed miss.
 diff -ru a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
@@ -7,22 +7,26 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  ``brx_tb_control_runs.svh``
 -   The registers and resets runs.
-+   The registers, resets and backlog runs.
++   The registers, resets, backlog and backlog_fullrate runs.
  
  Every stimulus changes at a clk falling edge, and every output is sampled
  there, so no check depends on the order of events at a clock edge. The AXI
-@@ -73,7 +73,10 @@
+@@ -73,9 +73,12 @@
  codeword's writeback.
  
  At the end of each case the counters, CODEWORD_COUNT and IRQ_STATUS are read
 -and compared with the checker's own counts. ITERATION_CYCLES must reach 440
+-once a codeword has run two iterations, and CODEWORD_CYCLES at least 440 per
+-iteration reported.
 +and compared with the checker's own counts. The checker counts a decoded
 +codeword with the backlog bit in BACKLOG_COUNT and sets IRQ_STATUS[4] for it,
-+so every run compares BACKLOG_COUNT, and the failing and backlog runs fail
-+unless a stop was reported. ITERATION_CYCLES must reach 440
- once a codeword has run two iterations, and CODEWORD_CYCLES at least 440 per
- iteration reported.
++so every run compares BACKLOG_COUNT, and the failing, backlog and
++backlog_fullrate runs fail unless a stop was reported. ITERATION_CYCLES must
++reach 440 once a codeword has run two iterations, and CODEWORD_CYCLES at least
++440 per iteration reported.
  
+ The stream driver pauses llr_valid while a descriptor waits for
+ mac_burst_ready, since the stream position counts valid words only. Line rate
 @@ -112,7 +115,8 @@
                         cycles of mac_ready low (below)
  ready_drops            case basic, continuous, with random single-cycle mac_ready drops,
@@ -33,7 +37,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
                         every field with reserved bits set, low address bits, wstrb,
                         channel order and back-pressure, a write and a read in one cycle,
                         a second read and a second write offered while the first one's
-@@ -128,6 +132,11 @@
+@@ -128,6 +132,15 @@
                         codeword decoded after every reset in traffic
  alignment              54 bursts of one codeword in bench streams, with one
                         delimiter or two (below)
@@ -42,10 +46,14 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +                       an IRQ_STATUS[4] clear and a COMMAND in the cycle of a stop, a
 +                       core reset in mid-count, a stop during an AXI reset, and an
 +                       access in the first cycle after each reset
++backlog_fullrate       the backlog run's burst of five at the full input rate, llr_valid
++                       high in every cycle; a listed miss that fails on the loader's
++                       overwrite assertion and is not in the list of ``design.json``
++                       (section 6)
  =====================  ===================================================================
  
  Noise bursts, used as cheap events, are zero words under a window of eight
-@@ -159,11 +168,30 @@
+@@ -159,11 +172,30 @@
  used, and with a copy 64 LLRs ahead of it and a syndrome limit of 0 the
  second candidate, the true one.
  
@@ -77,24 +85,51 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  4. Running
  ==========
-@@ -172,7 +200,7 @@
+@@ -172,9 +204,10 @@
  ``design.json`` one after another, with a log per run. ``tb/run.sh NAME
  [+seed=N]`` runs one, and ``BENCH_NO_BUILD=1`` reuses the last build. A run
  passes when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``,
 -a Verilator error or a failed assertion. The eleven runs take 5 to 8 s
 +a Verilator error or a failed assertion. The twelve runs take about 14 s
  together on the RTL, depending on the load of the machine, after a build of
- about four minutes.
+-about four minutes.
++about four minutes. The backlog_fullrate run is left out of the list, and
++``eco/bench_misses.sh`` runs it and expects its known failure.
  
-@@ -260,6 +288,12 @@
+ 5. Four-state check
+ ===================
+@@ -260,6 +293,35 @@
  only while a case runs, so backlog stops in the registers and resets runs
  would be checked against the arrival of their codewords alone.
  
-+BACKLOG_COUNT is not run up to its wrap at 2^32. The backlog bursts are sent
-+at line rate, because at the full input rate a burst of five such codewords
-+fails the loader's overwrite assertion (``brx_loader.v``, line 380) at about
-+cycle 4,800 of the run, in the release 1.0 RTL as well. Bursts of three and
-+four codewords at that rate pass but have no stop.
++BACKLOG_COUNT is not run up to its wrap at 2^32. The backlog run sends its
++bursts at line rate, because at the full input rate a burst of five such
++codewords fails. The interface sets no upper bound on the rate of llr_valid,
++so this is a weakness of the design, and the backlog_fullrate run keeps it in
++view as a listed miss. It sends the burst of five with llr_valid high in every
++cycle and fails the loader's overwrite assertion (``brx_loader.v``, line 380)
++at clk cycle 4,812 (3,411 ns), after 4,671 valid words. The loader is then
++reading codeword 2 while codeword 1 decodes. It waits for cycles in which the
++decoder leaves a posterior bank idle, and falls behind the input. Codeword 0
++has been sent and checked by then, and no check of the bench has failed. The
++log ends with the lines below.
++
++::
++
++    [3411000] %Error: brx_loader.v:380: Assertion failed in brx_tb.dut.u_loader: 'assert' failed.
++    %Error: rtl/brx_loader.v:380: Verilog $stop
++    Aborting...
++
++With the stop ignored (``+verilator+error+limit+1000000``) the assertion
++fires 27 times up to cycle 5,103. The input is then up to 27,168 LLRs ahead
++of the word being read, more than the 24,576 LLRs of the buffer, so the
++loader reads words that have been overwritten. Codeword 3 is discarded and no
++codeword stops for the backlog, and the bench fails on the drop and on the
++missing stop as well. The overwritten words of a zero stream are still zero,
++so the decoded data do not show the overwrite. The loader is the same in
++release 1.0. The run is not in the list of ``design.json``, which sign-off
++runs, and ``eco/bench_misses.txt`` lists it with the assertion's text. Bursts
++of three and four codewords at the full input rate pass but have no stop.
 +
  The syndrome limit trials take candidate 1's weight of the cases
  second_candidate and near_limit from the reference model. A dropped codeword
@@ -113,19 +148,21 @@ diff -ru a/tb/brx_tb.sv b/tb/brx_tb.sv
  localparam logic [31:0] RESET_CTRL            = 32'h0000_0062;
  localparam logic [31:0] RESET_DELIMITER_LO    = 32'hB2C5_0FA1;
  localparam logic [31:0] RESET_DELIMITER_HI    = 32'h5AE3_C1D6;
-@@ -341,6 +342,7 @@
+@@ -341,6 +342,8 @@
          "registers":        watchdog_cycles = 15000;
          "alignment":        watchdog_cycles = 100000;
          "resets":           watchdog_cycles = 170000;
 +        "backlog":          watchdog_cycles = 500000;
++        "backlog_fullrate": watchdog_cycles = 60000;
          default:            watchdog_cycles = 1000;
      endcase
  
-@@ -356,6 +358,7 @@
+@@ -356,6 +359,8 @@
          "ready_drops":      run_ready_drops();
          "registers":        run_registers();
          "resets":           run_resets();
 +        "backlog":          run_backlog();
++        "backlog_fullrate": run_backlog_fullrate();
          default: begin
              fail($sformatf("unknown run %s", test_name));
          end
@@ -464,7 +501,7 @@ diff -ru a/tb/brx_tb_control_runs.svh b/tb/brx_tb_control_runs.svh
  endtask
  
  // ----------------------------------------------------------------------------
-@@ -951,3 +967,284 @@
+@@ -951,3 +967,314 @@
      both_resets_in_traffic();
      check_counters("resets");
  endtask
@@ -748,6 +785,36 @@ diff -ru a/tb/brx_tb_control_runs.svh b/tb/brx_tb_control_runs.svh
 +    check_command_against_count();
 +    backlog_core_reset();
 +    backlog_axi_reset();
++endtask
++
++// ----------------------------------------------------------------------------
++// Backlog burst at the full input rate
++// ----------------------------------------------------------------------------
++
++// The burst of five of the backlog run with llr_valid high in every cycle.
++// The loader's overwrite assertion fires in it, so the run is a listed miss
++// and stays out of the sign-off list.
++task automatic run_backlog_fullrate();
++    string what;
++    int    stops;
++
++    what = "backlog burst of five at the full input rate";
++    start_up(1'b0);
++    configure_backlog();
++
++    // backlog_burst starts the stream at line rate. The rate is raised in the
++    // same time step, before the driver sends the first word.
++    stops = backlog_beats;
++    backlog_burst(BACKLOG_CODEWORDS);
++    duty_numerator   = 1;
++    duty_denominator = 1;
++
++    wait_case(BACKLOG_CODEWORDS * 6000 + 20000, what);
++    wait_quiet(300);
++    if (backlog_beats == stops)
++        fail({what, ": no codeword reported a backlog stop"});
++    check_counters(what);
++    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, {what, ": IRQ_STATUS"});
 +endtask
 diff -ru a/tb/brx_tb_data_runs.svh b/tb/brx_tb_data_runs.svh
 --- a/tb/brx_tb_data_runs.svh

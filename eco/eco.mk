@@ -82,6 +82,12 @@ $(ECO_PATCH_DONE):
 eco-bench: $(ECO_SRC_DONE)
 	bash $(ECO_SRC)/tb/run.sh all
 
+# Runs of the patched bench that must fail as eco/bench_misses.txt lists
+.PHONY: eco-bench-misses
+
+eco-bench-misses: $(ECO_SRC_DONE)
+	bash eco/bench_misses.sh eco/bench_misses.txt
+
 # ------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------

@@ -53,7 +53,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  =====================  ===================================================================
  
  Noise bursts, used as cheap events, are zero words under a window of eight
-@@ -159,11 +172,30 @@
+@@ -159,11 +172,34 @@
  used, and with a copy 64 LLRs ahead of it and a syndrome limit of 0 the
  second candidate, the true one.
  
@@ -61,8 +61,12 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +delimiter, with early termination off and limit 6. Six iterations take longer
 +than a codeword's arrival, so the decoder falls behind. In a burst of five,
 +codeword 2 alone stops for the backlog, after five iterations, and every
-+further codeword adds one stop (three in the burst of seven). A trial holds
-+the stopped codeword's mac_last beat, releases it at a chosen cycle and keeps
++further codeword adds one stop (three in the burst of seven). Each burst's
++stream ends five words after its last codeword. The alignment buffer writes
++one word for every six valid input words, and the loader reads the word
++holding a codeword's last LLR only once it has been written, so up to five
++further words are needed, depending on the buffer phase. A trial holds the
++stopped codeword's mac_last beat, releases it at a chosen cycle and keeps
 +mac_ready low after it until the trial's registers have been read.
 +
 +A COMMAND and a counting beat in the same core cycle are placed from trials
@@ -85,7 +89,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  4. Running
  ==========
-@@ -172,9 +204,10 @@
+@@ -172,9 +208,10 @@
  ``design.json`` one after another, with a log per run. ``tb/run.sh NAME
  [+seed=N]`` runs one, and ``BENCH_NO_BUILD=1`` reuses the last build. A run
  passes when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``,
@@ -98,7 +102,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  5. Four-state check
  ===================
-@@ -260,6 +293,35 @@
+@@ -260,6 +297,35 @@
  only while a case runs, so backlog stops in the registers and resets runs
  would be checked against the arrival of their codewords alone.
  
@@ -501,7 +505,7 @@ diff -ru a/tb/brx_tb_control_runs.svh b/tb/brx_tb_control_runs.svh
  endtask
  
  // ----------------------------------------------------------------------------
-@@ -951,3 +967,314 @@
+@@ -951,3 +967,320 @@
      both_resets_in_traffic();
      check_counters("resets");
  endtask
@@ -519,16 +523,21 @@ diff -ru a/tb/brx_tb_control_runs.svh b/tb/brx_tb_control_runs.svh
 +// overwrite assertion.
 +localparam logic [31:0] BACKLOG_CTRL      = 32'h0000_0061;
 +localparam int          BACKLOG_CODEWORDS = 5;
++localparam int          BACKLOG_TAIL      = 5;
 +
 +task automatic configure_backlog();
 +    configure_noise();
 +    write_register(ADDR_CTRL, BACKLOG_CTRL);
 +endtask
 +
++// The stream runs on for BACKLOG_TAIL words after the last codeword. The
++// buffer word holding its last LLR is written with the sixth valid word of
++// its group, and the loader waits for that write, so a shorter tail leaves
++// the last codeword unloaded at some buffer phases.
 +task automatic backlog_burst(input int count);
 +    int words;
 +
-+    words = 8 + count * LINE_RATE_WORDS;
++    words = 4 + count * LINE_RATE_WORDS + BACKLOG_TAIL;
 +    clear_stream(words);
 +    place_delimiter({RESET_DELIMITER_HI, RESET_DELIMITER_LO}, 63);
 +    bench_bursts(words, 1);
@@ -687,6 +696,7 @@ diff -ru a/tb/brx_tb_control_runs.svh b/tb/brx_tb_control_runs.svh
 +    read_value(ADDR_BACKLOG_COUNT, model_backlog, "BACKLOG_COUNT before a core reset");
 +    note($sformatf("core reset at stream word %0d, BACKLOG_COUNT %0d", stream_position, model_backlog));
 +
++    // Random words from the reset on move the buffer phase of later bursts
 +    llr_mode = LLR_RANDOM;
 +    fork
 +        core_reset(160);

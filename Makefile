@@ -90,6 +90,7 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory eco-check-congestion || echo eco-check-congestion >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-check-route || echo eco-check-route >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco-interface-timing || echo eco-interface-timing >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-bench-misses || echo eco-bench-misses >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"
 

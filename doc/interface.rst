@@ -69,6 +69,17 @@ A positive LLR favours bit 0, and the hard decision of an LLR is its sign bit.
 The input is ignored while the core is in reset. Every valid word is recorded in
 the alignment buffer, whether a burst is expected or not.
 
+The buffer is written in words of 96 LLRs, one for every six valid input words,
+and a codeword is loaded only once the buffer word that holds its last LLR has
+been written. Up to five valid words must therefore follow a burst's last
+codeword before it is decoded, which the idle pattern of the line provides.
+
+The decoder is sized for the line rate, at which llr_valid is high in 55% of
+cycles on average (*brx specification*, section 9.1). A faster input is
+outside this specification. With llr_valid high in every cycle, a burst of
+five codewords that run to an iteration limit of 6 makes the loader fall
+behind the input, so buffer words are overwritten before they are read.
+
 A burst consists of a preamble, the 64-bit delimiter and the burst's codewords,
 each of 17,280 LLRs in the order of mother bits 384 to 17,663. Delimiter bit j
 is compared with the hard decision of LLR p - 64 + j, where p is the first LLR

@@ -524,19 +524,28 @@ Release 1.1 is a functional ECO on the layout of release 1.0 (run 13 of
 release 1.0 are unchanged, and the LEF abstract is the same file byte for
 byte. The registers that it adds are given in the interface specification,
 section 5 (BACKLOG_COUNT at 0x050, bit 4 of IRQ_STATUS and IRQ_ENABLE, ID
-0x4252_5802). The figures that moved are given below, from run 13.
+0x4252_5802). The figures that moved are given below, from run 13 and its
+whole sign-off run 14.
 
 =====================================  ==================  ==================
 Figure                                 Release 1.0         Release 1.1
 =====================================  ==================  ==================
 Scan chain 2 (clk), flops              2,089               2,125
 Scan chain 15 (axi_clk), flops         559                 595
-Power, workload at 709 ps, TT          264.8 mW            265.0 mW
+Power, workload at 709 ps, TT          264.8 mW            264.9 mW
 Sign-off setup, worst, SS              +5.6 ps             +8.5 ps
 Sign-off hold, worst, FF               +4.1 ps             +4.1 ps
 Cells added by the ECO                 \-                  414
 =====================================  ==================  ==================
 
 The interface models of release 1.1 meet every port budget at SS and FF
-(``make eco-interface-timing``). Release 1.1 is not signed off yet, since DRC,
-LVS and a whole sign-off run have not been run on it.
+(``make eco-interface-timing``). IR drop (0.77% on VDD, 1.04% on VSS), the
+die area and the supply grid are those of release 1.0. The whole sign-off of
+run 14 passed DRC, LVS and every other check but the gate-level simulation,
+whose failure lay in the bench and was fixed (*Whole sign-off of release
+1.1*).
+
+Both releases load a codeword only once the alignment buffer word that holds
+its last LLR has been written, so up to five valid input words must follow a
+burst's last codeword, and both are sized for the line rate. Input above it
+is outside the interface specification (section 2).

@@ -220,6 +220,8 @@ interface_timing.rst    Liberty views against port budgets and flat timing,
 release.rst             Whole sign-off of run 11 and the release run 12,
                         throughput, power and IR drop
 eco_backlog.rst         Release 1.1 backlog ECO on run 12, run 13
+release_1_1.rst         Whole sign-off of release 1.1 on run 13, the bench's
+                        backlog tail, the full-rate listed miss
 ======================  =======================================================
 
 3. Latest run

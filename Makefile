@@ -62,19 +62,26 @@ picture-route: final
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 
-# The whole runs of release 1.0 and of the release 1.1 ECO side by side,
-# each with the threads that SIGNOFF_ARGS gives, then the project's own
-# checks of both. Every step runs, so one report shows all misses, and the
-# target fails if any did.
-SIGNOFF_FAILED  := $(BUILD)/signoff/failed.txt
-SIGNOFF_ECO_CFG := signoff/brx_backlog.toml
+# The whole runs of release 1.0 and of the release 1.1 ECO, each with the
+# threads that SIGNOFF_ARGS gives, then the project's own checks of both.
+# Every step runs, so one report shows all misses, and the target fails if
+# any did. Two whole runs side by side overran 47 GB, where the kernel
+# killed one of them, so they run one after the other below 96 GB.
+SIGNOFF_FAILED       := $(BUILD)/signoff/failed.txt
+SIGNOFF_ECO_CFG      := signoff/brx_backlog.toml
+SIGNOFF_SIDE_BY_SIDE ?= $(shell awk '/^MemTotal/ { print ($$2 >= 96 * 1024 * 1024) ? 1 : 0 }' /proc/meminfo)
 
 signoff: final eco-final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & release=$$!; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 1 ]; then \
+	    wait $$release || echo "signoff run brx" >> $(SIGNOFF_FAILED); \
+	fi; \
 	signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/backlog > $(BUILD)/signoff/backlog.log 2>&1 & eco=$$!; \
-	wait $$release || echo "signoff run brx" >> $(SIGNOFF_FAILED); \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    wait $$release || echo "signoff run brx" >> $(SIGNOFF_FAILED); \
+	fi; \
 	wait $$eco || echo "signoff run brx_backlog" >> $(SIGNOFF_FAILED); \
 	tail -n 60 $(BUILD)/signoff/full.log $(BUILD)/signoff/backlog.log
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)

@@ -542,7 +542,8 @@ The interface models of release 1.1 meet every port budget at SS and FF
 (``make eco-interface-timing``). IR drop (0.77% on VDD, 1.04% on VSS), the
 die area and the supply grid are those of release 1.0. The whole sign-off of
 run 14 passed DRC, LVS and every other check but the gate-level simulation,
-whose failure lay in the bench and was fixed (*Whole sign-off of release
+whose failure lay in the bench and was fixed. The release run 15 on commit
+7d24dfc then gave SIGNOFF PASS with nothing open (*Whole sign-off of release
 1.1*).
 
 Both releases load a codeword only once the alignment buffer word that holds

@@ -107,3 +107,114 @@ in every cycle. The loader's overwrite assertion fires at cycle 4,812, in
 release 1.0's loader, which the ECO leaves unchanged. It stays in the bench
 as a listed miss, outside the design file's list of runs that sign-off runs
 (interface specification, section 2).
+
+3. Run 15 and release 1.1
+=========================
+
+``make signoff SIGNOFF_ARGS="-j 7 --release"`` ran on a clean clone of commit
+7d24dfc beside the project's lock, from 17:19. It rebuilt both layouts in 17
+minutes. The release 1.0 final DEF and netlist are byte for byte those of the
+build in which runs 13 and 14 were made, and so are the release 1.1 final
+DEF, netlist and LEF abstract. The GDS files differ from that build's only in
+the dates of their library and structure records (every other record
+compared equal). The two whole sign-offs then started side by side, at seven
+threads each.
+
+At 17:41 and 17:43, a few minutes in, the kernel's out-of-memory killer ended
+a synthesis process of the release 1.1 run (10.6 GB resident) and then that
+run's sign-off process (9.0 GB), which stopped after its design check without
+a verdict. The machine has 47 GB.
+
+.. code-block:: text
+
+   Out of memory: Killed process 28794 (...) total-vm:11733244kB, anon-rss:10616176kB
+   Out of memory: Killed process 27329 (...) total-vm:13667828kB, anon-rss:8969496kB
+
+At 18:31 ``signoff run signoff/brx_backlog.toml -j 7 --release`` was started
+again in the same clone, beside the release 1.0 run, which was made the
+kernel's first choice should memory run out again. It did at 18:35, and the
+release 1.0 run's sign-off process (10.7 GB) was ended after its LVS check,
+with every check up to then passed. ``make signoff`` then ran the project's
+own checks of both releases, which all passed, and failed on the two runs
+(5,110 s in all):
+
+.. code-block:: text
+
+   xcheck: PASS (after 4495 clk cycles; the run without reset fails as it must)
+   SCAN SHIFT PASS 16 chains, 4210 edges
+   check_route: 0 failed
+   schedule check passed
+   xcheck: PASS (after 4495 clk cycles; the run without reset fails as it must)
+   SCAN SHIFT PASS 16 chains, 4282 edges
+   ok   eco_unchanged      0 of 1024 blocks read other usage after the ECO
+   check_route: 0 failed
+   bench misses: PASS, 1 of 1 runs fail as listed
+   make signoff: failed: signoff run brx signoff run brx_backlog
+
+The slack, SLVT share, utilization and rotate region lines of both releases
+equal those of runs 12 and 13, and
+interface timing passed for both. ``make signoff`` now runs the two
+sign-offs one after the other below 96 GB (commit 0fe5a68). That was not run
+again in this session, so release 1.0's whole run on this commit and
+``make signoff`` of both have no passing record yet.
+
+The release 1.1 run started at 18:31 ran alone from 18:35 and ended at 20:24
+with SIGNOFF PASS under the release bars, nothing open, as listed below.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 112 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed, 203 s
+   PASS  design       14 of 14 items passed, 262 s
+   PASS  coverage     3 of 3 items passed, 481 s
+   PASS  frozen       8 of 8 items passed, 583 s
+   PASS  grid         7 of 7 items passed, 583 s
+   PASS  equiv        6 of 6 items passed, 668 s
+   PASS  placement    4 of 4 items passed, 1068 s
+   PASS  lvs          7 of 7 items passed, 1179 s
+   PASS  gatesim      24 of 24 items passed, 1208 s
+   PASS  crossings    3 of 3 items passed, 1347 s
+   PASS  rtl          7 of 7 items passed, 1545 s
+   PASS  mutants      2 of 2 items passed, 2312 s
+   PASS  drc          3 of 3 items passed, 2617 s
+   PASS  electrical   13 of 13 items passed, 3390 s
+   PASS  parasitics   3 of 3 items passed, 3398 s
+   PASS  slack        42 of 42 items passed, 3404 s
+   PASS  corners      11 of 11 items passed, 3404 s
+   PASS  exceptions   3 of 3 items passed, 5038 s
+   PASS  constrained  19 of 19 items passed, 5039 s
+   PASS  clocks       16 of 16 items passed, 5039 s
+   PASS  sdc          21 of 21 items passed, 5040 s
+   PASS  macros       15 of 15 items passed, 5281 s
+   PASS  power        4 of 4 items passed, 5709 s
+   PASS  ir           2 of 2 items passed, 6199 s
+   PASS  routing      6 of 6 items passed, 6792 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx_backlog: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures equal those of run 14 (setup +8.5 ps, hold +4.1 ps, power
+264.9 mW, 414 cells added and none moved or removed). Commit 7d24dfc is
+release 1.1. The notes of the run are those of run 14: the DRC deck ran on
+250 of the die's 1,248 windows, LVS traced metal and vias only, equivalence
+rests on 20,000 random cycles at 227 of 100,394 compare points, and power and
+SRAM timing are estimates.
+
+The slack of each mode and corner at sign-off in run 15, the same as in run
+14, is given below, in ps, beside the flow's timing of run 13.
+
+=====  ======  ==============  ==========  =============  =========
+Mode   Corner  Sign-off setup  Flow setup  Sign-off hold  Flow hold
+=====  ======  ==============  ==========  =============  =========
+func   SS      +8.5            +7.5        +8.4           +6.2
+func   TT      +93.2           \-          +9.1           \-
+func   FF      +128.5          +129.2      +4.1           +6.2
+shift  SS      +686.4          +686.8      +8.4           +6.2
+shift  TT      +690.4          \-          +9.1           \-
+shift  FF      +695.5          +695.7      +4.1           +4.7
+=====  ======  ==============  ==========  =============  =========

@@ -88,6 +88,12 @@ eco-bench: $(ECO_SRC_DONE)
 eco-bench-misses: $(ECO_SRC_DONE)
 	bash eco/bench_misses.sh eco/bench_misses.txt
 
+# Unit testbench of the patched counters and interrupt, and its broken copies
+.PHONY: eco-unit
+
+eco-unit: $(ECO_SRC_DONE)
+	ECO_SRC=$(ECO_SRC) bash tests/eco_unit/run.sh all
+
 # ------------------------------------------------------------------
 # Layout stages
 # ------------------------------------------------------------------

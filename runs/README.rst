@@ -221,7 +221,8 @@ release.rst             Whole sign-off of run 11 and the release run 12,
                         throughput, power and IR drop
 eco_backlog.rst         Release 1.1 backlog ECO on run 12, run 13
 release_1_1.rst         Whole sign-off of release 1.1 on run 13, the bench's
-                        backlog tail, the full-rate listed miss
+                        backlog tail, the full-rate listed miss, ``make
+                        signoff`` of both releases (run 16)
 ======================  =======================================================
 
 3. Latest run

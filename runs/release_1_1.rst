@@ -218,3 +218,69 @@ shift  SS      +686.4          +686.8      +8.4           +6.2
 shift  TT      +690.4          \-          +9.1           \-
 shift  FF      +695.5          +695.7      +4.1           +4.7
 =====  ======  ==============  ==========  =============  =========
+
+4. Run 16, make signoff of both releases
+========================================
+
+``make signoff SIGNOFF_ARGS="-j 7 --release"`` ran on a clean clone of commit
+bb48a48 from 21:12, alone on the machine. That commit differs from release
+commit 7d24dfc only in the Makefile, which runs the two whole sign-offs one
+after the other below 96 GB, and in documents. The clone rebuilt both layouts
+from synthesis in 18 minutes. The release 1.0 final DEF and netlist and the
+release 1.1 final DEF, netlist and LEF abstract are byte for byte those of
+the build of runs 13 to 15.
+
+The release 1.0 run took 113 minutes (21:31 to 23:24) and the release 1.1
+run 108 minutes (23:24 to 01:12), each at seven threads. Memory in use
+stayed between 19 and 24 GB of the 47 GB. Both passed under the release
+bars, with nothing open.
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  frozen       8 of 8 items passed, 568 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx_backlog: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's own checks of both releases then passed in 11 minutes, and the
+command ended at 01:23 with every step passed.
+
+.. code-block:: text
+
+   xcheck: PASS (after 4495 clk cycles; the run without reset fails as it must)
+   SCAN SHIFT PASS 16 chains, 4210 edges
+   check_targets: all checks passed
+   check_congestion: all checks passed
+   check_route: 0 failed
+   schedule check passed
+   xcheck: PASS (after 4495 clk cycles; the run without reset fails as it must)
+   SCAN SHIFT PASS 16 chains, 4282 edges
+   ok   eco_unchanged      0 of 1024 blocks read other usage after the ECO
+   check_targets: all checks passed
+   check_congestion: all checks passed
+   check_route: 0 failed
+   bench misses: PASS, 1 of 1 runs fail as listed
+   make signoff: every step passed
+
+The main figures of run 16 are given below beside those of the release runs
+12 and 15.
+
+===========  ====================  =====  =======  ======================
+Release      Run                   Setup  Hold     Power
+===========  ====================  =====  =======  ======================
+1.0          12, release run       +5.6   +4.1     264.8 mW
+1.0          16, ``make signoff``  +5.6   +4.1     264.8 mW
+1.1          15, release run       +8.5   +4.1     264.9 mW
+1.1          16, ``make signoff``  +8.5   +4.1     264.9 mW
+===========  ====================  =====  =======  ======================
+
+Setup is at SS and hold at FF, in ps. The release 1.1 ECO again added 414
+cells and moved or removed none. Interface timing of both releases passed,
+and its reports equal those of run 15 byte for byte. The notes of both runs are those of runs 12 and
+15: the DRC deck ran on 250 of the die's 1,248 windows, LVS traced metal and
+vias only, equivalence rests on 20,000 random cycles at 229 of 100,178
+compare points (release 1.0) and 227 of 100,394 (release 1.1), and power,
+IR drop and SRAM timing are estimates. Both sign-offs ran with one DRC seed
+and the layouts with one placement seed.

@@ -6,18 +6,17 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
-# Options of each whole sign-off run, such as -j 7 --record. Both
-# releases run at once, so each takes at most half of the 15 cores.
-SIGNOFF_ARGS ?= -j 7
+# Options of the whole sign-off run, such as -j 8 --release
+SIGNOFF_ARGS ?= -j 8
 
-.PHONY: all test model-test schedule-check unit bench rom vectors \
+.PHONY: all test model-test schedule-check unit counter-unit bench bench-misses rom vectors \
         signoff-function signoff-early signoff check-route picture-route clean
 
 all: test
 
 # Test command ---------------------------------------------------------------
 
-test: model-test schedule-check unit bench
+test: model-test schedule-check unit counter-unit bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -28,8 +27,16 @@ schedule-check:
 unit:
 	bash tests/unit/run.sh
 
+# Counter and interrupt unit bench, then its broken copies
+counter-unit:
+	bash tests/counter_unit/run.sh all
+
 bench:
 	bash tb/run.sh all
+
+# Runs of the bench that must fail as tests/bench_misses/list.txt says
+bench-misses:
+	bash tests/bench_misses/run.sh
 
 # Generated sources ----------------------------------------------------------
 
@@ -62,28 +69,16 @@ picture-route: final
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 
-# The whole runs of release 1.0 and of the release 1.1 ECO, each with the
-# threads that SIGNOFF_ARGS gives, then the project's own checks of both.
-# Every step runs, so one report shows all misses, and the target fails if
-# any did. Two whole runs side by side overran 47 GB, where the kernel
-# killed one of them, so they run one after the other below 96 GB.
-SIGNOFF_FAILED       := $(BUILD)/signoff/failed.txt
-SIGNOFF_ECO_CFG      := signoff/brx_backlog.toml
-SIGNOFF_SIDE_BY_SIDE ?= $(shell awk '/^MemTotal/ { print ($$2 >= 96 * 1024 * 1024) ? 1 : 0 }' /proc/meminfo)
+# The whole run, then the project's own checks. Every step runs, so one
+# report shows all misses, and the target fails if any did.
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
-signoff: final eco-final
+signoff: final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 & release=$$!; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" != 1 ]; then \
-	    wait $$release || echo "signoff run brx" >> $(SIGNOFF_FAILED); \
-	fi; \
-	signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/backlog > $(BUILD)/signoff/backlog.log 2>&1 & eco=$$!; \
-	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	    wait $$release || echo "signoff run brx" >> $(SIGNOFF_FAILED); \
-	fi; \
-	wait $$eco || echo "signoff run brx_backlog" >> $(SIGNOFF_FAILED); \
-	tail -n 60 $(BUILD)/signoff/full.log $(BUILD)/signoff/backlog.log
+	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 \
+	    || echo "signoff run brx" >> $(SIGNOFF_FAILED)
+	tail -n 60 $(BUILD)/signoff/full.log
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-targets CHECK_STAGE=final || echo check-targets >> $(SIGNOFF_FAILED)
@@ -91,13 +86,8 @@ signoff: final eco-final
 	$(MAKE) --no-print-directory check-route || echo check-route >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory interface-timing || echo interface-timing >> $(SIGNOFF_FAILED)
 	$(PYTHON) model/schedule.py --check || echo schedule-check >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-xcheck || echo eco-xcheck >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-scan-shift || echo eco-scan-shift >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-check-targets || echo eco-check-targets >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-check-congestion || echo eco-check-congestion >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-check-route || echo eco-check-route >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-interface-timing || echo eco-interface-timing >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-bench-misses || echo eco-bench-misses >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory counter-unit || echo counter-unit >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory bench-misses || echo bench-misses >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"
 
@@ -109,6 +99,3 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include tools/equiv.mk
-include tools/eco.mk
-include eco/eco.mk
-include tools/eco_checks.mk

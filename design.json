@@ -75,7 +75,8 @@
       "+test=ready_drops +seed=3",
       "+test=registers",
       "+test=resets +seed=5",
-      "+test=alignment"
+      "+test=alignment",
+      "+test=backlog"
     ]
   },
   "spec": "doc/plan.rst",

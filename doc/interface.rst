@@ -192,7 +192,9 @@ write. The counters, STATUS[4:2] and the performance registers read 0 while the
 core is in reset, and the COMMAND clears the counters and the performance
 registers.
 
-The table gives release 1.1. Release 1.0 (ID 0x4252_5801) has no
+The table gives releases 1.1 and 2.0, which read the same ID. Release 2.0
+changes only clocking and layout, so software sees no difference between them
+and the ID stays 0x4252_5802. Release 1.0 (ID 0x4252_5801) has no
 BACKLOG_COUNT, so a read or write of 0x050 answers SLVERR with read data 0 there,
 and bit 4 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores writes. Nothing else
 differs at the ports or registers.

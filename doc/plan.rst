@@ -545,6 +545,11 @@ check.
 11. Release 1.1, backlog count ECO
 ==================================
 
+This section describes release 1.1 as it is built at commit 7d24dfc, and the
+files and make targets that it names are those of that commit. Release 2.0
+carries the RTL and testbench changes of release 1.1 in ``rtl/`` and ``tb/``,
+and the ECO stages are no longer part of the flow.
+
 11.1 Change
 -----------
 

@@ -147,11 +147,10 @@ $(FINAL_DONE): | $(FILL_DONE)
 
 # The views of a final stage, and the constraints of both modes written
 # out with their budgets resolved, are collected in one folder. A view
-# that is missing or empty fails the target. make handoff gives release
-# 1.1, the ECO's layout, and make handoff-1.0 release 1.0.
+# that is missing or empty fails the target.
 HANDOFF_VIEWS := brx.gds brx.lef brx.v brx.spef brx_ss.lib brx_ff.lib
 
-.PHONY: handoff handoff-1.0
+.PHONY: handoff
 
 # collect_views FINAL_DIR HANDOFF_DIR
 define collect_views
@@ -173,11 +172,8 @@ define collect_views
 	@ls -l $(2)
 endef
 
-handoff: eco-final
-	$(call collect_views,build/eco/final,build/handoff/release-1.1)
-
-handoff-1.0: $(FINAL_DONE)
-	$(call collect_views,$(FLOW_DIR)/final,build/handoff/release-1.0)
+handoff: $(FINAL_DONE)
+	$(call collect_views,$(FLOW_DIR)/final,build/handoff/release-2.0)
 
 # ------------------------------------------------------------------
 # Checks

@@ -215,6 +215,7 @@ module brx (
     wire         event_dropped;
     wire         event_missing;
     wire         event_second;
+    wire         event_backlog;
     wire [2:0]   slots_busy;
     wire [31:0]  iteration_cycles_max;
     wire [31:0]  codeword_cycles_sum;
@@ -226,11 +227,13 @@ module brx (
     wire [1:0]   failed_events;
     wire [1:0]   dropped_events;
     wire [1:0]   missing_events;
+    wire [1:0]   backlog_events;
     wire [31:0]  decoded_count;
     wire [31:0]  failed_count;
     wire [31:0]  dropped_count;
     wire [31:0]  missing_count;
     wire [31:0]  second_count;
+    wire [31:0]  backlog_count;
     wire [31:0]  perf_iteration_cycles;
     wire [31:0]  perf_codeword_cycles;
     wire [31:0]  perf_codeword_count;
@@ -590,7 +593,8 @@ module brx (
         .event_failed      (event_failed),
         .event_dropped     (event_dropped),
         .event_missing     (event_missing),
-        .event_second      (event_second)
+        .event_second      (event_second),
+        .event_backlog     (event_backlog)
     );
 
     // ------------------------------------------------------------------------
@@ -605,6 +609,7 @@ module brx (
         .event_dropped         (event_dropped),
         .event_missing         (event_missing),
         .event_second          (event_second),
+        .event_backlog         (event_backlog),
         .iteration_cycles_max  (iteration_cycles_max),
         .codeword_cycles_sum   (codeword_cycles_sum),
         .codeword_count        (codeword_count),
@@ -618,11 +623,13 @@ module brx (
         .failed_events         (failed_events),
         .dropped_events        (dropped_events),
         .missing_events        (missing_events),
+        .backlog_events        (backlog_events),
         .decoded_count         (decoded_count),
         .failed_count          (failed_count),
         .dropped_count         (dropped_count),
         .missing_count         (missing_count),
         .second_count          (second_count),
+        .backlog_count         (backlog_count),
         .perf_iteration_cycles (perf_iteration_cycles),
         .perf_codeword_cycles  (perf_codeword_cycles),
         .perf_codeword_count   (perf_codeword_count),
@@ -646,11 +653,13 @@ module brx (
         .failed_events         (failed_events),
         .dropped_events        (dropped_events),
         .missing_events        (missing_events),
+        .backlog_events        (backlog_events),
         .decoded_count         (decoded_count),
         .failed_count          (failed_count),
         .dropped_count         (dropped_count),
         .missing_count         (missing_count),
         .second_count          (second_count),
+        .backlog_count         (backlog_count),
         .perf_iteration_cycles (perf_iteration_cycles),
         .perf_codeword_cycles  (perf_codeword_cycles),
         .perf_codeword_count   (perf_codeword_count),

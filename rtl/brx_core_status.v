@@ -13,6 +13,7 @@ module brx_core_status (
     input  wire        event_dropped,
     input  wire        event_missing,
     input  wire        event_second,
+    input  wire        event_backlog,
 
     input  wire [31:0] iteration_cycles_max,
     input  wire [31:0] codeword_cycles_sum,
@@ -29,12 +30,14 @@ module brx_core_status (
     output reg  [1:0]  failed_events,
     output reg  [1:0]  dropped_events,
     output reg  [1:0]  missing_events,
+    output reg  [1:0]  backlog_events,
 
     output reg  [31:0] decoded_count,
     output reg  [31:0] failed_count,
     output reg  [31:0] dropped_count,
     output reg  [31:0] missing_count,
     output reg  [31:0] second_count,
+    output reg  [31:0] backlog_count,
     output reg  [31:0] perf_iteration_cycles,
     output reg  [31:0] perf_codeword_cycles,
     output reg  [31:0] perf_codeword_count,
@@ -73,11 +76,13 @@ module brx_core_status (
             failed_events  <= 2'd0;
             dropped_events <= 2'd0;
             missing_events <= 2'd0;
+            backlog_events <= 2'd0;
         end else begin
             decoded_events <= decoded_events + {1'b0, event_decoded};
             failed_events  <= failed_events + {1'b0, event_failed};
             dropped_events <= dropped_events + {1'b0, event_dropped};
             missing_events <= missing_events + {1'b0, event_missing};
+            backlog_events <= backlog_events + {1'b0, event_backlog};
         end
     end
 
@@ -91,6 +96,7 @@ module brx_core_status (
     wire [31:0] dropped_base = clear_counters ? 32'd0 : dropped_count;
     wire [31:0] missing_base = clear_counters ? 32'd0 : missing_count;
     wire [31:0] second_base  = clear_counters ? 32'd0 : second_count;
+    wire [31:0] backlog_base = clear_counters ? 32'd0 : backlog_count;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -99,12 +105,14 @@ module brx_core_status (
             dropped_count <= 32'd0;
             missing_count <= 32'd0;
             second_count  <= 32'd0;
+            backlog_count <= 32'd0;
         end else begin
             decoded_count <= decoded_base + {31'd0, event_decoded};
             failed_count  <= failed_base + {31'd0, event_failed};
             dropped_count <= dropped_base + {31'd0, event_dropped};
             missing_count <= missing_base + {31'd0, event_missing};
             second_count  <= second_base + {31'd0, event_second};
+            backlog_count <= backlog_base + {31'd0, event_backlog};
         end
     end
 

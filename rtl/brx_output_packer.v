@@ -38,7 +38,8 @@ module brx_output_packer (
     output reg          event_failed,
     output reg          event_dropped,
     output reg          event_missing,
-    output reg          event_second
+    output reg          event_second,
+    output reg          event_backlog
 );
 
     localparam [1:0] KIND_DECODED = 2'd0;
@@ -356,6 +357,7 @@ module brx_output_packer (
     reg offered_dropped;
     reg offered_missing;
     reg offered_second;
+    reg offered_backlog;
 
     always @(posedge clk) begin
         ready_port        <= mac_ready;
@@ -364,6 +366,7 @@ module brx_output_packer (
         offered_dropped   <= mac_status[5];
         offered_missing   <= mac_status[6];
         offered_second    <= mac_status[7];
+        offered_backlog   <= mac_status[4];
     end
 
     wire status_sent    = ready_port & offered_last;
@@ -376,12 +379,14 @@ module brx_output_packer (
             event_dropped <= 1'b0;
             event_missing <= 1'b0;
             event_second  <= 1'b0;
+            event_backlog <= 1'b0;
         end else begin
             event_decoded <= decoded_sent;
             event_failed  <= decoded_sent & ~offered_converged;
             event_dropped <= status_sent & offered_dropped;
             event_missing <= status_sent & offered_missing;
             event_second  <= decoded_sent & offered_second;
+            event_backlog <= decoded_sent & offered_backlog;
         end
     end
 

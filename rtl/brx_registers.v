@@ -22,11 +22,13 @@ module brx_registers (
     input  wire [1:0]  failed_events,
     input  wire [1:0]  dropped_events,
     input  wire [1:0]  missing_events,
+    input  wire [1:0]  backlog_events,
     input  wire [31:0] decoded_count,
     input  wire [31:0] failed_count,
     input  wire [31:0] dropped_count,
     input  wire [31:0] missing_count,
     input  wire [31:0] second_count,
+    input  wire [31:0] backlog_count,
     input  wire [31:0] perf_iteration_cycles,
     input  wire [31:0] perf_codeword_cycles,
     input  wire [31:0] perf_codeword_count,
@@ -68,8 +70,9 @@ module brx_registers (
     localparam [9:0] ADDRESS_ITERATION_CYCLES = 10'h011;
     localparam [9:0] ADDRESS_CODEWORD_CYCLES  = 10'h012;
     localparam [9:0] ADDRESS_CODEWORD_COUNT   = 10'h013;
+    localparam [9:0] ADDRESS_BACKLOG_COUNT    = 10'h014;
 
-    localparam [31:0] BLOCK_ID = 32'h4252_5801;
+    localparam [31:0] BLOCK_ID = 32'h4252_5802;
 
     // ------------------------------------------------------------------------
     // Status shadows
@@ -83,6 +86,7 @@ module brx_registers (
     reg [31:0] shadow_iteration_cycles;
     reg [31:0] shadow_codeword_cycles;
     reg [31:0] shadow_codeword_count;
+    reg [31:0] shadow_backlog;
     reg [2:0]  shadow_slots;
     reg        shadow_busy;
 
@@ -96,6 +100,7 @@ module brx_registers (
             shadow_iteration_cycles <= 32'd0;
             shadow_codeword_cycles  <= 32'd0;
             shadow_codeword_count   <= 32'd0;
+            shadow_backlog          <= 32'd0;
             shadow_slots            <= 3'd0;
             shadow_busy             <= 1'b0;
         end else begin
@@ -107,6 +112,7 @@ module brx_registers (
             shadow_iteration_cycles <= perf_iteration_cycles;
             shadow_codeword_cycles  <= perf_codeword_cycles;
             shadow_codeword_count   <= perf_codeword_count;
+            shadow_backlog          <= backlog_count;
             shadow_slots            <= slots_loaded;
             shadow_busy             <= burst_in_progress;
         end
@@ -120,6 +126,7 @@ module brx_registers (
     reg [1:0] failed_seen;
     reg [1:0] dropped_seen;
     reg [1:0] missing_seen;
+    reg [1:0] backlog_seen;
 
     // The seen counts follow the core every cycle, in either reset too. A
     // reset thus realigns them without raising an event.
@@ -128,15 +135,17 @@ module brx_registers (
         failed_seen  <= failed_events;
         dropped_seen <= dropped_events;
         missing_seen <= missing_events;
+        backlog_seen <= backlog_events;
     end
 
     wire       events_open = ~reset & ~core_in_reset;
-    wire [3:0] irq_events;
+    wire [4:0] irq_events;
 
     assign irq_events[0] = events_open & (decoded_events != decoded_seen);
     assign irq_events[1] = events_open & (failed_events != failed_seen);
     assign irq_events[2] = events_open & (dropped_events != dropped_seen);
     assign irq_events[3] = events_open & (missing_events != missing_seen);
+    assign irq_events[4] = events_open & (backlog_events != backlog_seen);
 
     // ------------------------------------------------------------------------
     // Write decode
@@ -177,8 +186,8 @@ module brx_registers (
     // Configuration
     // ------------------------------------------------------------------------
 
-    reg [3:0] irq_status;
-    reg [3:0] irq_enable;
+    reg [4:0] irq_status;
+    reg [4:0] irq_enable;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -190,7 +199,7 @@ module brx_registers (
             window_length      <= 9'd384;
             score_threshold    <= 7'd56;
             syndrome_threshold <= 12'd900;
-            irq_enable         <= 4'd0;
+            irq_enable         <= 5'd0;
         end else if (write_accepted) begin
             case (write_address)
                 ADDRESS_CTRL: begin
@@ -211,7 +220,7 @@ module brx_registers (
                     syndrome_threshold <= write_data[27:16];
                 end
                 ADDRESS_IRQ_ENABLE:
-                    irq_enable <= write_data[3:0];
+                    irq_enable <= write_data[4:0];
                 default: begin
                 end
             endcase
@@ -223,11 +232,11 @@ module brx_registers (
     // ------------------------------------------------------------------------
 
     // An event in the cycle of a clearing write keeps its bit set
-    wire [3:0] irq_clear = (write_accepted & (write_address == ADDRESS_IRQ_STATUS)) ? write_data[3:0] : 4'd0;
+    wire [4:0] irq_clear = (write_accepted & (write_address == ADDRESS_IRQ_STATUS)) ? write_data[4:0] : 5'd0;
 
     always @(posedge clk) begin
         if (reset) begin
-            irq_status <= 4'd0;
+            irq_status <= 5'd0;
             irq        <= 1'b0;
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -302,9 +311,9 @@ module brx_registers (
             ADDRESS_STATUS:
                 read_data = {26'd0, command_pending, shadow_slots, shadow_busy, core_in_reset};
             ADDRESS_IRQ_STATUS:
-                read_data = {28'd0, irq_status};
+                read_data = {27'd0, irq_status};
             ADDRESS_IRQ_ENABLE:
-                read_data = {28'd0, irq_enable};
+                read_data = {27'd0, irq_enable};
             ADDRESS_COMMAND:
                 read_data = 32'd0;
             ADDRESS_DECODED_COUNT:
@@ -323,6 +332,8 @@ module brx_registers (
                 read_data = shadow_codeword_cycles;
             ADDRESS_CODEWORD_COUNT:
                 read_data = shadow_codeword_count;
+            ADDRESS_BACKLOG_COUNT:
+                read_data = shadow_backlog;
             default: begin
                 read_data  = 32'd0;
                 read_error = 1'b1;

@@ -82,3 +82,13 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
           "s_axi_awprot", "s_axi_arprot", "s_axi_wstrb"]
 reason = "registers are whole 32-bit words, so the interface specification ignores the two low address bits, the byte strobes and the protection bits"
+
+# ------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------
+
+# Release 2.0 power on the workload at TT, with the clock gates of the
+# SRAMs and idle units
+[[goal]]
+figure = "power_mw"
+max    = 230

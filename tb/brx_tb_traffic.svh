@@ -11,6 +11,7 @@ localparam int READY_HIGH    = 0;
 localparam int READY_DROPS   = 1;
 localparam int READY_STRETCH = 2;
 localparam int READY_HOLD    = 3;
+localparam int READY_BACKLOG = 4;
 
 // ----------------------------------------------------------------------------
 // LLR input and burst descriptors
@@ -158,7 +159,8 @@ int model_missing       = 0;
 int model_second        = 0;
 int model_iterations    = 0;
 int model_multiple      = 0;
-logic [3:0] irq_model   = 4'd0;
+int model_backlog       = 0;
+logic [4:0] irq_model   = 5'd0;
 
 int status_beats            = 0;
 int backlog_beats           = 0;
@@ -272,6 +274,7 @@ function automatic void clear_model_counters();
     model_second     = 0;
     model_iterations = 0;
     model_multiple   = 0;
+    model_backlog    = 0;
 endfunction
 
 // ----------------------------------------------------------------------------
@@ -281,6 +284,7 @@ endfunction
 bit           monitor_enable       = 1'b0;
 int           ready_mode           = READY_HIGH;
 int           ready_release_cycle  = -1;
+bit           backlog_held         = 1'b0;
 int           stretch_cycles       = 0;
 int           stretch_end          = 0;
 bit           stretch_started      = 1'b0;
@@ -315,6 +319,11 @@ function automatic bit choose_ready();
         end
         READY_HOLD:
             return clk_cycle == ready_release_cycle;
+        READY_BACKLOG: begin
+            if (mac_valid && mac_last && mac_status[4])
+                backlog_held = 1'b1;
+            return !backlog_held || clk_cycle == ready_release_cycle;
+        end
         default:
             return 1'b1;
     endcase
@@ -492,6 +501,10 @@ function automatic void check_status_beat();
     end
     if (second)
         model_second++;
+    if (backlog) begin
+        model_backlog++;
+        irq_model[4] = 1'b1;
+    end
 endfunction
 
 function automatic void take_beat();
@@ -573,7 +586,7 @@ function automatic void core_reset_released();
 endfunction
 
 function automatic void axi_reset_released();
-    irq_model = 4'd0;
+    irq_model = 5'd0;
 endfunction
 
 // ----------------------------------------------------------------------------

@@ -51,6 +51,7 @@ module axi_tb;
     reg        event_dropped = 1'b0;
     reg        event_missing = 1'b0;
     reg        event_second  = 1'b0;
+    reg        event_backlog = 1'b0;
     reg [31:0] iteration_cycles_max = 32'd0;
     reg [31:0] codeword_cycles_sum  = 32'd0;
     reg [31:0] codeword_count       = 32'd0;
@@ -86,6 +87,8 @@ module axi_tb;
     wire [31:0] dropped_count;
     wire [31:0] missing_count;
     wire [31:0] second_count;
+    wire [1:0]  backlog_events;
+    wire [31:0] backlog_count;
     wire [31:0] perf_iteration_cycles;
     wire [31:0] perf_codeword_cycles;
     wire [31:0] perf_codeword_count;
@@ -100,6 +103,7 @@ module axi_tb;
         .event_dropped         (event_dropped),
         .event_missing         (event_missing),
         .event_second          (event_second),
+        .event_backlog         (event_backlog),
         .iteration_cycles_max  (iteration_cycles_max),
         .codeword_cycles_sum   (codeword_cycles_sum),
         .codeword_count        (codeword_count),
@@ -113,11 +117,13 @@ module axi_tb;
         .failed_events         (failed_events),
         .dropped_events        (dropped_events),
         .missing_events        (missing_events),
+        .backlog_events        (backlog_events),
         .decoded_count         (decoded_count),
         .failed_count          (failed_count),
         .dropped_count         (dropped_count),
         .missing_count         (missing_count),
         .second_count          (second_count),
+        .backlog_count         (backlog_count),
         .perf_iteration_cycles (perf_iteration_cycles),
         .perf_codeword_cycles  (perf_codeword_cycles),
         .perf_codeword_count   (perf_codeword_count),
@@ -210,11 +216,13 @@ module axi_tb;
         .failed_events         (failed_events),
         .dropped_events        (dropped_events),
         .missing_events        (missing_events),
+        .backlog_events        (backlog_events),
         .decoded_count         (decoded_count),
         .failed_count          (failed_count),
         .dropped_count         (dropped_count),
         .missing_count         (missing_count),
         .second_count          (second_count),
+        .backlog_count         (backlog_count),
         .perf_iteration_cycles (perf_iteration_cycles),
         .perf_codeword_cycles  (perf_codeword_cycles),
         .perf_codeword_count   (perf_codeword_count),
@@ -498,7 +506,7 @@ module axi_tb;
         release_resets;
 
         // Reset values
-        expect_read(12'h000, 32'h4252_5801, OKAY, "ID");
+        expect_read(12'h000, 32'h4252_5802, OKAY, "ID");
         expect_read(12'h004, 32'h0000_0062, OKAY, "CTRL reset value");
         expect_read(12'h008, 32'hB2C5_0FA1, OKAY, "DELIMITER_LO reset value");
         expect_read(12'h00C, 32'h5AE3_C1D6, OKAY, "DELIMITER_HI reset value");
@@ -539,7 +547,9 @@ module axi_tb;
         expect_write(12'h028, 32'h0, SLVERR, "write to 0x028 refused");
         expect_read(12'h028, 32'h0, SLVERR, "read of 0x028");
         expect_read(12'h02C, 32'h0, SLVERR, "read of 0x02C");
-        expect_read(12'h050, 32'h0, SLVERR, "read of 0x050");
+        expect_read(12'h050, 32'h0, OKAY, "BACKLOG_COUNT read");
+        expect_write(12'h050, 32'h0, SLVERR, "write to BACKLOG_COUNT refused");
+        expect_read(12'h054, 32'h0, SLVERR, "read of 0x054");
         expect_read(12'hFFC, 32'h0, SLVERR, "read of 0xFFC");
         expect_write(12'h800, 32'h0, SLVERR, "write to 0x800 refused");
 
@@ -693,7 +703,7 @@ module axi_tb;
         wait_axi(16);
         axi_rst_n = 1'b1;
         @(negedge axi_reset);
-        expect_read(12'h000, 32'h4252_5801, OKAY, "read in the first cycle after AXI reset");
+        expect_read(12'h000, 32'h4252_5802, OKAY, "read in the first cycle after AXI reset");
         rst_n = 1'b0;
         wait_axi(16);
         rst_n = 1'b1;

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run.sh  Release 1.1 status bench and its broken copies
+# run.sh  Counter and interrupt bench and its broken copies
 # ----------------------------------------------------------------------------
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-eco_src=${ECO_SRC:-$root/build/eco/src}
-build=${BUILD:-$root/build}/eco_unit
+source_root=${SOURCE_ROOT:-$root}
+build=${BUILD:-$root/build}/counter_unit
 jobs=${JOBS:-2}
 seed=${SEED:-1}
 run_limit=${RUN_LIMIT:-600}
@@ -16,8 +16,8 @@ bench=status_tb
 rtl_files=(brx_core_status.v brx_registers.v brx_axi_slave.v brx_reset_sync.v)
 
 for file in "${rtl_files[@]/#/rtl/}" tb/models/kit_cells.v; do
-    if [ ! -f "$eco_src/$file" ]; then
-        echo "FAIL eco_unit: $eco_src/$file is missing (run make eco-sources or set ECO_SRC)" >&2
+    if [ ! -f "$source_root/$file" ]; then
+        echo "FAIL counter_unit: $source_root/$file is missing" >&2
         exit 1
     fi
 done
@@ -34,8 +34,8 @@ build_bench() {
     verilator --binary --timing --assert --timescale 1ns/1ps -j "$jobs" \
         -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
         --top-module "$bench" -Mdir "$dir" \
-        "$root/tests/eco_unit/$bench.v" "${rtl_files[@]/#/$rtl/}" \
-        "$eco_src/tb/models/kit_cells.v" > "$dir/build.log" 2>&1
+        "$root/tests/counter_unit/$bench.v" "${rtl_files[@]/#/$rtl/}" \
+        "$source_root/tb/models/kit_cells.v" > "$dir/build.log" 2>&1
 }
 
 # run_sim DIR, leaving the log in DIR/run.log
@@ -54,7 +54,7 @@ run_bench() {
     local dir=$build/$bench
     local start=$SECONDS
     local status=0
-    if ! build_bench "$dir" "$eco_src/rtl"; then
+    if ! build_bench "$dir" "$source_root/rtl"; then
         cat "$dir/build.log"
         echo "FAIL $bench: build failed"
         return 1
@@ -205,13 +205,13 @@ run_mutant() {
 
     rm -rf "$dir"
     mkdir -p "$dir"
-    cp -r "$eco_src/rtl" "$dir/rtl"
+    cp -r "$source_root/rtl" "$dir/rtl"
     sed -i -f <(printf '%s\n' "$edit") "$dir/rtl/$file"
-    if cmp -s "$eco_src/rtl/$file" "$dir/rtl/$file"; then
+    if cmp -s "$source_root/rtl/$file" "$dir/rtl/$file"; then
         echo "FAIL mutant $name: the edit of $file changed nothing"
         return 1
     fi
-    diff -u "$eco_src/rtl/$file" "$dir/rtl/$file" > "$dir/edit.diff" || true
+    diff -u "$source_root/rtl/$file" "$dir/rtl/$file" > "$dir/edit.diff" || true
 
     if ! build_bench "$dir/bench" "$dir/rtl"; then
         tail -20 "$dir/bench/build.log"
@@ -242,10 +242,10 @@ run_mutants() {
         run_mutant "$name" || failed=1
     done
     if [ "$failed" -ne 0 ]; then
-        echo "FAIL eco_unit mutants: a broken copy passed or failed for the wrong reason"
+        echo "FAIL counter_unit mutants: a broken copy passed or failed for the wrong reason"
         return 1
     fi
-    echo "PASS eco_unit mutants: all ${#mutants[@]} broken copies failed"
+    echo "PASS counter_unit mutants: all ${#mutants[@]} broken copies failed"
 }
 
 # ============================================================================

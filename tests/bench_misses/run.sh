@@ -1,15 +1,22 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# bench_misses.sh  Check the known failing runs of the patched bench
+# run.sh  Check the known failing runs of the top-level bench
 # ----------------------------------------------------------------------------
 
 set -uo pipefail
-cd "$(dirname "$0")/.."
+cd "$(dirname "$0")/../.."
 
-list=${1:-eco/bench_misses.txt}
-source_dir=${ECO_SRC:-build/eco/src}
+list=${1:-tests/bench_misses/list.txt}
+source_dir=build/bench_misses/src
 run_script=$source_dir/tb/run.sh
 log_dir=$source_dir/build/bench
+
+# The bench builds in build/bench of its checkout, so the runs take a copy
+# of their own and never share a build with make bench.
+rm -rf "$source_dir"
+mkdir -p "$source_dir"
+cp -r rtl tb design.json "$source_dir"/
+ln -s "$PWD/tests" "$source_dir/tests"
 
 trim() {
     local text="$1"
@@ -69,7 +76,7 @@ if [ "${#row_args[@]}" -eq 0 ]; then
     exit 1
 fi
 if [ ! -f "$run_script" ]; then
-    echo "bench misses: FAIL, $run_script is missing (make eco-sources)"
+    echo "bench misses: FAIL, $run_script is missing"
     exit 1
 fi
 

@@ -148,17 +148,7 @@ run_job() {
 
 write_job synth in/ref.v in/synth/brx.v "hints: ['in/synth/stages']" ""
 
-# An ECO's layout keeps the cell and net names of the release before it,
-# so the stages of its own synthesis name nothing in it and the proof
-# against the RTL finds no registers to pair. Its registers carry the names
-# of its synthesized netlist, which it is proved against instead.
-if [ "${EQUIV_LAYOUT_AGAINST:-rtl}" = synth ]; then
-    drop_scan_out "$inputs/synth/brx.v" "$inputs/synth_scan.v"
-    cp "$inputs/ref_scan.v.boxes" "$inputs/synth_scan.v.boxes"
-    write_job layout in/synth_scan.v in/layout/brx.v "" "constants: {scan_en: 0}"
-else
-    write_job layout in/ref_scan.v in/layout/brx.v "hints: ['in/synth/stages']" "constants: {scan_en: 0}"
-fi
+write_job layout in/ref_scan.v in/layout/brx.v "hints: ['in/synth/stages']" "constants: {scan_en: 0}"
 
 status=0
 run_job synth || status=1

@@ -131,3 +131,124 @@ are those of the top-level testbench (*brx testbench*, section 2).
        period.
      - Bench run bursts (missing codewords in consecutive cycles); bench run
        registers.
+
+2. Release 2.0 review
+=====================
+
+The plan's section 12 (clock gates of the SRAMs and the aligner, spare cells)
+was reviewed by reading it against the requirements before the RTL changed,
+with cases worked through by hand. Each row below gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Rows C1 to C12 were found in the first reading, and P1 in a second one.
+
+.. list-table:: Release 2.0 review findings
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - A delimiter that ends in the first words of the window is scored
+       against LLRs of the four words before it. If the hard-decision history
+       sat behind the correlator's gate, it would hold the previous burst's
+       words, and the burst would be reported missing.
+     - High
+     - Only the counts and scores are gated. The history, the window flags,
+       the stream pipeline and the candidate registers keep the free clock
+       (section 12.3).
+     - Bench runs alignment, bursts, second_candidate and resets on the gated
+       RTL, bit-exact against the model; four-state check.
+   * - C2
+     - Candidate registers that change outside the search state (clear at a
+       descriptor, fallback to candidate 2) would lose their update behind
+       the gate, and a drain of four cycles has no margin.
+     - Medium
+     - The candidate registers are not gated. The state leaves search only
+       once the window's last word has reached stage 4, and the stages move
+       every cycle, so the counts and scores of every window word are loaded
+       in the search state.
+     - Bench runs bursts and second_candidate; equivalence of the netlists
+       with the RTL.
+   * - C3
+     - Balanced with the other gates, an SRAM gate would put the macro clock
+       at the mean arrival and lose the 50 ps lead of R1, so 4,284 macro
+       inputs would miss hold at FF.
+     - Medium
+     - The SRAM gates are taken off the tree and joined early to a free
+       tree net by target (sections 8.4 and 12.2).
+     - sram_clocks.txt of the clock tree stage, sign-off hold at FF, hold
+       buffer count in the run record.
+   * - C4
+     - The enable budget rests on chip enables formed from registers; a port
+       or a same-cycle address compare on the path would eat it.
+     - Medium
+     - The claim is reduced to what the RTL shows (registers of the cycle
+       before, a few gates of arbitration) and left to timing.
+     - Sign-off clock-gating setup and hold at SS and FF in both modes, worst
+       paths through the new gates in the run record. A netlist walk of each
+       enable's cone was not written.
+   * - C5
+     - A read-register gate enabled only by a read-record flop stays closed
+       in reset, so a register behind it that takes the reset keeps its old
+       value.
+     - Medium
+     - The read registers are not gated in this release (section 12.3).
+     - None needed.
+   * - C6
+     - The floorplan stage solved the outline from the synthesized area, so a
+       new netlist would change the die, the pins and the LEF.
+     - Medium
+     - The die and notch of release 1.0 are fixed in the settings, and
+       utilization is only checked against them.
+     - make check-floorplan (outline, notch, pin sides).
+   * - C7
+     - With release 1.1 folded into rtl/, the ECO patches would no longer
+       apply and make signoff would fail.
+     - Medium
+     - The ECO stages leave main. Releases 1.0 and 1.1 are rebuilt from their
+       commits (README).
+     - make signoff on a clean checkout of main.
+   * - C8
+     - A stitcher that finds scan flops by master would put the spare SDFH,
+       whose clock is tied, on a chain, and scan shift would fail.
+     - Medium
+     - Spare cells are placed after stitching, and the chain check counts
+       scan flops without them.
+     - make check-floorplan (chains, balance), make scan-shift.
+   * - C9
+     - A group is 11 cells, not 12, and one group in every 28 um square of
+       59,457 um2 gives at most 76 groups, short of 1%.
+     - Low
+     - 11 cells a group, one group in every 20 um square (section 12.5).
+     - make check-floorplan (spare share of the placed cells).
+   * - C10
+     - One tie cell drives 21 inputs and the spare flop has no clock; the
+       tie net could be repaired, and the flop could show as an unclocked
+       register.
+     - Low
+     - The tie cell and net are kept from repair. The flop is left to the
+       sign-off's checks.
+     - make check-floorplan (one tie a group), sign-off structure and timing
+       checks in the run record.
+   * - C11
+     - About 1,300 spare cells serve no function of the design.
+     - Low
+     - They are placed at the block owner's request for metal-only fixes
+       (section 12.5).
+     - None.
+   * - C12
+     - The aligner's expected saving cannot be checked from the plan.
+     - Low
+     - The expectation is restated for the gates built, and the measured
+       figure replaces it.
+     - Sign-off power on the workload, by group, in the run record.
+   * - P1
+     - The workload sends codewords at about 84% of the line rate, so the
+       SRAM saving is larger than at the line rate (31.6 mW there).
+     - Medium
+     - The target is set on the sign-off's workload figure, and the plan
+       states the rate behind it (section 12.6).
+     - None; the figure at the line rate is an estimate.

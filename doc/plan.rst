@@ -379,7 +379,8 @@ progress, and both together return the block to its reset state.
 The modes are func (scan_en = 0) and shift (scan_en = 1, both clocks at
 100 MHz). Clock gates (``brx_clock_gate``, an ASAP7 ICG with its test enable on
 scan_en) stop the lane array, the rotators, the syndrome unit and the loader's
-staging when idle. There are 16 scan chains, 15 on clk and one on axi_clk, so
+staging when idle, and from release 2.0 on every SRAM macro and the aligner's
+correlator (section 12). There are 16 scan chains, 15 on clk and one on axi_clk, so
 that no chain changes clock. The 15 core chains are balanced to 1%, and the AXI
 chain holds the AXI domain's flops, whatever their number (review item R10).
 Chains are stitched by location after global placement.
@@ -432,9 +433,10 @@ drop budget is the figure that the chip integration sets for it.
 8.4 Clock tree
 --------------
 
-Each macro's clock pin joins the register tree at a leaf beside its read
-registers, about 50 ps ahead of the registers that drive it (section 6). Clock
-gates are balanced with the free branches. The constraints are read again after
+Each macro's clock pin, behind its clock gate from release 2.0 on (section
+12.2), joins the register tree at a leaf beside its read registers, about
+50 ps ahead of the registers that drive it (section 6). The other clock gates
+are balanced with the free branches. The constraints are read again after
 the tree, so that port budgets count from the mean clock arrival.
 
 9. Sizes and margins
@@ -641,3 +643,162 @@ keeps the global-route usage of release 1.0. The router's usage of the
 region's routed wires is read before and after the edits, and
 ``make eco-check-congestion`` requires every block of the region to read the
 same.
+
+12. Release 2.0, clock gating and spare cells
+=============================================
+
+Release 2.0 is a new base layer. Its RTL carries the function of release 1.1
+(section 11) and adds clock gates on every SRAM macro and on registers that sit
+idle on the workload, and its layout holds spare cells for later fixes in the
+metal layers. Function, latencies, cycle counts, outline, pins, register map
+and ID (0x4252_5802) are those of release 1.1.
+
+12.1 Power on the workload
+--------------------------
+
+Sign-off prices the workload run of the testbench on the final netlist. The
+table below gives the groups of release 1.1 (run 16, whole sign-off of
+``signoff/brx_backlog.toml``, ``power/instances.tsv``), 264.9 mW in all at TT.
+
+==========================================  ========  ==========================
+Group                                       mW        Content
+==========================================  ========  ==========================
+SRAM macros, stated power                   98.0      8, 4 and 3 mW a macro
+SRAM macros, clock pin                      75.9      20 x 3.8 mW
+SRAM macros, other pins                     3.9
+Registers                                   33.5      31,700 flops
+Combinational logic                         36.0      with repair buffers
+Clock network                               17.7      tree buffers and gates
+Total                                       264.9
+==========================================  ========  ==========================
+
+The kit's SRAM Liberty charges 1.345 pJ on each edge of a macro's clock pin,
+whether its chip enable is high or not. The wrappers clock every macro in every
+cycle, so each costs 3.8 mW at 709 ps even while idle. The chip enable's duty
+on the workload, read from sign-off's activity file of the same run, is given
+below.
+
+==================  ======  ==========  ==========================
+Memory              Macros  Enable      Clock power that a gate
+                            duty        can save
+==================  ======  ==========  ==========================
+Posterior E         3       60.1%       4.5 mW
+Posterior O         3       58.0%       4.8 mW
+Q buffer            6       56.1%       10.0 mW
+Signs               2       56.1%       3.3 mW
+Row state           2       36.7%       4.8 mW
+Output buffer       1       54.6%       1.7 mW
+Alignment buffer    3       15.4%       9.6 mW
+Total               20                  38.8 mW
+==================  ======  ==========  ==========================
+
+Of the registers, the aligner (1,788 flops, 3.7 mW) has no clock gate. Its
+correlator counts and scores (432 flops) and the six 64-bit slots of the
+alignment-buffer write word (384 flops) load in every cycle, although the
+counts are used only while the search window is open and a slot only in the
+cycle that fills it. The read registers beside the macros (about 2,700 flops,
+7.0 mW) also load in every cycle. The lane array, rotators, loader staging
+and syndrome unit are gated already.
+
+12.2 SRAM clock gates
+---------------------
+
+Each SRAM wrapper (``brx_sram_*``) holds a ``brx_clock_gate`` in front of its
+macro's clock pin, with the macro's chip enable as the gate's enable. A macro
+samples its inputs only at an edge with the chip enable high, so a gated macro
+performs every access that an ungated one performs, and its read data holds
+between accesses in both cases. The chip enables are formed from registers of
+the cycle before by a few gates of arbitration (section 6), never from a port
+in the same cycle. The gate's latch is open while the clock is low, so an
+enable raised at edge t - 1 passes edge t, the edge at which the macro samples
+it. The first access after a reset therefore reaches the macro in the same
+cycle as before.
+
+The gate sits beside its macro and drives only its clock pin, so the flow
+gives it the stronger ICGx3. Its clock input is not balanced with the other
+gates. It is taken off the tree before the tree is built and joined afterwards,
+through a buffer, to the ungated tree net whose arrival meets the target, so
+that the macro clock pin keeps its lead of about 50 ps over the registers that
+drive the macro inputs (section 6, review item R1). The flow reports each
+macro's lead (``sram_clocks.txt``). The gate's enable path starts at a
+register clocked at the mean tree arrival and ends at a latch clocked about
+85 ps early, which leaves about 550 ps at SS. Sign-off times every gate's
+enable for setup and hold at SS and FF in both modes.
+
+12.3 Register clock gates
+-------------------------
+
+The aligner's correlator counts (stage 1) and scores (stage 2) load only while
+the state machine is in its search state. Every word of the window is counted
+in that state, because the window flag of stage 1 needs the same state, and
+the state leaves search only once the window's last word has reached stage 4.
+The hard-decision history, the window flags, the stream pipeline that feeds
+the syndrome unit and the candidate registers keep their free clock. Outside
+the window every candidate is invalid, so a held score is never compared.
+Each slot of the alignment-buffer write word loads only in the cycle that
+fills it, which is the enable that the slot had before. Each such gate is a
+``brx_clock_gate`` in the unit's RTL.
+
+The read registers beside the macros are not gated in the first attempt. A
+gate there would need the reset in its enable wherever a register behind it
+takes the reset.
+
+12.4 Modes and resets
+---------------------
+
+In mode shift every gate is open (SE = scan_en), so every chain shifts and
+every macro is clocked as in release 1.1. A macro's contents are then
+undefined, as before. The chains are stitched again for the new placement and
+balanced to 1%, and the spare flops stay off them.
+
+No register behind a new gate takes the synchronous reset (correlator counts
+and scores, buffer word slots), so none needs an edge in reset. A chip enable
+is low once the core reset has acted on the registers that form it, so no
+macro is clocked in reset after that. A reset in mid-access ends the
+access at that edge, as in release 1.1, and the macro's read data are not
+used until the next read has been completed.
+
+12.5 Spare cells
+----------------
+
+Spare cells allow a later fix in the metal layers alone, at the block owner's
+request, so they serve no function of their own. A group holds two NAND2, two
+NOR2, an XOR2, two inverters, a buffer, an AOI22 and a scan flop (SDFH), with
+a tie-low cell for all their inputs, which is 11 cells. The free
+standard-cell area is at most 59,457 um2 (the core less the macros), and about
+1% of the 122,000 placed cells needs about 110 groups, one in every 20 um
+square of it, after the macros' halos. Eight more groups sit round the
+register block and the output packer, and squares whose cells already fill
+68% of them (the densest rotator tiles) get none. The cells are named
+``spare_*``, placed by ``flow/spare_cells.tcl`` after the scan chains are
+stitched and before detailed placement, then fixed. The tie cell and its net
+are kept from repair, which would give each input a tie of its own.
+``make check-floorplan`` checks each group's kinds, ties, open outputs and
+placement and the share of the placed cells, and ``make spare-cells`` writes
+their names, kinds and places. The spare flop's clock is tied low, so it
+belongs to no clock and no chain.
+
+12.6 Expected saving
+--------------------
+
+The table below gives the saving that each change is expected to make on the
+workload, against 264.9 mW, and the target of 230 mW.
+
+==========================================  ===========
+Change                                      Expected
+==========================================  ===========
+SRAM clock gates                            -38.8 mW
+Aligner counts, scores and buffer word      -2 mW
+Clock network below the new gates           -1 mW
+Gates and spare cells                       +0.5 mW
+Total                                       about 223 mW
+==========================================  ===========
+
+The workload run sends its codewords at about 84% of the line rate (one every
+2,340 cycles), so at the full line rate the macros are enabled more often and
+the SRAM saving would be about 31.6 mW. The target is set on the sign-off's
+workload figure.
+
+The saving rests on the kit's SRAM model, which charges its clock energy on
+every edge. A production SRAM model may credit a low chip enable differently,
+so the figure is an estimate of the same kind as release 1.1's.

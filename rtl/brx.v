@@ -274,6 +274,7 @@ module brx (
     brx_aligner u_aligner (
         .clk                     (clk),
         .reset                   (core_reset),
+        .scan_en                 (scan_en),
         .llr_data                (llr_data),
         .llr_valid               (llr_valid),
         .mac_burst_valid         (mac_burst_valid),
@@ -323,6 +324,7 @@ module brx (
     brx_alignment_buffer u_alignment_buffer (
         .clk              (clk),
         .reset            (core_reset),
+        .scan_en          (scan_en),
         .write_enable     (buffer_write),
         .write_data       (buffer_data),
         .read_request     (buffer_read_request),
@@ -450,6 +452,7 @@ module brx (
     brx_posterior_store u_posterior_store (
         .clk           (clk),
         .reset         (core_reset),
+        .scan_en       (scan_en),
         .read_enable   (posterior_read_enable),
         .read_bank     (posterior_read_bank),
         .read_address  (posterior_read_address),
@@ -529,6 +532,7 @@ module brx (
     brx_q_buffer u_q_buffer (
         .clk           (clk),
         .reset         (core_reset),
+        .scan_en       (scan_en),
         .write_enable  (q_write_enable),
         .write_bank    (q_write_bank),
         .write_address (q_write_address),
@@ -542,6 +546,7 @@ module brx (
     brx_message_store u_message_store (
         .clk                (clk),
         .reset              (core_reset),
+        .scan_en            (scan_en),
         .sign_read_enable   (sign_read_enable),
         .sign_read_bank     (sign_read_bank),
         .sign_read_address  (sign_read_address),

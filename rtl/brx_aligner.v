@@ -7,6 +7,7 @@
 module brx_aligner (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire [63:0]  llr_data,
     input  wire         llr_valid,
@@ -25,7 +26,7 @@ module brx_aligner (
     input  wire [11:0]  syndrome_threshold,
 
     output reg          buffer_write,
-    output reg  [383:0] buffer_data,
+    output wire [383:0] buffer_data,
 
     output reg          stream_valid,
     output reg  [15:0]  stream_hard,
@@ -169,14 +170,28 @@ module brx_aligner (
         end
     end
 
-    integer slot;
+    // Each 64-bit slot of the buffer word has a clock gate of its own
+    genvar slot;
 
-    always @(posedge clk) begin
-        for (slot = 0; slot < 6; slot = slot + 1) begin
-            if (valid_port & (stream_slot == slot[2:0]))
-                buffer_data[64 * slot +: 64] <= llr_port;
+    generate
+        for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot
+            wire       slot_clk;
+            reg [63:0] slot_word;
+
+            brx_clock_gate u_gate (
+                .clk       (clk),
+                .enable    (valid_port & (stream_slot == slot)),
+                .scan_en   (scan_en),
+                .gated_clk (slot_clk)
+            );
+
+            always @(posedge slot_clk) begin
+                slot_word <= llr_port;
+            end
+
+            assign buffer_data[64 * slot +: 64] = slot_word;
         end
-    end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Burst settings
@@ -289,6 +304,22 @@ module brx_aligner (
         one_position <= stream_position[23:4];
         one_word     <= stream_word;
         one_slot     <= stream_slot;
+    end
+
+    // The group counts and scores load only while the window is searched.
+    // Outside it the window flags, which keep loading, mark every candidate
+    // invalid, and an invalid candidate's score is never compared, so the
+    // stale values there change no decision.
+    wire correlator_clk;
+
+    brx_clock_gate u_correlator_gate (
+        .clk       (clk),
+        .enable    (state == STATE_SEARCH),
+        .scan_en   (scan_en),
+        .gated_clk (correlator_clk)
+    );
+
+    always @(posedge correlator_clk) begin
         for (d = 0; d < 16; d = d + 1) begin
             for (g = 0; g < 4; g = g + 1)
                 one_groups[4 * d + g] <= count_16(~(window[d + 1 + 16 * g +: 16] ^ held_delimiter[16 * g +: 16]));
@@ -322,6 +353,9 @@ module brx_aligner (
         two_position <= one_position;
         two_word     <= one_word;
         two_slot     <= one_slot;
+    end
+
+    always @(posedge correlator_clk) begin
         for (d = 0; d < 16; d = d + 1)
             two_score[d] <= {2'd0, one_groups[4 * d]} + {2'd0, one_groups[4 * d + 1]} +
                             {2'd0, one_groups[4 * d + 2]} + {2'd0, one_groups[4 * d + 3]};

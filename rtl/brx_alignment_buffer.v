@@ -7,6 +7,7 @@
 module brx_alignment_buffer (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         write_enable,
     input  wire [383:0] write_data,
@@ -49,6 +50,7 @@ module brx_alignment_buffer (
 
     brx_sram_256x128 u_bank_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (macro_enable),
         .write      (write_enable),
         .address    (macro_address),
@@ -58,6 +60,7 @@ module brx_alignment_buffer (
 
     brx_sram_256x128 u_bank_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (macro_enable),
         .write      (write_enable),
         .address    (macro_address),
@@ -67,6 +70,7 @@ module brx_alignment_buffer (
 
     brx_sram_256x128 u_bank_2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (macro_enable),
         .write      (write_enable),
         .address    (macro_address),

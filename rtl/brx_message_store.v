@@ -7,6 +7,7 @@
 module brx_message_store (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         sign_read_enable,
     input  wire         sign_read_bank,
@@ -44,6 +45,7 @@ module brx_message_store (
 
     brx_sram_256x128 u_sign_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (sign_0_enable),
         .write      (sign_0_write),
         .address    (sign_0_address),
@@ -53,6 +55,7 @@ module brx_message_store (
 
     brx_sram_256x128 u_sign_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (sign_1_enable),
         .write      (sign_1_write),
         .address    (sign_1_address),
@@ -117,6 +120,7 @@ module brx_message_store (
 
     brx_sram_256x128 u_state_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (state_enable_pending),
         .write      (state_write_pending),
         .address    (state_address_pending),
@@ -126,6 +130,7 @@ module brx_message_store (
 
     brx_sram_256x128 u_state_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (state_enable_pending),
         .write      (state_write_pending),
         .address    (state_address_pending),

@@ -153,6 +153,7 @@ module brx_output_packer (
 
     brx_sram_256x128 u_buffer (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (out_write_enable | read_request),
         .write      (out_write_enable),
         .address    (out_write_enable ? out_write_address : read_address),

@@ -7,6 +7,7 @@
 module brx_posterior_store (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         read_enable,
     input  wire         read_bank,
@@ -58,6 +59,7 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_e0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (even_enable[0]),
         .write      (even_write[0]),
         .address    (write_even[0] ? write_address : even_other),
@@ -67,6 +69,7 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_e1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (even_enable[1]),
         .write      (even_write[1]),
         .address    (write_even[1] ? write_address : even_other),
@@ -76,6 +79,7 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_e2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (even_enable[2]),
         .write      (even_write[2]),
         .address    (write_even[2] ? write_address : even_other),
@@ -85,6 +89,7 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_o0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (odd_enable[0]),
         .write      (odd_write[0]),
         .address    (write_odd[0] ? write_address : odd_other),
@@ -94,6 +99,7 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_o1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (odd_enable[1]),
         .write      (odd_write[1]),
         .address    (write_odd[1] ? write_address : odd_other),
@@ -103,6 +109,7 @@ module brx_posterior_store (
 
     brx_sram_256x256 u_bank_o2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (odd_enable[2]),
         .write      (odd_write[2]),
         .address    (write_odd[2] ? write_address : odd_other),

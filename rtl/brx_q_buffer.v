@@ -7,6 +7,7 @@
 module brx_q_buffer (
     input  wire         clk,
     input  wire         reset,
+    input  wire         scan_en,
 
     input  wire         write_enable,
     input  wire         write_bank,
@@ -39,6 +40,7 @@ module brx_q_buffer (
 
     brx_sram_64x256 u_bank_l0_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_0_enable),
         .write      (bank_0_write),
         .address    (bank_0_address),
@@ -48,6 +50,7 @@ module brx_q_buffer (
 
     brx_sram_64x256 u_bank_l0_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_0_enable),
         .write      (bank_0_write),
         .address    (bank_0_address),
@@ -57,6 +60,7 @@ module brx_q_buffer (
 
     brx_sram_64x256 u_bank_l0_2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_0_enable),
         .write      (bank_0_write),
         .address    (bank_0_address),
@@ -66,6 +70,7 @@ module brx_q_buffer (
 
     brx_sram_64x256 u_bank_l1_0 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_1_enable),
         .write      (bank_1_write),
         .address    (bank_1_address),
@@ -75,6 +80,7 @@ module brx_q_buffer (
 
     brx_sram_64x256 u_bank_l1_1 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_1_enable),
         .write      (bank_1_write),
         .address    (bank_1_address),
@@ -84,6 +90,7 @@ module brx_q_buffer (
 
     brx_sram_64x256 u_bank_l1_2 (
         .clk        (clk),
+        .scan_en    (scan_en),
         .enable     (bank_1_enable),
         .write      (bank_1_write),
         .address    (bank_1_address),

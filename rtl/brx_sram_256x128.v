@@ -6,6 +6,7 @@
 
 module brx_sram_256x128 (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         enable,
     input  wire         write,
     input  wire [7:0]   address,
@@ -13,8 +14,20 @@ module brx_sram_256x128 (
     output wire [127:0] read_data
 );
 
+    // The macro sees a clock edge only in a cycle with an access, because
+    // its model charges the clock pin's energy on every edge. The enable
+    // comes from registers of the cycle before, as does the chip enable.
+    wire macro_clk;
+
+    brx_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (scan_en),
+        .gated_clk (macro_clk)
+    );
+
     fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (enable),
         .we_in   (write),
         .addr_in (address),

@@ -44,21 +44,27 @@ bench_posterior_store() {
     run_bench posterior_store_tb \
         "$root/rtl/brx_posterior_store.v" \
         "$root/rtl/brx_sram_256x256.v" \
-        "$root/tb/models/fakeram7_256x256.v"
+        "$root/rtl/brx_clock_gate.v" \
+        "$root/tb/models/fakeram7_256x256.v" \
+        "$root/tb/models/kit_cells.v"
 }
 
 bench_q_buffer() {
     run_bench q_buffer_tb \
         "$root/rtl/brx_q_buffer.v" \
         "$root/rtl/brx_sram_64x256.v" \
-        "$root/tb/models/fakeram7_64x256.v"
+        "$root/rtl/brx_clock_gate.v" \
+        "$root/tb/models/fakeram7_64x256.v" \
+        "$root/tb/models/kit_cells.v"
 }
 
 bench_message_store() {
     run_bench message_store_tb \
         "$root/rtl/brx_message_store.v" \
         "$root/rtl/brx_sram_256x128.v" \
-        "$root/tb/models/fakeram_256x128.v"
+        "$root/rtl/brx_clock_gate.v" \
+        "$root/tb/models/fakeram_256x128.v" \
+        "$root/tb/models/kit_cells.v"
 }
 
 # A bank conflict before reset must pass unjudged, and one after reset must

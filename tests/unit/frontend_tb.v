@@ -66,6 +66,7 @@ module frontend_tb;
     brx_aligner u_aligner (
         .clk                     (clk),
         .reset                   (reset),
+        .scan_en                 (1'b0),
         .llr_data                (llr_data),
         .llr_valid               (llr_valid),
         .mac_burst_valid         (mac_burst_valid),
@@ -115,6 +116,7 @@ module frontend_tb;
     brx_alignment_buffer u_alignment_buffer (
         .clk              (clk),
         .reset            (reset),
+        .scan_en          (1'b0),
         .write_enable     (buffer_write),
         .write_data       (buffer_data),
         .read_request     (read_request),

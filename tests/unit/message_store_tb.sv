@@ -32,6 +32,7 @@ module message_store_tb;
     brx_message_store u_message_store (
         .clk                (clk),
         .reset              (reset),
+        .scan_en            (1'b0),
         .sign_read_enable   (sign_read_enable),
         .sign_read_bank     (sign_read_bank),
         .sign_read_address  (sign_read_address),

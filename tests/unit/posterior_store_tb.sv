@@ -31,6 +31,7 @@ module posterior_store_tb;
     brx_posterior_store u_posterior_store (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (1'b0),
         .read_enable   (read_enable),
         .read_bank     (read_bank),
         .read_address  (read_address),

@@ -25,6 +25,7 @@ module q_buffer_tb;
     brx_q_buffer u_q_buffer (
         .clk           (clk),
         .reset         (reset),
+        .scan_en       (1'b0),
         .write_enable  (write_enable),
         .write_bank    (write_bank),
         .write_address (write_address),

@@ -32,14 +32,17 @@ set target_chains        16
 set target_balance       0.01
 set target_top_layer     M7
 set target_placed_wns    -35.0 ;# ps, 5% of the period at SS
+set target_spare_low     0.007 ;# spare cells, share of the placed cells
+set target_spare_high    0.015
 
 # ------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------
 
-result settings_outline [expr {$aspect_ratio == $target_aspect && $notch_width_share == $target_notch_width &&
-                               $notch_height_share == $target_notch_height && $start_utilization == $target_utilization}] \
-    "aspect $aspect_ratio, notch $notch_width_share x $notch_height_share, start $start_utilization"
+result settings_outline [expr {[near [expr {$die_width / $die_height}] $target_aspect 0.01] &&
+                               [near [expr {$notch_width / $die_width}] $target_notch_width 0.01] &&
+                               [near [expr {$notch_height / $die_height}] $target_notch_height 0.01]}] \
+    [format "die %.3f x %.3f um, notch %.3f x %.3f um" $die_width $die_height $notch_width $notch_height]
 result settings_chains [expr {$core_chain_count + 1 == $target_chains && $chain_balance <= $target_balance}] \
     "[expr {$core_chain_count + 1}] chains, balance $chain_balance"
 set tech [[ord::get_db] getTech]
@@ -233,9 +236,11 @@ proc buffered_nets {net} {
     return $found
 }
 
+# Spare flops are left off the chains, so a spare on a chain shows as
+# one flop more than the count.
 set scan_flops 0
 foreach inst $cells {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -294,6 +299,56 @@ result scan_chains [expr {[llength $chain_errors] == 0 && $chained == $scan_flop
     "$chained of $scan_flops scan flops on $target_chains chains [lrange $chain_errors 0 2]"
 result scan_balance [expr {$spread <= $target_balance}] \
     [format "core chains %s, spread %.4f, axi chain %d" [lsort -integer -unique $core_lengths] $spread [lindex $lengths end]]
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Every group holds the tie cell and each kind of the settings, fixed in
+# place, with every input on the tie net and every output open. The
+# cells come to about 1% of the placed cells.
+set groups {}
+set spare_errors {}
+set placed_cells 0
+foreach inst $cells {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![string match TAPCELL* $master] && ![string match FILLER* $master]} {
+        incr placed_cells
+    }
+    if {![regexp {^spare_([0-9]+)_[0-9]+_} $name -> group]} {
+        continue
+    }
+    dict lappend groups $group $master
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend spare_errors "$name [$inst getPlacementStatus]"
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && ($net eq "NULL" || [$net getName] ne "spare_${group}_tie")} {
+            lappend spare_errors "$name/[[$iterm getMTerm] getName] not tied"
+        }
+        if {[$iterm isOutputSignal] && ![string match $spare_tie $master] && $net ne "NULL"} {
+            lappend spare_errors "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+    }
+}
+set wanted_kinds [lsort [concat [list $spare_tie] $spare_kinds]]
+dict for {group kinds} $groups {
+    if {[lsort $kinds] ne $wanted_kinds} {
+        lappend spare_errors "group $group holds [lsort $kinds]"
+    }
+}
+set spare_count [tcl::mathop::+ 0 {*}[lmap {group kinds} $groups { llength $kinds }]]
+set spare_share [expr {$placed_cells > 0 ? double($spare_count) / $placed_cells : 0.0}]
+result spare_cells [expr {[dict size $groups] > 0 && [llength $spare_errors] == 0}] \
+    "[dict size $groups] groups, $spare_count cells [lrange $spare_errors 0 2]"
+result spare_share [expr {$spare_share >= $target_spare_low && $spare_share <= $target_spare_high}] \
+    [format "%.2f%% of %d placed cells (%.1f%% to %.1f%%)" [expr {100 * $spare_share}] $placed_cells \
+        [expr {100 * $target_spare_low}] [expr {100 * $target_spare_high}]]
 
 # ------------------------------------------------------------------
 # Routing layers

@@ -19,3 +19,22 @@ foreach inst [$block getInsts] {
     incr clock_gate_count
 }
 puts "clock gates: $clock_gate_count, moved onto scan_en: $clock_gates_moved"
+
+# A gate in front of an SRAM drives the macro's 25 fF clock pin, which
+# is more than the gate that the RTL instantiates can drive within the
+# clock slew limit.
+set sram_gates 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        set gate [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+            $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+            incr sram_gates
+        }
+    }
+}
+puts "SRAM clock gates: $sram_gates, now $sram_clock_gate"
+

@@ -23,14 +23,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ------------------------------------------------------------------
 
 # The tree builder would put the SRAMs on a macro tree of their own,
-# with a latency unrelated to the registers that feed them. They are
-# left off and joined to the register tree afterwards.
+# with a latency unrelated to the registers that feed them. Each SRAM's
+# clock gate, or the SRAM where it has none, is left off and joined to
+# the register tree afterwards.
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set clock_pin [$inst findITerm clk]
-        lappend srams [list $inst [$clock_pin getNet]]
-        $clock_pin disconnect
+        set sink [$inst findITerm clk]
+        foreach iterm [[$sink getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set sink [[$iterm getInst] findITerm CLK]
+            }
+        }
+        lappend srams [list $inst $sink]
+        $sink disconnect
     }
 }
 
@@ -103,17 +109,17 @@ while {[llength $frontier] > 0} {
     set frontier $next
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, because the
-# 25 fF of the pin behind a long wire would add some 50 ps. The tree net
-# that it joins then carries one small input more.
-proc join_sram {sram net} {
-    set pin [$sram findITerm clk]
-    lassign [$pin getAvgXY] found x y
-    $pin connect $net
-    insert_buffer -load_pins [list [$sram getName]/clk] -buffer_cell $::sram_clock_buffer \
+# Each SRAM's gate gets a buffer of its own beside it, because the
+# tree's wire to it would add some 50 ps. The tree net that it joins
+# then carries one small input more.
+proc join_sram {sram sink net} {
+    lassign [$sink getAvgXY] found x y
+    $sink connect $net
+    insert_buffer -load_pins [list [[$sink getInst] getName]/[[$sink getMTerm] getName]] \
+        -buffer_cell $::sram_clock_buffer \
         -buffer_name [$sram getName]_clock -net_name [$sram getName]_clock \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    [$pin getNet] setSigType CLOCK
+    [$sink getNet] setSigType CLOCK
     estimate_parasitics -placement
     return [late_arrival [get_pins [$sram getName]/clk] ss]
 }
@@ -121,7 +127,7 @@ proc join_sram {sram net} {
 set sram_report [open $stage_dir/sram_clocks.txt w]
 puts $sram_report [format "%-40s %9s %9s %9s %8s  %s" sram launch_ps target_ps clock_ps lead_ps net]
 foreach entry $srams {
-    lassign $entry sram old_net
+    lassign $entry sram sink
     set name [$sram getName]
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
     set launch {}
@@ -136,10 +142,14 @@ foreach entry $srams {
     set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
     set target [expr {$mean - $sram_clock_lead}]
 
-    # The buffer and its wire come on top of the driver's arrival, as a
-    # fixed stage and a share for each micron of wire. The share is
-    # learnt from each trial, and every trial takes a new net.
-    lassign [[$sram findITerm clk] getAvgXY] found x y
+    # The buffer, the gate and the wire come on top of the driver's
+    # arrival, as a fixed stage and a share for each micron of wire. The
+    # share is learnt from each trial, and every trial takes a new net.
+    lassign [$sink getAvgXY] found x y
+    set stage $sram_clock_stage
+    if {[$sink getInst] ne $sram} {
+        set stage [expr {$stage + $sram_gate_stage}]
+    }
     set per_um $sram_clock_per_um
     set best ""
     set best_error 1e9
@@ -154,7 +164,7 @@ foreach entry $srams {
             if {$arrival eq "" || $distance > $sram_clock_reach || $net in $tried} {
                 continue
             }
-            set expected [expr {$arrival + $sram_clock_stage + $per_um * $distance}]
+            set expected [expr {$arrival + $stage + $per_um * $distance}]
             if {abs($expected - $target) < $choice_gap} {
                 set choice $candidate
                 set choice_gap [expr {abs($expected - $target)}]
@@ -167,7 +177,7 @@ foreach entry $srams {
         lassign $choice net driver_pin driver arrival
         lappend tried $net
         begin_trial
-        set clock [join_sram $sram $net]
+        set clock [join_sram $sram $sink $net]
         end_trial -undo
         set error [expr {$clock - $target}]
         puts [format "sram %s trial %d: %s at %.1f um, driver %.1f, clock %.1f, target %.1f" \
@@ -177,14 +187,14 @@ foreach entry $srams {
             set best_error $error
         }
         if {$choice_distance > 1.0} {
-            set per_um [expr {max(0.0, ($clock - $arrival - $sram_clock_stage) / $choice_distance)}]
+            set per_um [expr {max(0.0, ($clock - $arrival - $stage) / $choice_distance)}]
         }
     }
     if {$best eq ""} {
         error "no clk tree net within $sram_clock_reach um of $name"
     }
     lassign $best net driver_pin driver arrival
-    set clock [join_sram $sram $net]
+    set clock [join_sram $sram $sink $net]
     puts $sram_report [format "%-40s %9.1f %9.1f %9.1f %8.1f  %s" $name $mean $target $clock \
         [expr {$mean - $clock}] [$net getName]]
 }

@@ -18,9 +18,6 @@ set stage_dir $::env(STAGE_DIR)
 # Outline
 # ------------------------------------------------------------------
 
-# The core is the die less the margin, notch included, so its area is
-# (W - 2m)(H - 2m) - aW bH with W = rH. That is solved for H at the
-# starting utilization, and both sides are rounded to whole steps.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,24 +29,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilization}]
-
-set r $aspect_ratio
-set m $core_margin
-set quadratic [expr {$r - $notch_width_share * $notch_height_share * $r}]
-set linear    [expr {-2.0 * $m * ($r + 1.0)}]
-set constant  [expr {4.0 * $m * $m - $core_target}]
-set height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $quadratic * $constant)) / (2.0 * $quadratic)}]
-
-set die_height   [expr {round($height / $height_step) * $height_step}]
-set die_width    [expr {ceil($r * $die_height / $width_step) * $width_step}]
-set notch_width  [expr {round($notch_width_share * $die_width / $width_step) * $width_step}]
-set notch_height [expr {round($notch_height_share * $die_height / 0.27) * 0.27}]
 
 set W  $die_width
 set H  $die_height
 set NW $notch_width
 set NH $notch_height
+set m  $core_margin
 set die_polygon  [list $NW 0 $W 0 $W $H 0 $H 0 $NH $NW $NH]
 set core_polygon [list [expr {$NW + $m}] $m [expr {$W - $m}] $m [expr {$W - $m}] [expr {$H - $m}] \
                        $m [expr {$H - $m}] $m [expr {$NH + $m}] [expr {$NW + $m}] [expr {$NH + $m}]]

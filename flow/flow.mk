@@ -17,7 +17,7 @@ FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(SDC_SOURCES) flow/settings.tcl 
                    flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl \
                    flow/scan_swap.tcl flow/clock_gates.tcl)
 PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
-                   flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl flow/rotate_region.tcl \
+                   flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl flow/rotate_region.tcl \
                    flow/lift_nets.tcl flow/congestion.tcl)
 CTS_KEY       := $(call stage_key,$(PLACE_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl flow/cts.tcl)
 REPAIR_KEY    := $(call stage_key,$(CTS_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl flow/repair.tcl)
@@ -239,3 +239,17 @@ interface-timing: $(FINAL_DONE)
 	    > $(FLOW_DIR)/final/interface_timing.txt
 	cat $(FLOW_DIR)/final/interface_timing.txt
 	! grep -q "misses" $(FLOW_DIR)/final/interface_timing.txt || { echo "interface-timing: a budget is missed"; exit 1; }
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Names, kinds and places of the spare cells in the final layout, and
+# their picture for the run records
+.PHONY: spare-cells picture-spare-cells
+
+spare-cells: $(FINAL_DONE)
+	python3 flow/spare_report.py $(FLOW_DIR)/final/brx.def $(FLOW_DIR)/final/spare_cells.txt
+
+picture-spare-cells: $(FINAL_DONE)
+	python3 flow/spare_report.py $(FLOW_DIR)/final/brx.def $(FLOW_DIR)/final/spare_cells.txt runs/spare_cells.png

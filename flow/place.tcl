@@ -27,7 +27,7 @@ set stage_dir $::env(STAGE_DIR)
 set band_y1 1e9
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_posterior_store?u_bank_* $name]} {
+    if {[string match u_posterior_store?u_bank_* $name] && [[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         set band_y1 [expr {min($band_y1, [ord::dbu_to_microns [$box yMin]])}]
         if {[string match *u_bank_e0* $name]} {
@@ -41,6 +41,50 @@ foreach inst [$block getInsts] {
 set strip_top [expr {$band_y1 - $macro_halo - $band_keepout}]
 set strip [create_blockage -region [list $band_x0 [expr {$strip_top - $rotate_strip_height}] $band_x1 $strip_top] \
     -max_density $rotate_strip_density]
+
+# ------------------------------------------------------------------
+# Output packer region
+# ------------------------------------------------------------------
+
+# The packer's control flops are the MAC interface's port registers, and
+# the MAC pins lie on the east edge beside the output buffer. Left free,
+# the placer drew them some 330 um west toward the status counters, and
+# the paths from mac_ready missed by 18 ps after every repair (run 18).
+# Global placement keeps the packer's cells in the channels beside the
+# output buffer, from the last posterior macro to the output buffer and
+# from a little below the top macros to the core's top edge. A region
+# that also took the east end of the lane band pushed lanes 120 to 127
+# aside, and their paths missed by 34 ps (run 19). The region is removed
+# before legalization, which would otherwise move its cells tens of
+# microns to fit them in its rows.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    switch -glob [$inst getName] {
+        u_posterior_store?u_bank_o2* {
+            set packer_x0 [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+        }
+        u_output_packer?u_buffer* {
+            set packer_x1 [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+            set packer_y0 [expr {[ord::dbu_to_microns [$box yMin]] - $packer_region_reach}]
+            set packer_y1 [ord::dbu_to_microns [$box yMax]]
+        }
+    }
+}
+set packer_region [odb::dbRegion_create $block packer]
+$packer_region setRegionType INCLUSIVE
+odb::dbBox_create $packer_region [ord::microns_to_dbu $packer_x0] [ord::microns_to_dbu $packer_y0] \
+    [ord::microns_to_dbu $packer_x1] [ord::microns_to_dbu $packer_y1]
+set packer_cells 0
+foreach inst [$block getInsts] {
+    if {[string match u_output_packer?* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $packer_region addInst $inst
+        incr packer_cells
+    }
+}
+puts [format "packer region: %d cells in %.1f %.1f %.1f %.1f" $packer_cells $packer_x0 $packer_y0 $packer_x1 $packer_y1]
 
 # ------------------------------------------------------------------
 # First placement and scan chains
@@ -57,6 +101,13 @@ global_placement -timing_driven -skip_initial_place -density $placement_density 
     -random_seed $placement_seed
 
 odb::dbBlockage_destroy $strip
+odb::dbRegion_destroy $packer_region
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+source flow/spare_cells.tcl
 
 # Slew, load and long-wire repair before the cells are made legal. Legal
 # places let the keep-outs and taps be checked on this database.
@@ -69,6 +120,7 @@ repair_design
 # rather than on logic depth.
 repair_timing -setup -setup_margin 0
 detailed_placement
+puts "spare cells fixed: [fix_spare_cells $block]"
 check_placement -verbose
 write_db $stage_dir/brx.odb
 write_def $stage_dir/brx.def

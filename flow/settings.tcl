@@ -9,13 +9,14 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 # Floorplan
 # ------------------------------------------------------------------
 
-set aspect_ratio       2.2   ;# die width over height
-set notch_width_share  0.35  ;# south-west notch, share of the die width
-set notch_height_share 0.45  ;# and of the die height
-set start_utilization  0.56  ;# cells and macros over the notched core
+# The outline was solved from the netlist of the RTL frozen for release
+# 1.0 (2.2:1, notch 0.35 W x 0.45 H, 56% of the notched core) and is kept
+# by every later release, whatever its netlist's area.
+set die_width          511.056
+set die_height         232.200
+set notch_width        178.848
+set notch_height       104.490
 set core_margin        2.16  ;# die edge to core, eight rows
-set height_step        0.54  ;# two rows
-set width_step         0.432 ;# eight sites and nine M5 tracks
 set site_name          asap7sc7p5t
 
 # ------------------------------------------------------------------
@@ -86,6 +87,24 @@ set max_utilization   0.66  ;# placed cells, taps and macros
 set congestion_limit  0.90  ;# peak global-route usage, M2 to M5
 set rotate_strip_height  19.44 ;# under the band keep-out, 36 rows
 set rotate_strip_density 60    ;# percent, global placement only
+set packer_region_reach  10.0  ;# um below the top macros
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# A group in every 20 um tile of free standard-cell area, 11 cells each,
+# gives about 1% of the placed cells.
+set spare_pitch          20.0
+set spare_macro_margin   2.0
+set spare_group_width    6.0
+set spare_density_limit  0.68  ;# cell area over tile area, dense rotator tiles
+set spare_tie            TIELOx1_ASAP7_75t_L
+set spare_kinds {
+    NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+    XOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    AOI22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+}
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -100,9 +119,11 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_balance_step 10      ;# ps, closest match of two arrivals
 set sram_clock_lead    50      ;# ps ahead of the registers that feed it
 set sram_clock_reach   150.0   ;# um, tree drivers looked at
-set sram_clock_trials  6
+set sram_clock_trials  8
 set sram_clock_buffer  BUFx8_ASAP7_75t_L
 set sram_clock_stage   25      ;# ps, its buffer's delay, first guess
+set sram_gate_stage    70      ;# ps, the SRAM's clock gate and its load
+set sram_clock_gate    ICGx3_ASAP7_75t_L
 set sram_clock_per_um  0.2     ;# ps, its wire, first guess
 set hold_margin        5       ;# ps at FF
 

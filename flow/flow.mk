@@ -253,3 +253,19 @@ spare-cells: $(FINAL_DONE)
 
 picture-spare-cells: $(FINAL_DONE)
 	python3 flow/spare_report.py $(FLOW_DIR)/final/brx.def $(FLOW_DIR)/final/spare_cells.txt runs/spare_cells.png
+
+# ------------------------------------------------------------------
+# Release 2.0 clock gates
+# ------------------------------------------------------------------
+
+# Worst enable paths of the SRAM and aligner gates and of the macro
+# inputs, setup at SS and hold at FF, one corner a session
+.PHONY: report-gates
+
+report-gates: $(FINAL_DONE)
+	for corner in ss ff; do \
+	    FINAL_DIR=$(FLOW_DIR)/final CORNER=$$corner REPORT=$(FLOW_DIR)/final/gates_$$corner.txt \
+	        $(PNR_RUN) flow/report_gates.tcl > $(FLOW_DIR)/final/gates_$$corner.log 2>&1 \
+	        || { tail -20 $(FLOW_DIR)/final/gates_$$corner.log; exit 1; }; \
+	done
+	head -4 $(FLOW_DIR)/final/gates_ss.txt $(FLOW_DIR)/final/gates_ff.txt

@@ -93,9 +93,9 @@ set packer_region_reach  10.0  ;# um below the top macros
 # Spare cells
 # ------------------------------------------------------------------
 
-# A group in every 20 um tile of free standard-cell area, 11 cells each,
-# gives about 1% of the placed cells.
-set spare_pitch          20.0
+# A group in every 19 um tile of the free standard-cell area outside the
+# rotate region, 11 cells each, gives about 1% of the placed cells.
+set spare_pitch          19.0
 set spare_macro_margin   2.0
 set spare_group_width    6.0
 set spare_density_limit  0.68  ;# cell area over tile area, dense rotator tiles

@@ -30,6 +30,14 @@ foreach inst [$block getInsts] {
 lappend keep_out [list 0 0 [expr {$notch_width + $core_margin + $spare_macro_margin}] \
                       [expr {$notch_height + $core_margin + $spare_macro_margin}]]
 
+# The rotate region, and half a tile round it, hold no group either. Its
+# M2 is the fullest of the die, and one group there took it to 0.925 at
+# global route (run 20).
+source flow/rotate_region.tcl
+lassign $region region_x0 region_y0 region_x1 region_y1
+lappend keep_out [list [expr {[um $region_x0] - $spare_pitch / 2}] [expr {[um $region_y0] - $spare_pitch / 2}] \
+                      [expr {[um $region_x1] + $spare_pitch / 2}] [expr {[um $region_y1] + $spare_pitch / 2}]]
+
 proc kept_out {x y} {
     foreach box $::keep_out {
         lassign $box x0 y0 x1 y1

@@ -407,6 +407,10 @@ meets at one mux. The rotators fill the band under the banks, and the lane array
 runs west to east below, with each Q-buffer pair under the lanes whose bits it
 holds. The row-state and sign macros sit at the array's east end, and the output
 buffer and packer at the east edge next to the MAC pins.
+From release 2.0 on, global placement keeps the packer's cells in the
+channels beside the output buffer, because left free they were drawn some
+330 um west toward the status counters, beyond the reach of the 355 ps MAC
+budget.
 
 A cyclic shift by d sends d elements across any cut of the ring, and its
 wrap-around wires span the array. Across the middle of the array each rotator
@@ -721,9 +725,13 @@ through a buffer, to the ungated tree net whose arrival meets the target, so
 that the macro clock pin keeps its lead of about 50 ps over the registers that
 drive the macro inputs (section 6, review item R1). The flow reports each
 macro's lead (``sram_clocks.txt``). The gate's enable path starts at a
-register clocked at the mean tree arrival and ends at a latch clocked about
-85 ps early, which leaves about 550 ps at SS. Sign-off times every gate's
-enable for setup and hold at SS and FF in both modes.
+register clocked at the mean tree arrival and passes the bank arbitration
+(up to about eight levels for the posterior banks, where the loader's grant
+joins the decoder's accesses). It ends at a latch clocked some 170 ps early,
+by the lead and the gate's own delay, and the latch wants about 55 ps of
+setup, so about 460 ps remain at SS. ``make report-gates`` gives the worst
+enable paths, and sign-off times every gate's enable for setup and hold at
+SS and FF in both modes.
 
 12.3 Register clock gates
 -------------------------
@@ -766,10 +774,11 @@ request, so they serve no function of their own. A group holds two NAND2, two
 NOR2, an XOR2, two inverters, a buffer, an AOI22 and a scan flop (SDFH), with
 a tie-low cell for all their inputs, which is 11 cells. The free
 standard-cell area is at most 59,457 um2 (the core less the macros), and about
-1% of the 122,000 placed cells needs about 110 groups, one in every 20 um
-square of it, after the macros' halos. Eight more groups sit round the
-register block and the output packer, and squares whose cells already fill
-68% of them (the densest rotator tiles) get none. The cells are named
+1% of the 122,000 placed cells needs about 110 groups, one in every 19 um
+square of it, after the macros' halos. The rotate region and half a square
+round it get none, because its M2 is the fullest of the die, and neither do
+squares whose cells already fill 68% of them. Eight more groups sit round
+the register block and the output packer. The cells are named
 ``spare_*``, placed by ``flow/spare_cells.tcl`` after the scan chains are
 stitched and before detailed placement, then fixed. The tie cell and its net
 are kept from repair, which would give each input a tie of its own.

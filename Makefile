@@ -63,9 +63,11 @@ check-route: final
 	    $(PNR_RUN) flow/check_route.tcl 2>&1 | tee $(FLOW_DIR)/final/check_route.txt \
 	    | grep -E '^(ok|FAIL|check_route)'; exit $${PIPESTATUS[0]}
 
-# Layout picture of the final DEF for the README
+# Layout picture of the final DEF, for the README or a run record
+ROUTE_IMAGE ?= runs/layout_route.png
+
 picture-route: final
-	DEF=$(FLOW_DIR)/final/brx.def IMAGE=runs/layout_route.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(FLOW_DIR)/final/brx.def IMAGE=$(ROUTE_IMAGE) QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 

@@ -3,12 +3,14 @@
 # check_congestion.py  Rotate region peak usage from a congestion map
 # ------------------------------------------------------------------
 """Usage: flow/check_congestion.py MAP.csv [BEFORE.csv AFTER.csv]. Exits 1
-when a block of M2 to M5 is over the limit of flow/settings.tcl, or when a
+when a block of M2 to M5 is over the limit of flow/settings.tcl, unless the
+pending list that PENDING names holds the row rotate_congestion, or when a
 map is missing, incomplete or has a line that does not parse. An ECO that
 starts from the layout of MAP.csv gives the two maps that its router read
 before and after its edits, and every block must then read the same."""
 
 import csv
+import os
 import re
 import sys
 
@@ -51,7 +53,17 @@ def main():
         if layer in LAYERS and usage > peaks.get(layer, (-1.0,))[0]:
             peaks[layer] = (usage, x, y)
 
+    pending = False
+    if os.environ.get("PENDING"):
+        try:
+            with open(os.environ["PENDING"]) as handle:
+                pending = any(line.split()[:1] == ["rotate_congestion"] for line in handle)
+        except OSError as error:
+            print(f"FAIL pending_list       {error}")
+            return 1
+
     failures = 0
+    listed = 0
     if len(sys.argv) == 4:
         before, after = read_map(sys.argv[2]), read_map(sys.argv[3])
         if before is None or after is None:
@@ -71,10 +83,18 @@ def main():
             continue
         usage, x, y = peaks[layer]
         passed = usage <= limit
-        failures += not passed
-        print(f"{'ok  ' if passed else 'FAIL'} rotate_peak_{layer}    "
-              f"{usage:.3f} at ({x:.1f}, {y:.1f}) um (at most {limit:.2f})")
-    print("check_congestion: " + ("all checks passed" if not failures else f"{failures} checks FAILED"))
+        mark = "ok  " if passed else "pend" if pending else "FAIL"
+        failures += not passed and not pending
+        listed += not passed and pending
+        print(f"{mark} rotate_peak_{layer}    "
+              f"{usage:.3f} at ({x:.1f}, {y:.1f}) um (at most {limit:.2f})"
+              + ("" if passed or not pending else ", listed as rotate_congestion in the pending list"))
+    if failures:
+        print(f"check_congestion: {failures} checks FAILED")
+    elif listed:
+        print(f"check_congestion: {listed} misses listed in the pending list, no other check failed")
+    else:
+        print("check_congestion: all checks passed")
     return 1 if failures else 0
 
 

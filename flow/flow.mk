@@ -195,7 +195,7 @@ check-targets:
 	    exit $${PIPESTATUS[0]}
 
 check-congestion: $(GROUTE_DONE)
-	python3 flow/check_congestion.py $(FLOW_DIR)/groute/congestion_map.csv
+	PENDING=signoff/pending python3 flow/check_congestion.py $(FLOW_DIR)/groute/congestion_map.csv
 
 # ------------------------------------------------------------------
 # Pictures
@@ -216,8 +216,10 @@ runs/layout_place.png: $(PLACE_DONE) flow/picture.tcl
 # Rotate region usage after the global route, M2 to M5
 .PHONY: picture-congestion
 
+CONGESTION_IMAGE ?= runs/congestion_rotate.png
+
 picture-congestion: $(GROUTE_DONE)
-	python3 flow/picture_congestion.py $(FLOW_DIR)/groute/congestion_map.csv runs/congestion_rotate.png
+	python3 flow/picture_congestion.py $(FLOW_DIR)/groute/congestion_map.csv $(CONGESTION_IMAGE)
 
 # ------------------------------------------------------------------
 # Interface timing

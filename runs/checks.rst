@@ -75,3 +75,28 @@ Placement figures without the WNS line             ``FAIL placed_wns  no setup_w
 On the undamaged placement every check passed: SLVT share 0.1140 (12,271 of
 107,650 cells), utilization 0.5974, and rotate peaks of 0.892 (M2), 0.535
 (M3), 0.859 (M4) and 0.544 (M5).
+
+Release 2.0 adds the spare-cell items of ``make check-floorplan`` and lets
+``make check-congestion`` take a miss that the pending list holds as
+``rotate_congestion``. Both were run on the layout of run 21 and on bad
+inputs made from it, as below.
+
+=================================================  ========================================
+Input                                              Result
+=================================================  ========================================
+Placed DEF of run 21                               ``ok  spare_cells  78 groups, 858
+                                                   cells``, ``ok  spare_share  0.77% of
+                                                   111265 placed cells``, exit 0
+Same DEF with spare_5_3_NOR2x1 removed and         ``FAIL spare_cells  78 groups, 857
+spare_6_1_NAND2x1 left PLACED                      cells {spare_6_1_NAND2x1 PLACED}
+                                                   {group 5 holds ...}``, exit 1
+Map of run 21 without a pending list               ``FAIL rotate_peak_M2  0.942``, ``FAIL
+                                                   rotate_peak_M4  0.906``, exit 1
+Map of run 21 with signoff/pending                 ``pend rotate_peak_M2 ... listed as
+                                                   rotate_congestion``, exit 0
+Map of run 21 with a pending list that does not    ``FAIL pending_list  No such file``,
+exist                                              exit 1
+=================================================  ========================================
+
+The tie and open-output items of ``spare_cells`` were not seen to fail on a
+bad input.

@@ -42,6 +42,13 @@ set strip_top [expr {$band_y1 - $macro_halo - $band_keepout}]
 set strip [create_blockage -region [list $band_x0 [expr {$strip_top - $rotate_strip_height}] $band_x1 $strip_top] \
     -max_density $rotate_strip_density]
 
+# The rotators' lowest rows meet the lane band, and there M2 and M4 of the
+# rotate region reached 0.942 and 0.906 at global route in release 2.0
+# (run 21). A second cap of the same density spans those rows.
+set floor_top [expr {$strip_top - $rotate_floor_offset}]
+set floor [create_blockage -region [list $band_x0 [expr {$floor_top - $rotate_floor_height}] $band_x1 $floor_top] \
+    -max_density $rotate_strip_density]
+
 # ------------------------------------------------------------------
 # Output packer region
 # ------------------------------------------------------------------
@@ -101,6 +108,7 @@ global_placement -timing_driven -skip_initial_place -density $placement_density 
     -random_seed $placement_seed
 
 odb::dbBlockage_destroy $strip
+odb::dbBlockage_destroy $floor
 odb::dbRegion_destroy $packer_region
 
 # ------------------------------------------------------------------

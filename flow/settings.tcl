@@ -87,6 +87,8 @@ set max_utilization   0.66  ;# placed cells, taps and macros
 set congestion_limit  0.90  ;# peak global-route usage, M2 to M5
 set rotate_strip_height  19.44 ;# under the band keep-out, 36 rows
 set rotate_strip_density 60    ;# percent, global placement only
+set rotate_floor_offset  33.0  ;# um below the strip's top, the rotators' lowest rows
+set rotate_floor_height  21.0
 set packer_region_reach  10.0  ;# um below the top macros
 
 # ------------------------------------------------------------------

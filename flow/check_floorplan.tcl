@@ -188,6 +188,38 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "$pin_count pins, [llength $misplaced] off [lrange $misplaced 0 3]"
 
+# Every pin on the shape that flow/pin_places.tcl gives it, the places of
+# release 1.1
+source flow/pin_places.tcl
+set moved {}
+set listed {}
+foreach row $pin_places {
+    lassign $row name layer x0 y0 x1 y1
+    lappend listed $name
+    set bterm [$block findBTerm $name]
+    set found 0
+    if {$bterm ne "NULL"} {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $layer &&
+                    abs([um [$box xMin]] - $x0) < 0.0015 && abs([um [$box yMin]] - $y0) < 0.0015 &&
+                    abs([um [$box xMax]] - $x1) < 0.0015 && abs([um [$box yMax]] - $y1) < 0.0015} {
+                    set found 1
+                }
+            }
+        }
+    }
+    if {!$found} {
+        lappend moved $name
+    }
+}
+set unlisted [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $listed} continue
+    $bterm getName
+}]
+result pin_places [expr {[llength $moved] == 0 && [llength $unlisted] == 0}] \
+    "[llength $listed] pins of release 1.1, [llength $moved] moved [lrange $moved 0 3], [llength $unlisted] not listed [lrange $unlisted 0 3]"
+
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------

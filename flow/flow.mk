@@ -14,7 +14,7 @@ stage_key = $(shell { echo '$(TOOL_VERSIONS) $(1)'; cat $(2); } | sha256sum | cu
 
 SYNTH_KEY     := $(call stage_key,synth,$(RTL_SOURCES) $(SDC_SOURCES) $(SYNTH_SCRIPTS) tools/tools.mk)
 FLOORPLAN_KEY := $(call stage_key,$(SYNTH_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
-                   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/power.tcl \
+                   flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.tcl flow/power.tcl \
                    flow/scan_swap.tcl flow/clock_gates.tcl)
 PLACE_KEY     := $(call stage_key,$(FLOORPLAN_KEY),$(SDC_SOURCES) flow/settings.tcl flow/libraries.tcl \
                    flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/report_place.tcl flow/rotate_region.tcl \

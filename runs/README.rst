@@ -190,6 +190,72 @@ does not give.
      - 22,350
      - 0.806
      - ``eco_backlog.rst``
+   * - 17
+     - c091c46, release 2.0 RTL, flow not yet committed
+     - final
+     - -17.2
+     - -1.0
+     - +6.1
+     - \-
+     - 0
+     - 20,781
+     - \-
+     - ``release_2_0.rst``
+   * - 18
+     - c091c46, SRAM gate stage of 70 ps
+     - final
+     - -18.4
+     - -0.4
+     - +6.1
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``release_2_0.rst``
+   * - 19
+     - c091c46, packer region at the east end
+     - final
+     - -42.4
+     - -5.3
+     - +6.2
+     - 0
+     - 0
+     - \-
+     - 0.879
+     - ``release_2_0.rst``
+   * - 20
+     - 58c8250, packer region beside the output buffer
+     - route, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 0.925
+     - ``release_2_0.rst``
+   * - 21
+     - ac4eb40, spares out of the rotate region
+     - final
+     - +6.8
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,671
+     - 0.942
+     - ``release_2_0.rst``
+   * - 22
+     - 6dc9288, density cap over the rotators' lowest rows
+     - final
+     - +6.1
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,650
+     - 0.829
+     - ``release_2_0.rst``
 
 2. Records
 ==========
@@ -223,29 +289,19 @@ eco_backlog.rst         Release 1.1 backlog ECO on run 12, run 13
 release_1_1.rst         Whole sign-off of release 1.1 on run 13, the bench's
                         backlog tail, the full-rate listed miss, ``make
                         signoff`` of both releases (run 16)
+release_2_0.rst         Release 2.0: power before and after, mac_ready and
+                        the packer region, rotate region congestion, runs 17
+                        to 21 and their whole sign-off
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 12 is ``make final`` on commit 467d9dd, whose RTL is the frozen one of
-d506539. Every stage up to the detailed route equals run 11's (and run 10's),
-since only the ECO stage's hold margin changed (6 ps in place of 2 ps). The
-figures of its stages are given below (setup at SS, hold at FF, from each
-stage's figures file).
-
-==============  ========  ========  =========  ==============================
-Stage           WNS (ps)  TNS (ns)  Hold (ps)  Other
-==============  ========  ========  =========  ==============================
-place           +4.1      0.0       \-         ideal clocks, SLVT 7.0%
-detailed route  -19.5     -0.3      -2.3       0 violations
-ECO             +6.7      0.0       +6.2       102 cells added, shift hold
-                                               -85.8 to +6.2 ps
-final           +6.7      0.0       +6.2       GDS and views written
-==============  ========  ========  =========  ==============================
-
-The final stage reads each mode at both corners (``flow/report_modes.tcl``):
-func hold +6.4 ps at SS and +6.2 ps at FF, shift hold +6.4 ps at SS and
-+4.7 ps at FF. After the global route the rotate region peaks at 0.806 (M2),
-0.613 (M3), 0.875 (M4) and 0.643 (M5), as in runs 10 and 11
-(``congestion_rotate.png``).
+Run 22 is ``make final`` on a clean clone of commit 6dc9288, the RTL of
+release 2.0 with the packer region, the spare groups kept out of the rotate
+region and a density cap over the rotators' lowest rows. Its stages, its
+rotate region and the worst paths through the new clock gates are given in
+*Release 2.0 layouts, power and sign-off*, sections 3 to 5. It meets setup
+(+6.1 ps at SS) and hold (+6.1 ps at FF) in the flow's final timing, and the
+rotate region peaks at 0.829 (M2), 0.583 (M3), 0.858 (M4) and 0.640 (M5)
+after the global route (``congestion_release_2_0.png``).

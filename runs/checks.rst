@@ -98,5 +98,11 @@ Map of run 21 with a pending list that does not    ``FAIL pending_list  No such 
 exist                                              exit 1
 =================================================  ========================================
 
+The ``pin_places`` item holds every pin to the shape that
+``flow/pin_places.tcl`` gives it. On the placed DEF of run 23 it passed
+(``372 pins of release 1.1, 0 moved``). A copy with the irq pin moved by
+0.96 um along the north edge gave ``FAIL pin_places  372 pins of release
+1.1, 1 moved irq``, exit 1.
+
 The tie and open-output items of ``spare_cells`` were not seen to fail on a
 bad input.

@@ -1,0 +1,245 @@
+..
+   --------------------------------------------------------------------------
+   release_2_0.rst  Release 2.0 layouts, power and sign-off
+   --------------------------------------------------------------------------
+
+=========================================
+Release 2.0 layouts, power and sign-off
+=========================================
+
+1. Power before and after
+=========================
+
+Run 17 is the first layout of the release 2.0 RTL (commit c091c46), made by
+``make final`` with the flow as it then stood in the working tree: fixed
+outline, spare cells and SRAM gates joined early, but no packer region. Its
+power was read by ``signoff run --only power,slack,electrical,clocks -j 4``
+on a copy of its final DEF and GDS, and split by group from
+``power/instances.tsv``. The stated macro power (98.0 mW) comes on top of
+the instances. The table below sets it against the whole sign-off of release
+1.1 (run 16, ``signoff/brx_backlog.toml`` at commit bb48a48), at TT on the
+workload run at 709 ps.
+
+==========================================  ==========  ==========  ==========
+Group                                       Run 16      Run 17      Saving
+                                            (mW)        (mW)        (mW)
+==========================================  ==========  ==========  ==========
+SRAM macros, stated power                   98.0        98.0        0
+SRAM macros, Liberty (clock pins mostly)    79.8        41.0        38.8
+Registers                                   33.5        32.2        1.3
+Combinational logic                         36.0        35.7        0.3
+Clock tree buffers                          17.4        16.2        1.2
+Clock gates                                 0.3         0.5         -0.2
+Total                                       264.9       223.5       41.4
+==========================================  ==========  ==========  ==========
+
+The SRAM saving is the 38.8 mW that the plan expected from the enable duties
+(*brx specification*, section 12.1), to the tenth of a milliwatt. The macro
+clock pins of the alignment buffer toggle 4.3 x 10^8 times a second in run
+17 against 2.8 x 10^9 for clk, which is the 15.4% duty of their chip enable.
+The aligner's registers fell from 3.74 to 2.26 mW. The total is 223.5 mW,
+under the goal of 230 mW. The figure is an estimate of the same kind as
+release 1.1's (*brx integration notes*, section 14).
+
+2. Layout runs 17 to 22
+=======================
+
+Run 17 met hold but missed setup at SS by 17.2 ps in the flow's final timing
+and by 25.1 ps in sign-off's, all on paths from mac_ready:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.025121 ns (at least 0), mac_ready to
+        u_output_packer.skid_status[1]$_DFFE_PP_/D; 58 of 68388 endpoints miss
+
+The packer's control flops (skid buffer, status entries, mac_valid) had been
+placed at x of about 180 um, next to the status counters, while mac_ready
+enters on the east edge at x = 511 um. The path from the pin ran 330 um
+through eleven repeaters, of which about 50 ps are wire. Run 18 gave the SRAM
+gates' join a stage of 70 ps in place of 30 and eight trials, which brought
+the macro clock leads from 33 to 60 ps to 41 to 56 ps, and met the same
+mac_ready paths at -18.4 ps. A trial of the ECO stage with a larger area
+allowance for repair left -20.4 ps, so the miss was one of placement.
+
+Run 19 held the packer's cells in a region at the east end during global
+placement. The mac_ready paths then met, but the region took the east end of
+the lane band, and lane paths (lanes 9, 53, 123 and 124) missed by up to
+42.4 ps. Run 20 moved the region into the channels beside the output buffer
+and met setup at global route (+6.3 ps), but the rotate region's M2 peaked at
+0.925 beside a spare group. Run 21 kept the spare groups out of the rotate
+region and half a tile round it, at a 19 um pitch.
+
+The runs are given below (setup at SS and hold at FF from each final stage,
+global route figures where the run reached it).
+
+=====  ===========  =========  =========  ========  ======  ======  ==========
+Run    Final WNS    TNS (ns)   Hold (ps)  Overflow  M2      M4      Cause of
+       (ps)                                         peak    peak    the next
+=====  ===========  =========  =========  ========  ======  ======  ==========
+17     -17.2        -0.98      +6.1       \-        \-      \-      mac_ready
+18     -18.4        -0.42      +6.1       \-        \-      \-      mac_ready
+19     -42.4        -5.31      +6.2       0         0.879   0.896   lanes
+20     \-           \-         \-         0         0.925   0.891   M2 peak
+21     +6.8         0.0        +6.1       0         0.942   0.906   M2, M4
+22     +6.1         0.0        +6.1       0         0.829   0.858   \-
+=====  ===========  =========  =========  ========  ======  ======  ==========
+
+The global route figures of runs 17 and 18 were not kept, and run 20 was
+stopped in the detailed route. Run 21 places 858 spare cells in 78 groups,
+0.77% of the 111,265 placed cells without taps and fill
+(``make check-floorplan``), short of the plan's 1% because the rotate region
+now gets none. Its shift-mode hold is +6.1 ps at FF.
+
+3. Rotate region
+================
+
+The rotate region of run 21 peaks at 0.942 on M2 and 0.906 on M4 at global
+route, against the limit of 0.90 and release 1.0's 0.806 and 0.875. Every
+block over 0.90 is in the region's lowest rows (y from 86.6 to 91.2 um, x from
+250 to 340 um), where the rotator cells reach down into the lane band
+(``congestion_release_2_0.png``, ``make picture-congestion
+CONGESTION_IMAGE=...``).
+
+.. image:: congestion_release_2_0.png
+   :width: 600
+   :alt: Global-route usage of the rotate region of run 21, the lowest rows
+         over the limit on M2 and M4
+
+Two trials, each a clone of commit 66ce032 run to the global route with one
+change that was not committed, were made to find the cause.
+
+======================================  ======  ======  ==================
+Trial                                   M2      M4      Blocks over 0.90
+======================================  ======  ======  ==================
+Run 21 (packer region, spare cells)     0.942   0.906   a row at y = 86.6
+A: no spare cells                       0.917   0.887   a row at y = 86.6
+B: no packer region                     0.914   0.901   one block each
+======================================  ======  ======  ==================
+
+The spare cells add about 0.025 and the packer region turns single hot
+blocks into a row, but neither trial meets the limit, so neither is the
+whole cause. The netlist of release 2.0 places the rotators lower than
+release 1.0's did, where their rows meet the lane band.
+
+Trial C added a second density cap of 60% in global placement, like the one
+under the posterior band, over the rotators' lowest rows (33 to 54 um below
+the strip's top, ``rotate_floor_offset`` and ``rotate_floor_height``). It
+read 0.829 on M2 and 0.858 on M4 at global route, with setup at +2.0 ps.
+Commit f3ccaed makes it part of the flow, and run 22 on a clean clone of
+6dc9288 gave the same global route, byte for byte in its figures. The
+pending row was removed.
+
+.. image:: congestion_release_2_0.png
+   :width: 600
+   :alt: Global-route usage of the rotate region of run 22, every block
+         within the limit
+
+4. Run 22
+=========
+
+Run 22 is ``make final`` on a clean clone of commit 6dc9288. The figures of
+its stages are given below (setup at SS, hold at FF).
+
+==============  ========  ========  =========  ==============================
+Stage           WNS (ps)  TNS (ns)  Hold (ps)  Other
+==============  ========  ========  =========  ==============================
+place           +14.1     0.0       \-         ideal clocks, SLVT 6.9%,
+                                               814 spare cells in 74 groups
+global route    +2.0      0.0       +5.3       overflow 0, rotate peaks
+                                               0.829 (M2), 0.858 (M4)
+detailed route  -26.8     -0.6      +0.3       0 violations
+ECO             +6.1      0.0       +6.1       95 cells added, shift hold
+                                               -73.2 to +6.1 ps
+final           +6.1      0.0       +6.1       shift hold +11.5 (SS) and
+                                               +6.1 ps (FF)
+==============  ========  ========  =========  ==============================
+
+The final layout has an SLVT share of 10.8% and a utilization of 62.0%
+(``make check-targets``). The 15 core chains hold 2,091 or 2,092 flops and
+the AXI chain 595. The spare cells are 0.73% of the 111,642 placed cells
+without taps and fill, within the check's 0.7% to 1.5% but short of the
+plan's 1%, because the rotate region gets none. The SRAM clock leads lie
+between 23.8 and 60.3 ps (``sram_clocks.txt``), and hold at the macro inputs
+is +10.6 ps at FF after repair.
+
+.. image:: layout_release_2_0.png
+   :width: 480
+   :alt: Routed layout of run 22
+
+.. image:: spare_cells.png
+   :width: 600
+   :alt: Spare cell groups of run 22
+
+5. Worst paths through the new gates
+====================================
+
+``make report-gates`` times the enables of the 20 SRAM gates and the seven
+aligner gates, and the macro inputs behind the gated clocks, one corner a
+session on the final database and SPEF of run 22.
+
+.. code-block:: text
+
+   sram_gate_enable       ss  max       20 pins  worst slack     85.0 ps
+   aligner_gate_enable    ss  max        7 pins  worst slack    183.5 ps
+   sram_input             ss  max     4304 pins  worst slack     23.2 ps
+   sram_gate_enable       ff  min       20 pins  worst slack    111.6 ps
+   aligner_gate_enable    ff  min        7 pins  worst slack    106.1 ps
+   sram_input             ff  min     4304 pins  worst slack     10.6 ps
+
+The worst SRAM gate enable starts at the sequencer's read bank select and
+ends on the gate of posterior bank E0:
+
+.. code-block:: text
+
+   Startpoint: u_layer_sequencer.posterior_read_bank$_DFF_P_
+   Endpoint: u_posterior_store.u_bank_e0.u_gate.u_cell
+                         411.3  411.3   clock network delay (propagated)
+                  109.2    2.3  813.8 ^ u_posterior_store.u_bank_e0.u_gate.u_cell/ENA (ICGx3_ASAP7_75t_L)
+                         241.7  950.7   clock network delay (propagated)
+                         -56.6  898.8   library setup time
+                                 85.0   slack (MET)
+
+The gate's clock arrives 170 ps ahead of the launching register, by the
+macro's lead and the gate's own delay, as the plan allows for.
+
+6. Run 23, pins of release 1.1
+==============================
+
+Run 22 kept every pin on its edge, but place_pins ordered the north and east
+pins by the new placement, and 230 of the 372 pins had moved from release
+1.1's places, which the chip's wiring to the block depends on. Commit 29b997e
+places every pin from ``flow/pin_places.tcl``, which ``flow/pin_table.py``
+writes from release 1.1's LEF abstract, and ``make check-floorplan`` holds
+every pin to it (``pin_places``). Run 23 is ``make final`` on a clone of that
+commit, whose synthesis stage was taken from run 22's build under the same
+key. Its figures are given below.
+
+==============  ========  ========  =========  ==============================
+Stage           WNS (ps)  TNS (ns)  Hold (ps)  Other
+==============  ========  ========  =========  ==============================
+place           +18.7     0.0       \-         372 pins at release 1.1's
+                                               places
+global route    \-        \-        \-         overflow 0, rotate peaks
+                                               0.867 (M2), 0.589 (M3),
+                                               0.896 (M4), 0.611 (M5)
+detailed route  -5.0      0.0       \-         0 violations
+ECO             +5.8      0.0       +6.1       320 cells added, shift hold
+                                               -70.7 to +5.9 ps
+final           +5.8      0.0       +6.1       shift hold +9.6 (SS) and
+                                               +6.1 ps (FF)
+==============  ========  ========  =========  ==============================
+
+Every own check passed on run 23: ``check-floorplan`` (858 spare cells in 78
+groups, 0.77% of 112,093 placed cells), ``check-congestion``,
+``check-targets`` (SLVT 10.7%, utilization 62.0%), ``check-route``,
+``interface-timing`` (no budget missed), ``equiv`` (synthesis and final
+netlists equivalent to the RTL), ``scan-shift`` (16 chains, 4,216 edges) and
+``xcheck``. ``make report-gates`` gave SRAM gate enables +83.2 ps at SS and
++121.4 ps at FF, aligner gate enables +214.8 and +95.3 ps, and macro inputs
++64.4 and +10.4 ps.
+
+Two macros at the east end, sign 1 and the output buffer, found no tree net
+early enough within reach and are clocked only 5.8 and 6.9 ps ahead of their
+registers, against the 50 ps of the plan. Hold at their inputs is met by
+delay cells (12,998 in the whole layout after repair, against 11,474 in run
+22). The whole sign-off of run 23 has not been run.

@@ -139,7 +139,8 @@ The plan's section 12 (clock gates of the SRAMs and the aligner, spare cells)
 was reviewed by reading it against the requirements before the RTL changed,
 with cases worked through by hand. Each row below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. Rows C1 to C12 were found in the first reading, and P1 in a second one.
+it. Rows C1 to C12 were found in the first reading, P1 in a second one, and
+P2 in the layout runs that followed.
 
 .. list-table:: Release 2.0 review findings
    :header-rows: 1
@@ -252,3 +253,11 @@ it. Rows C1 to C12 were found in the first reading, and P1 in a second one.
      - The target is set on the sign-off's workload figure, and the plan
        states the rate behind it (section 12.6).
      - None; the figure at the line rate is an estimate.
+   * - P2
+     - A new placement lets the pin placer order the north and east pins
+       anew, so the pins move although they stay on their edges (230 of 372
+       in run 22), and the chip's wiring to the block no longer fits.
+     - High
+     - Every pin is placed from a table of release 1.1's places, and the
+       floorplan check holds every pin to it.
+     - make check-floorplan (pin_places), run 23.

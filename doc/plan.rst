@@ -423,6 +423,9 @@ The fakeram pins all lie on one edge in M4, so macros are placed in R0 or MY
 only, which keeps their pins in M4's direction. The pins are placed by edge:
 LLR input on the notch's top edge, MAC output and burst descriptor on the east
 edge, and AXI4-Lite, interrupt, scan, clocks and resets on the north edge.
+From release 2.0 on, every pin keeps the place that release 1.1 gave it
+(``flow/pin_places.tcl``), so that the chip's wiring to the block does not
+change with a new placement.
 
 8.3 Power
 ---------

@@ -550,3 +550,60 @@ Both releases load a codeword only once the alignment buffer word that holds
 its last LLR has been written, so up to five valid input words must follow a
 burst's last codeword, and both are sized for the line rate. Input above it
 is outside the interface specification (section 2).
+
+14. Release 2.0
+===============
+
+Release 2.0 is a new layout from synthesis on the same outline, pins and
+supply grid, with the function, ports and registers of release 1.1. It adds a
+clock gate in front of every SRAM macro and on the aligner's correlator, and
+holds spare cells for fixes in the metal layers. The outline, the supply
+grid and every pin are those of release 1.1, so the LEF abstract's pins are
+unchanged. The figures below are those of run 23 (*Layout runs*), the layout
+that main builds, and power is that of run 22, the same design with the pins
+ordered anew. The other sections give release 1.0's figures until release
+2.0 is signed off.
+
+==========================================  ==================  ==================
+Figure                                      Release 1.1         Release 2.0
+==========================================  ==================  ==================
+Power, workload at 709 ps, TT               264.9 mW            224.9 mW (run 22)
+Scan chains 0 to 14 (clk), flops            2,089 to 2,125      2,091 to 2,092
+Scan chain 15 (axi_clk), flops              595                 595
+Spare cells                                 none                858 in 78 groups
+Flow setup, worst, SS                       +7.5 ps             +5.8 ps
+Flow hold, worst, FF                        +6.2 ps             +6.1 ps
+==========================================  ==================  ==================
+
+14.1 Power saving
+-----------------
+
+The saving of about 41 mW (*Release 2.0 layouts, power and sign-off*, section 1)
+rests almost wholly on the kit's SRAM model. Its Liberty view charges
+1.345 pJ on each edge of a macro's clock pin whether the chip enable is high
+or not, so a macro clocked in every cycle costs 3.8 mW at 709 ps, and a gated
+macro costs that only in the cycles of its accesses. A production SRAM may
+already spend little on a clock edge with its chip enable low, and would then
+credit the gates with less. The figure is an estimate of the same kind as
+release 1.1's, with the SRAMs' stated powers (98 mW a block) on top.
+
+In mode shift every gate is open, so the macros are clocked in every shift
+cycle, as in release 1.1.
+
+14.2 Spare cells
+----------------
+
+Each spare group holds two NAND2x1, two NOR2x1, an XOR2x1, two INVx2, a
+BUFx2, an AOI22x1 and an SDFHx1, all LVT, with one TIELOx1 that ties every
+input low. Their outputs are open and the flop's clock is tied, so it is on
+no chain and no clock tree. The cells are named ``spare_G_I_KIND`` (group G,
+index I) and are fixed in place, 0.77% of the placed cells in run 23. The
+groups lie on a 19 um grid over the
+standard-cell area, with a few more round the register block and the output
+packer, and none under the macros' halos, in the notch or in the rotate
+region. ``make spare-cells`` writes each cell's name, kind, group, place and
+orientation from the final DEF to ``build/flow/final/spare_cells.txt``.
+
+.. image:: ../runs/spare_cells.png
+   :width: 600
+   :alt: Spare cell groups of release 2.0 on the die, none in the rotate region

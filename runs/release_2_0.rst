@@ -243,3 +243,64 @@ early enough within reach and are clocked only 5.8 and 6.9 ps ahead of their
 registers, against the 50 ps of the plan. Hold at their inputs is met by
 delay cells (12,998 in the whole layout after repair, against 11,474 in run
 22). The whole sign-off of run 23 has not been run.
+
+7. Whole sign-off of run 22
+===========================
+
+``make signoff SIGNOFF_ARGS="-j 8 --record"`` ran on a clone of commit
+6dc9288 (run 22's layout), alone on the machine, from 05:31 for 107 minutes
+of sign-off and then the project's own checks. A run with ``--record`` and
+``--release`` together is refused, so the release run is one of its own. The
+sign-off's lines are given below.
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  structure    7 of 7 items passed, 74 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  equiv        6 of 6 items passed, 323 s
+   PASS  bench        16 of 16 items passed, 338 s
+   PASS  crossings    3 of 3 items passed, 350 s
+   PASS  coverage     3 of 3 items passed, 374 s
+   PASS  lvs          7 of 7 items passed, 901 s
+   PASS  grid         7 of 7 items passed, 1043 s
+   PASS  gatesim      24 of 24 items passed, 1072 s
+   PASS  placement    4 of 4 items passed, 1184 s
+   PASS  rtl          7 of 7 items passed, 1359 s
+   PASS  mutants      2 of 2 items passed, 2058 s
+   PASS  drc          3 of 3 items passed, 2248 s
+   PASS  macros       15 of 15 items passed, 3703 s
+   FAIL  electrical   12 of 13 items passed, 4029 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: mac_ready
+   PASS  parasitics   3 of 3 items passed, 4032 s
+   PASS  slack        42 of 42 items passed, 4036 s
+   PASS  corners      11 of 11 items passed, 4036 s
+   PASS  power        4 of 4 items passed, 4391 s
+   PASS  clocks       16 of 16 items passed, 5868 s
+   PASS  sdc          21 of 21 items passed, 5868 s
+   PASS  ir           2 of 2 items passed, 6046 s
+   PASS  routing      6 of 6 items passed, 6389 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=97296 power_mw=224.86 setup_slack_ns=0.013662
+            hold_slack_ns=0.005011 wire_length_um=1.6688e+06
+   SIGNOFF FAIL brx (not signed off): 26 passed; failed: electrical
+
+The power goal of 230 mW holds at 224.9 mW, and the grouping of
+``power/instances.tsv`` gives macros 41.0 mW of Liberty power (98.0 mW stated
+on top), registers 31.7 mW, combinational logic 37.2 mW, clock tree buffers
+16.4 mW and clock gates 0.5 mW. The clock skew is 67 ps, the port skew 29 ps
+and the worst static drop 0.83%. The mutants and coverage bars hold on the
+new RTL, and the gate-level simulation passed every bench run on the
+synthesized and final netlists.
+
+The one failure is the port buffer of mac_ready. The ECO stage's timing
+repair rebuilt the gate behind the port buffer on the path that it was
+closing, so the port meets an OR2 and a hold buffer directly. Run 23's netlist
+has a single BUFx6f on mac_ready, but the flow does not keep port buffers
+from repair, so the item rests on the repair's choices. The lock check is not
+applicable in a clone outside the project's folder. It passed in the whole
+run on run 21 that was stopped after the power check (every check up to
+power passed there, power 224.7 mW), and ``signoff lock`` passes on main.
+``runs/signoff.csv`` now holds run 22's figures.

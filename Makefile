@@ -83,6 +83,7 @@ signoff: final
 	tail -n 60 $(BUILD)/signoff/full.log
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-targets CHECK_STAGE=final || echo check-targets >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-congestion || echo check-congestion >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-route || echo check-route >> $(SIGNOFF_FAILED)

@@ -304,3 +304,11 @@ applicable in a clone outside the project's folder. It passed in the whole
 run on run 21 that was stopped after the power check (every check up to
 power passed there, power 224.7 mW), and ``signoff lock`` passes on main.
 ``runs/signoff.csv`` now holds run 22's figures.
+
+After the sign-off, every own check of ``make signoff`` passed on run 22:
+``xcheck``, ``scan-shift`` (364 s), ``check-targets``, ``check-congestion``,
+``check-route``, ``interface-timing``, the schedule check, ``counter-unit``
+with its 18 broken copies and ``bench-misses``. The target ended with ``make
+signoff: failed: signoff run brx``. ``make signoff`` did not then run
+``check-floorplan``, which now follows ``scan-shift`` in it. It passed on run
+23.

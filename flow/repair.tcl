@@ -54,6 +54,21 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers added after buffer_ports: $port_buffers"
 
+# Each net between a pin and its buffer is kept from every later repair,
+# here and after routing, so that no repair takes the buffer out or
+# joins logic to the pin. Run 22's routed repair rebuilt the logic behind
+# mac_ready without its buffer. The buffer itself may still be resized.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk axi_clk}} {
+        continue
+    }
+    $net setDoNotTouch 1
+    incr port_nets
+}
+puts "port nets kept from repair: $port_nets"
+
 # ------------------------------------------------------------------
 # Setup, then hold
 # ------------------------------------------------------------------
@@ -102,4 +117,5 @@ foreach corner $timing_corners {
 puts $figures [format "%-28s %12d" delay_cells $hold_count]
 puts $figures [format "%-28s %12d" buffers $buffer_count]
 puts $figures [format "%-28s %12d" instances [llength [$block getInsts]]]
+puts $figures [format "%-28s %12d" port_nets_kept $port_nets]
 close $figures

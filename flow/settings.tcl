@@ -95,9 +95,11 @@ set packer_region_reach  10.0  ;# um below the top macros
 # Spare cells
 # ------------------------------------------------------------------
 
-# A group in every 19 um tile of the free standard-cell area outside the
-# rotate region, 11 cells each, gives about 1% of the placed cells.
-set spare_pitch          19.0
+# A group in every 16.5 um tile of the free standard-cell area outside
+# the rotate region, 11 cells each, gives about 1.2% of the placed cells.
+# The 19 um grid of run 23 gave 0.77%, since the rotate region, the
+# macros and the notch hold none.
+set spare_pitch          16.5
 set spare_macro_margin   2.0
 set spare_group_width    6.0
 set spare_density_limit  0.68  ;# cell area over tile area, dense rotator tiles

@@ -21,12 +21,17 @@ one flat ASAP7 hard macro with 20 fakeram SRAMs, closed at 709 ps at SS
 Ports, registers and behaviour are given in the interface specification
 (*brx interface specification*), and the function, floorplan and clocking in
 the specification (*brx specification*). These notes give what the chip needs
-to place, connect, clock, test and time the block. The views are those of run 12,
-the layout of release 1.0 on the RTL frozen at commit d506539. Run 11 is the
-same layout up to the ECO stage, which in run 12 repairs hold to a larger
-margin and adds 55 more delay cells, so the outline, pins, supply and scan
-figures taken from run 11 hold for run 12 unchanged. Run numbers are those of
-*Layout runs*, and every figure names its run.
+to place, connect, clock, test and time the block. They describe release 2.0,
+the layout of run 26 on commit a6faecf, which carries the function of release
+1.1 with clock gates on the SRAMs and the aligner and with spare cells
+(section 14). The outline, the pins, the supply grid and the layers are those
+of release 1.0 (runs 11 and 12), kept unchanged by releases 1.1 and 2.0: the
+flow of release 2.0 sets the same outline, places every pin from release
+1.1's abstract and checks each one (``make check-floorplan``), and run 26's
+DEF has the same M9 straps. Sections 2, 3, 8 and the grid of section 7 give
+those figures from run 11, and every other figure names its run. Run numbers
+are those of *Layout runs*. Run 26 equals run 25 byte for byte in its DEF,
+netlist and SPEF, so a figure of run 25 holds for run 26.
 
 2. Outline and notch
 ====================
@@ -137,7 +142,7 @@ Both trees are built inside the block. The port budgets count from the mean
 clock arrival at the registers, and the Liberty models include each tree's
 delay in their arcs. The chip must balance its own clock sinks against these
 insertion delays, at every corner, for its registers to share an edge with
-the block's. The insertion delays of run 12 from each clock port to the clock
+the block's. The insertion delays of run 26 from each clock port to the clock
 pins are given below (``make interface-timing``, each pin taken midway
 between its early and late arrival, with the BUFx2 of the constraints on the
 port).
@@ -146,24 +151,28 @@ port).
 Clock      Sinks       Pins    SS min / mean / max      FF min / mean / max
                                (ps)                     (ps)
 =========  ==========  ======  =======================  =======================
-clk        registers   31,334  355.5 / 388.9 / 445.4    228.9 / 243.5 / 269.0
-clk        SRAMs       20      320.9 / 340.7 / 366.7    207.4 / 214.7 / 228.1
-axi_clk    registers   561     429.2 / 430.2 / 431.0    250.2 / 251.4 / 252.3
+clk        registers   31,370  363.3 / 388.0 / 434.2    218.8 / 233.9 / 254.8
+clk        SRAMs       20      328.1 / 342.4 / 360.6    198.2 / 203.7 / 212.8
+axi_clk    registers   597     431.4 / 432.4 / 433.5    251.7 / 252.4 / 253.2
 =========  ==========  ======  =======================  =======================
 
-The AXI tree reaches its registers 41.3 ps after the mean of the core tree at
-SS and 7.9 ps after it at FF, so one offset at the ports cannot match both
+The AXI tree reaches its registers 44.4 ps after the mean of the core tree at
+SS and 18.5 ps after it at FF, so one offset at the ports cannot match both
 means at both corners. The block's own timing of the paths between the two
 clocks assumes that both ports switch together, and it passes at both
-corners on that assumption. Without a driver on the ports the SS means fall
-to 383.7 ps (clk) and 427.1 ps (axi_clk).
+corners on that assumption. The register pins of clk include the two reset
+synchronizer flops and leave out the spare flops, whose clock pins are tied
+(section 14.2). The means include the delay of the clock gates in front of
+25,111 of the registers (run 26's clock tree stage).
 
 Each SRAM's clock pin joins the core tree about 50 ps ahead of the registers
 that drive its inputs (*brx specification*, section 6). The fakeram hold time
 of 50 ps, 55 ps with the derate, would otherwise need hold buffers on 4,284
-macro inputs. At the clock tree stage of run 11 the 20 SRAMs were clocked
-38.0 to 55.0 ps ahead of the mean launch of their input registers. The lead
-lies inside the block and needs nothing from the chip.
+macro inputs. At the clock tree stage of run 26 the 20 SRAMs were clocked
+36.7 to 57.7 ps ahead of the mean launch of their input registers. In release
+2.0 each macro's clock pin is the output of its own clock gate, which joins
+the tree at that lead. The lead lies inside the block and needs nothing from
+the chip.
 
 5. Resets
 =========
@@ -212,18 +221,19 @@ chain changes clock and no lockup latch is needed. Every scan flop is an SDFH
 of the kit, which has only the inverted output QN, so each stage inverts the
 shifted data and a chain of odd length returns its input inverted. The
 synchronizer flops of both resets have no scan twin and stay off the chains.
-The chains of run 11, from the chain report of its placement stage, are given
+The chains of run 26, from the chain report of its placement stage, are given
 below.
 
 ===========================  =========  ======  ====================
 Chains                       Clock      Flops   scan_out
 ===========================  =========  ======  ====================
-0, 5 and 10                  clk        2,088   as shifted in
-1 to 4, 6 to 9 and 11 to 14  clk        2,089   inverted
-15                           axi_clk    559     inverted
+4, 9 and 14                  clk        2,092   as shifted in
+0 to 3, 5 to 8 and 10 to 13  clk        2,091   inverted
+15                           axi_clk    595     inverted
 ===========================  =========  ======  ====================
 
-The chains hold all 31,891 scan flops. The 15 core chains differ by one flop,
+The chains hold all 31,963 scan flops. The spare flops are on no chain
+(section 14.2). The 15 core chains differ by one flop,
 within the balance of 1% that the specification sets, and both ends of each
 chain lie near the scan pins on the north edge.
 
@@ -442,7 +452,7 @@ whose delay would otherwise count into every arc. The SRAMs have typical
 views only, which both corners share, with the 10% derate of the constraints.
 The chip times the block through these models. For each interface the
 margins of the models against the budgets, and the worst slack of flat timing
-of the same layout with its SPEF, are given below for run 12, in ps
+of the same layout with its SPEF, are given below for run 26, in ps
 (``make interface-timing``). A margin is what is left of the period once the
 budget, the uncertainty and the model's constraint or clock-to-output, moved
 from the clock port to the mean register arrival, are taken from it. The
@@ -454,23 +464,26 @@ Interface         Dir  Budget  SS setup    SS hold     FF setup    FF hold     F
                                margin      margin      margin      margin      setup / FF
                                                                                hold
 ================  ===  ======  ==========  ==========  ==========  ==========  ==========
-LLR input         in   250     127.2       107.9       282.5       42.4        95.0 / 22.5
-MAC (mac_ready)   in   355     76.8        85.2        164.5       46.5        33.9 / 31.6
-MAC output        out  355     54.0        45.6        154.7       17.2        38.4 / 18.5
-Burst descriptor  in   355     79.6        70.9        167.9       50.2        34.7 / 36.9
-Burst descriptor  out  355     83.8        154.6       170.6       99.8        68.3 / 88.6
-AXI4-Lite         in   640     561.3       61.4        652.7       24.7        531.0 / 10.0
-AXI4-Lite, irq    out  640     619.8       42.2        683.6       19.0        634.7 / 30.2
+LLR input         in   250     186.4       52.9        303.9       24.8        154.0 / 6.7
+MAC (mac_ready)   in   355     99.6        58.7        197.5       24.6        53.6 / 12.7
+MAC output        out  355     43.4        90.7        185.6       47.0        24.6 / 39.4
+Burst descriptor  in   355     112.3       85.7        188.3       58.1        64.9 / 45.0
+Burst descriptor  out  355     81.7        160.1       185.2       90.1        58.2 / 85.0
+AXI4-Lite         in   640     544.1       59.7        645.5       24.5        514.4 / 9.8
+AXI4-Lite, irq    out  640     618.9       43.4        682.9       19.7        632.7 / 30.7
 ================  ===  ======  ==========  ==========  ==========  ==========  ==========
 
 Every margin and every flat slack is positive, so the models meet the
-budgets at both corners. The models are the more optimistic by 15 to 45 ps,
-because the flat timing counts each budget from one register near the mean
-arrival (its late arrival for setup, its early one for hold) and drives the
-inputs with a BUFx2, which the models leave to the chip. With those offsets
-taken out, the two agree within 12.5 ps on every interface. The largest rests
-are on mac_ready and the burst descriptor inputs, whose larger pin loads make
-the BUFx2's delay count most. The 14 AXI inputs that the
+budgets at both corners. On every interface but the AXI outputs the models
+are the more optimistic, by 5 to 47 ps, because the flat timing counts each
+budget from one register near the mean arrival (its late arrival for setup,
+its early one for hold) and drives the inputs with a BUFx2, which the models
+leave to the chip. On the AXI outputs the flat timing is the more optimistic,
+by 8 to 20 ps, because it credits the clock's common path (44.6 ps on the
+worst path), which a model cannot. With those offsets and that credit taken
+out, the two agree within 15 ps on every interface at both corners. The
+largest rests are on mac_ready and the burst descriptor inputs, whose larger
+pin loads make the BUFx2's delay count most. The 14 AXI inputs that the
 slave ignores (the two low address bits of each channel, both prot buses
 and s_axi_wstrb) have no arc in the models.
 

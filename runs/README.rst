@@ -256,6 +256,50 @@ does not give.
      - 20,650
      - 0.829
      - ``release_2_0.rst``
+   * - 23
+     - 29b997e, pins at release 1.1's places
+     - final
+     - +5.8
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,676
+     - 0.867
+     - ``release_2_0.rst``
+   * - 24
+     - d0220ad with the port nets kept from repair (``flow/repair.tcl`` of a6faecf)
+     - final
+     - +6.0
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 20,676
+     - 0.850
+     - ``release_2_0.rst``
+   * - 25
+     - d0220ad with the flow of a6faecf (port nets kept, spare grid of 16.5 um)
+     - final
+     - +6.2
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - 0.809
+     - ``release_2_0.rst``
+   * - 26
+     - a6faecf, clean checkout, the release run of release 2.0
+     - final
+     - +6.2
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - 0.809
+     - ``release_2_0.rst``
 
 2. Records
 ==========

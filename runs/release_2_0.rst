@@ -312,3 +312,90 @@ with its 18 broken copies and ``bench-misses``. The target ended with ``make
 signoff: failed: signoff run brx``. ``make signoff`` did not then run
 ``check-floorplan``, which now follows ``scan-shift`` in it. It passed on run
 23.
+
+8. Runs 24 to 26, port buffers kept and a finer spare grid
+==========================================================
+
+Commit a6faecf marks the net between each pin and its buffer do-not-touch in
+the repair stage, right after the port buffers are placed (370 nets, every
+port but the two clocks). No later repair, at the repair stage, after the
+global route or in the routed ECO stage, can then take a port buffer out or
+join logic to a pin, which is what failed run 22's sign-off on mac_ready. The
+buffer itself may still be resized. The same commit sets the spare grid to
+16.5 um, against 19 um before, to bring the spare cells nearer the plan's 1%
+of placed cells. Runs 24 and 25 were made side by side at four threads each,
+to judge the two changes apart.
+
+======  =======================  ============  ========  ========  ===============================  =====
+Run     Change from run 23       Spare cells   Setup SS  Hold FF   Rotate peaks M2, M3, M4, M5      ECO
+                                                                   at the global route              cells
+======  =======================  ============  ========  ========  ===============================  =====
+24      port nets kept           858 in 78     +6.0      +5.3      0.850, 0.572, **0.906**, 0.605   339
+25      port nets kept, spare    1,386 in 126  +6.2      +6.1      0.809, 0.577, 0.854, 0.622       152
+        grid of 16.5 um
+======  =======================  ============  ========  ========  ===============================  =====
+
+Setup and hold are the flow's final timing in ps. Run 24 has the placement
+of run 23 (the same placement key), and its routed repair took M4's peak in
+the rotate region to 0.906, over the bar of 0.90. Run 25 differs from
+placement on, since the spare cells go in before legalization, so the
+difference between the two peaks is not the effect of the grid alone. Run 25
+meets every bar and was taken. Its stages are given below.
+
+==============  ========  ========  =========  ==============================
+Stage           WNS (ps)  TNS (ns)  Hold (ps)  Other
+==============  ========  ========  =========  ==============================
+place           +12.0     0.0       \-         utilization 0.5996, SLVT
+                                               7.2%, 1,386 spare cells
+repair          +6.9      0.0       +5.5       12,206 delay cells, 370 port
+                                               nets kept
+global route    \-        \-        \-         overflow 0, rotate peaks
+                                               0.809 (M2), 0.577 (M3),
+                                               0.854 (M4), 0.622 (M5)
+detailed route  -34.6     -0.15     -5.5       0 violations, wire length
+                                               1,688,376 um
+ECO             +6.2      0.0       +6.1       152 cells added, shift hold
+                                               -49.0 to +6.1 ps
+final           +6.2      0.0       +6.1       hold +14.9 ps at SS, setup
+                                               +157.6 ps at FF
+==============  ========  ========  =========  ==============================
+
+Every own check passed on run 25: ``check-floorplan`` (126 spare groups,
+1,386 cells, 1.23% of 113,122 placed cells, 372 of 372 pins at release 1.1's
+places, core chains of 2,091 and 2,092 flops and the AXI chain of 595),
+``check-targets`` on the final layout (SLVT 11.1%, 15,123 of 136,089 cells,
+utilization 62.1%), ``check-congestion``, ``check-route`` (0 violations, 0
+unrouted nets), ``interface-timing`` (no budget missed), ``equiv`` (the
+synthesized and final netlists equivalent to the RTL), ``scan-shift`` (16
+chains, 4,216 edges) and ``xcheck``. ``make report-gates`` gave the SRAM gate
+enables +65.7 ps at SS and +125.6 ps at FF, the aligner gate enables +294.9
+and +104.3 ps, and the 4,304 macro inputs +53.1 and +10.7 ps.
+
+The worst SRAM gate enable of run 25 starts at the sequencer's posterior
+write enable and ends on the gate of posterior bank E0, through eleven cells:
+
+.. code-block:: text
+
+   Startpoint: u_layer_sequencer.posterior_write_enable$_DFF_P_
+   Endpoint: u_posterior_store.u_bank_e0.u_gate.u_cell
+                         452.0  452.0   clock network delay (propagated)
+                  106.4    2.5  850.6 ^ u_posterior_store.u_bank_e0.u_gate.u_cell/ENA (ICGx3_ASAP7_75t_L)
+                         265.4  974.4   clock network delay (propagated)
+                         -56.0  916.3   library setup time
+                                 65.7   slack (MET)
+
+The gate's clock arrives 187 ps ahead of the launching register, by the
+macro's lead and the gate's own delay, as in run 22.
+
+At the clock tree stage the 20 SRAMs were clocked 36.7 to 57.7 ps ahead of
+the mean launch of their input registers. Sign 1 (38.3 ps) and the output
+buffer (36.7 ps) at the east end, which run 23 had clocked only 5.8 and
+6.9 ps ahead, now have most of the plan's 50 ps.
+
+Run 26 is the flow of the release run: ``make signoff SIGNOFF_ARGS="-j 8
+--release"`` on a clean clone of a6faecf. Its placement, routed DEF, final
+netlist and SPEF equal run 25's byte for byte (equal MD5 sums), as do the
+figures of every stage, so the figures of run 25 hold for run 26 and the
+pictures ``layout_release_2_0.png`` (``make picture-route``),
+``congestion_release_2_0.png`` (``make picture-congestion``) and
+``spare_cells.png`` (``make picture-spare-cells``) were drawn from run 25.

@@ -71,6 +71,14 @@ picture-route: final
 	    openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) flow/picture_route.tcl \
 	    > $(FLOW_DIR)/final/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/final/picture.log; exit 1; }
 
+# Power of the workload by group and by unit, from the per-instance table
+# of the sign-off's power check (the stated SRAM powers come on top)
+POWER_TABLE ?= $(BUILD)/signoff/full/power/instances.tsv
+
+.PHONY: power-groups
+power-groups:
+	python3 flow/power_groups.py $(POWER_TABLE)
+
 # The whole run, then the project's own checks. Every step runs, so one
 # report shows all misses, and the target fails if any did.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt

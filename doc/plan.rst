@@ -780,7 +780,9 @@ standard-cell area is at most 59,457 um2 (the core less the macros), and about
 1% of the 122,000 placed cells needs about 110 groups, one in every 19 um
 square of it, after the macros' halos. The rotate region and half a square
 round it get none, because its M2 is the fullest of the die, and neither do
-squares whose cells already fill 68% of them. Eight more groups sit round
+squares whose cells already fill 68% of them. With those left out, the 19 um
+grid gave 78 groups, 0.77% of the placed cells (run 23), so the grid is
+16.5 um from run 25 on, which gives 126 groups and 1,386 cells, 1.23%. Eight more groups sit round
 the register block and the output packer. The cells are named
 ``spare_*``, placed by ``flow/spare_cells.tcl`` after the scan chains are
 stitched and before detailed placement, then fixed. The tie cell and its net

@@ -70,6 +70,20 @@ foreach bterm [$block getBTerms] {
 puts "port nets kept from repair: $port_nets"
 
 # ------------------------------------------------------------------
+# Scan enable tree
+# ------------------------------------------------------------------
+
+# The functional constraints hold scan_en at 0, and under that case the
+# timer gives the nets of its distribution tree smaller slews than a
+# switching scan_en has (run 25, routed: 269 against 330 ps at a lane
+# gate's SE pin, over the limit of 320 ps). Sign-off holds those nets to
+# the limit in both modes, so they are repaired here with the case lifted,
+# with a margin for the routed wires, and the case is set again after.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------
 # Setup, then hold
 # ------------------------------------------------------------------
 

@@ -139,6 +139,7 @@ set port_buffer         BUFx2_ASAP7_75t_L
 set setup_margin        0
 set hold_cells          {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
+set scan_enable_slew_margin 15  ;# percent of the 320 ps limit, scan_en tree before routing
 
 # ------------------------------------------------------------------
 # Routing

@@ -22,16 +22,17 @@ Ports, registers and behaviour are given in the interface specification
 (*brx interface specification*), and the function, floorplan and clocking in
 the specification (*brx specification*). These notes give what the chip needs
 to place, connect, clock, test and time the block. They describe release 2.0,
-the layout of run 26 on commit a6faecf, which carries the function of release
+the layout of run 29 on commit bfc12bf, which carries the function of release
 1.1 with clock gates on the SRAMs and the aligner and with spare cells
 (section 14). The outline, the pins, the supply grid and the layers are those
 of release 1.0 (runs 11 and 12), kept unchanged by releases 1.1 and 2.0: the
 flow of release 2.0 sets the same outline, places every pin from release
-1.1's abstract and checks each one (``make check-floorplan``), and run 26's
+1.1's abstract and checks each one (``make check-floorplan``), and run 25's
 DEF has the same M9 straps. Sections 2, 3, 8 and the grid of section 7 give
 those figures from run 11, and every other figure names its run. Run numbers
-are those of *Layout runs*. Run 26 equals run 25 byte for byte in its DEF,
-netlist and SPEF, so a figure of run 25 holds for run 26.
+are those of *Layout runs*. Run 29 equals run 27 byte for byte in its DEF,
+netlist and SPEF, so a figure of run 27 holds for run 29, and runs 25 to 29
+share one placement and clock tree.
 
 2. Outline and notch
 ====================
@@ -142,7 +143,7 @@ Both trees are built inside the block. The port budgets count from the mean
 clock arrival at the registers, and the Liberty models include each tree's
 delay in their arcs. The chip must balance its own clock sinks against these
 insertion delays, at every corner, for its registers to share an edge with
-the block's. The insertion delays of run 26 from each clock port to the clock
+the block's. The insertion delays of run 27 from each clock port to the clock
 pins are given below (``make interface-timing``, each pin taken midway
 between its early and late arrival, with the BUFx2 of the constraints on the
 port).
@@ -151,24 +152,24 @@ port).
 Clock      Sinks       Pins    SS min / mean / max      FF min / mean / max
                                (ps)                     (ps)
 =========  ==========  ======  =======================  =======================
-clk        registers   31,370  363.3 / 388.0 / 434.2    218.8 / 233.9 / 254.8
-clk        SRAMs       20      328.1 / 342.4 / 360.6    198.2 / 203.7 / 212.8
-axi_clk    registers   597     431.4 / 432.4 / 433.5    251.7 / 252.4 / 253.2
+clk        registers   31,370  364.3 / 387.7 / 433.5    218.1 / 233.7 / 257.0
+clk        SRAMs       20      325.2 / 341.0 / 359.7    195.8 / 202.7 / 211.7
+axi_clk    registers   597     431.0 / 432.0 / 432.8    251.5 / 252.2 / 252.9
 =========  ==========  ======  =======================  =======================
 
-The AXI tree reaches its registers 44.4 ps after the mean of the core tree at
+The AXI tree reaches its registers 44.3 ps after the mean of the core tree at
 SS and 18.5 ps after it at FF, so one offset at the ports cannot match both
 means at both corners. The block's own timing of the paths between the two
 clocks assumes that both ports switch together, and it passes at both
 corners on that assumption. The register pins of clk include the two reset
 synchronizer flops and leave out the spare flops, whose clock pins are tied
 (section 14.2). The means include the delay of the clock gates in front of
-25,111 of the registers (run 26's clock tree stage).
+25,111 of the registers (the clock tree stage of runs 25 to 29).
 
 Each SRAM's clock pin joins the core tree about 50 ps ahead of the registers
 that drive its inputs (*brx specification*, section 6). The fakeram hold time
 of 50 ps, 55 ps with the derate, would otherwise need hold buffers on 4,284
-macro inputs. At the clock tree stage of run 26 the 20 SRAMs were clocked
+macro inputs. At the clock tree stage of runs 25 to 29 the 20 SRAMs were clocked
 36.7 to 57.7 ps ahead of the mean launch of their input registers. In release
 2.0 each macro's clock pin is the output of its own clock gate, which joins
 the tree at that lead. The lead lies inside the block and needs nothing from
@@ -221,7 +222,7 @@ chain changes clock and no lockup latch is needed. Every scan flop is an SDFH
 of the kit, which has only the inverted output QN, so each stage inverts the
 shifted data and a chain of odd length returns its input inverted. The
 synchronizer flops of both resets have no scan twin and stay off the chains.
-The chains of run 26, from the chain report of its placement stage, are given
+The chains of runs 25 to 29, from the chain report of its placement stage, are given
 below.
 
 ===========================  =========  ======  ====================
@@ -452,7 +453,7 @@ whose delay would otherwise count into every arc. The SRAMs have typical
 views only, which both corners share, with the 10% derate of the constraints.
 The chip times the block through these models. For each interface the
 margins of the models against the budgets, and the worst slack of flat timing
-of the same layout with its SPEF, are given below for run 26, in ps
+of the same layout with its SPEF, are given below for run 27, in ps
 (``make interface-timing``). A margin is what is left of the period once the
 budget, the uncertainty and the model's constraint or clock-to-output, moved
 from the clock port to the mean register arrival, are taken from it. The
@@ -464,24 +465,25 @@ Interface         Dir  Budget  SS setup    SS hold     FF setup    FF hold     F
                                margin      margin      margin      margin      setup / FF
                                                                                hold
 ================  ===  ======  ==========  ==========  ==========  ==========  ==========
-LLR input         in   250     186.4       52.9        303.9       24.8        154.0 / 6.7
-MAC (mac_ready)   in   355     99.6        58.7        197.5       24.6        53.6 / 12.7
-MAC output        out  355     43.4        90.7        185.6       47.0        24.6 / 39.4
-Burst descriptor  in   355     112.3       85.7        188.3       58.1        64.9 / 45.0
-Burst descriptor  out  355     81.7        160.1       185.2       90.1        58.2 / 85.0
-AXI4-Lite         in   640     544.1       59.7        645.5       24.5        514.4 / 9.8
-AXI4-Lite, irq    out  640     618.9       43.4        682.9       19.7        632.7 / 30.7
+LLR input         in   250     191.5       52.0        309.4       24.0        161.4 / 5.3
+MAC (mac_ready)   in   355     83.4        60.1        182.9       29.8        38.1 / 17.3
+MAC output        out  355     76.4        74.1        198.9       39.0        55.5 / 33.7
+Burst descriptor  in   355     101.0       82.5        180.7       52.8        57.2 / 40.1
+Burst descriptor  out  355     88.9        153.2       176.3       97.2        76.9 / 89.3
+AXI4-Lite         in   640     526.4       60.1        637.3       24.2        497.1 / 9.4
+AXI4-Lite, irq    out  640     617.8       43.1        682.6       19.4        631.7 / 30.6
 ================  ===  ======  ==========  ==========  ==========  ==========  ==========
 
 Every margin and every flat slack is positive, so the models meet the
 budgets at both corners. On every interface but the AXI outputs the models
-are the more optimistic, by 5 to 47 ps, because the flat timing counts each
+are the more optimistic, by 2 to 45 ps, because the flat timing counts each
 budget from one register near the mean arrival (its late arrival for setup,
 its early one for hold) and drives the inputs with a BUFx2, which the models
 leave to the chip. On the AXI outputs the flat timing is the more optimistic,
-by 8 to 20 ps, because it credits the clock's common path (44.6 ps on the
-worst path), which a model cannot. With those offsets and that credit taken
-out, the two agree within 15 ps on every interface at both corners. The
+by 8 to 21 ps, because it credits the clock's common path (44.6 ps at SS
+and 25.0 ps at FF on the worst path), which a model cannot. With those
+offsets and that credit taken out, the two agree within 16 ps on every
+interface at both corners. The
 largest rests are on mac_ready and the burst descriptor inputs, whose larger
 pin loads make the BUFx2's delay count most. The 14 AXI inputs that the
 slave ignores (the two low address bits of each channel, both prot buses
@@ -572,10 +574,8 @@ supply grid, with the function, ports and registers of release 1.1. It adds a
 clock gate in front of every SRAM macro and on the aligner's correlator, and
 holds spare cells for fixes in the metal layers. The outline, the supply
 grid and every pin are those of release 1.1, so the LEF abstract's pins are
-unchanged. The figures below are those of run 23 (*Layout runs*), the layout
-that main builds, and power is that of run 22, the same design with the pins
-ordered anew. The other sections give release 1.0's figures until release
-2.0 is signed off.
+unchanged. The figures below are those of run 29 (*Layout runs*), the layout
+of the release, whose flow figures equal run 27's.
 
 ==========================================  ==================  ==================
 Figure                                      Release 1.1         Release 2.0
@@ -583,8 +583,8 @@ Figure                                      Release 1.1         Release 2.0
 Power, workload at 709 ps, TT               264.9 mW            224.9 mW (run 22)
 Scan chains 0 to 14 (clk), flops            2,089 to 2,125      2,091 to 2,092
 Scan chain 15 (axi_clk), flops              595                 595
-Spare cells                                 none                858 in 78 groups
-Flow setup, worst, SS                       +7.5 ps             +5.8 ps
+Spare cells                                 none                1,386 in 126 groups
+Flow setup, worst, SS                       +7.5 ps             +7.6 ps
 Flow hold, worst, FF                        +6.2 ps             +6.1 ps
 ==========================================  ==================  ==================
 
@@ -610,8 +610,8 @@ Each spare group holds two NAND2x1, two NOR2x1, an XOR2x1, two INVx2, a
 BUFx2, an AOI22x1 and an SDFHx1, all LVT, with one TIELOx1 that ties every
 input low. Their outputs are open and the flop's clock is tied, so it is on
 no chain and no clock tree. The cells are named ``spare_G_I_KIND`` (group G,
-index I) and are fixed in place, 0.77% of the placed cells in run 23. The
-groups lie on a 19 um grid over the
+index I) and are fixed in place, 1.23% of the 113,122 placed cells in runs
+25 to 29. The groups lie on a 16.5 um grid over the
 standard-cell area, with a few more round the register block and the output
 packer, and none under the macros' halos, in the notch or in the rotate
 region. ``make spare-cells`` writes each cell's name, kind, group, place and

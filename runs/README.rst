@@ -290,7 +290,7 @@ does not give.
      - 0.809
      - ``release_2_0.rst``
    * - 26
-     - a6faecf, clean checkout, the release run of release 2.0
+     - a6faecf, clean checkout, a release run, stopped in its sign-off
      - final
      - +6.2
      - 0.0
@@ -299,6 +299,28 @@ does not give.
      - 0
      - 20,703
      - 0.809
+     - ``release_2_0.rst``
+   * - 27
+     - 387539f with the scan_en tree repair of bfc12bf (margin 15%)
+     - final
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - 0.797
+     - ``release_2_0.rst``
+   * - 28
+     - as run 27 with a margin of 25%
+     - final
+     - +5.9
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 20,703
+     - 0.807
      - ``release_2_0.rst``
 
 2. Records

@@ -392,10 +392,74 @@ the mean launch of their input registers. Sign 1 (38.3 ps) and the output
 buffer (36.7 ps) at the east end, which run 23 had clocked only 5.8 and
 6.9 ps ahead, now have most of the plan's 50 ps.
 
-Run 26 is the flow of the release run: ``make signoff SIGNOFF_ARGS="-j 8
+Run 26 is the flow of a release run, ``make signoff SIGNOFF_ARGS="-j 8
 --release"`` on a clean clone of a6faecf. Its placement, routed DEF, final
 netlist and SPEF equal run 25's byte for byte (equal MD5 sums), as do the
 figures of every stage, so the figures of run 25 hold for run 26 and the
 pictures ``layout_release_2_0.png`` (``make picture-route``),
 ``congestion_release_2_0.png`` (``make picture-congestion``) and
 ``spare_cells.png`` (``make picture-spare-cells``) were drawn from run 25.
+That release run was stopped 55 minutes into its sign-off, after lock,
+size, structure, design, equiv, bench, coverage, gatesim, rtl, crossings,
+mutants, DRC and power had passed (power 225.2 mW), because the sign-off's
+timing checks on run 25 had failed (section 9).
+
+9. Slew of the scan enable tree, runs 27 to 29
+==============================================
+
+``signoff run signoff/brx.toml --only timing -j 4`` on run 25 passed slack,
+corners, clocks, sdc, exceptions, constrained and parasitics, and the port
+buffer item of electrical, but failed six slew items:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 2664 s
+           fail slew/func/SS: 5 pins over; worst u_lane_array.g_group[7].u_gate_row_1.u_cell/SE 0.3311 ns (at most 0.32), u_lane_array.g_group[9].u_gate_final.u_cell/SE 0.3311 ns (at most 0.32)
+           fail slew/func/TT: 2 pins over; ...
+           fail slew/func/FF: 2 pins over; ...
+           fail slew/shift/SS: 5 pins over; ...
+   figures: period_ns=0.709 setup_slack_ns=0.013269 hold_slack_ns=0.002777
+
+The pins are on one net of the scan_en distribution tree in the lane array,
+65 loads and 86 to 103 fF driven by a BUFx12f. Both modes hold scan_en at a
+constant, and under that case the flow's timer gave the net's loads 269 ps
+at SS on the routed wires, against 330 ps with the case lifted, so none of
+the flow's repairs saw a violation. Run 22's sign-off passed every slew
+item, so its tree stayed under the limit by its placement alone, and run 23
+was not signed off. Commit bfc12bf lifts the case on scan_en in the
+repair stage, runs a design repair with 15% of the slew limit in hand (the
+tree then aims at 272 ps on estimated wires) and sets the case again. Runs 27
+(margin 15%) and 28 (margin 25%) were made side by side at four threads
+each. The flow's timer, with the case lifted on the final database and SPEF,
+gave the figures below (a session of its own, not committed).
+
+======  ======  ===============  ========  ========  ===============================  =====
+Run     Margin  Worst slew at    Setup SS  Hold FF   Rotate peaks M2, M3, M4, M5      ECO
+                SS, case lifted                                                       cells
+======  ======  ===============  ========  ========  ===============================  =====
+25      none    330.2 ps         +6.2      +6.1      0.809, 0.577, 0.854, 0.622       152
+27      15%     304.5 ps         +7.6      +6.1      0.797, 0.586, 0.846, 0.609       143
+28      25%     302.4 ps         +5.9      +6.2      0.807, 0.589, 0.853, 0.613       135
+======  ======  ===============  ========  ========  ===============================  =====
+
+The same session gives run 25's five pins over the limit within 1 ps of the
+sign-off's slews. The design repair of run 27 found six slew violations with
+the case lifted and added six buffers. Run 27, the margin that the commit
+holds, was taken. Its repair stage gave +2.9 ps of setup and +5.5 ps of hold
+with 12,317 delay cells, its detailed route -27.6 ps and 0 violations with
+1,678,029 um of wire, and its ECO stage +7.6 and +6.1 ps with 143 cells
+added. Run 29 is the flow of the release run on a clean clone of bfc12bf.
+Its placement, routed DEF, final netlist, SPEF and Liberty models equal run
+27's byte for byte (equal MD5 sums), so the figures of run 27 hold for run
+29.
+
+Every own check passed on run 27: ``check-floorplan`` (as run 25: 1,386
+spare cells, 1.23% of 113,122 placed cells, 372 of 372 pins at release 1.1's
+places, chains of 2,091 and 2,092 flops and the AXI chain of 595),
+``check-targets`` on the final layout (SLVT 10.7%, 14,537 of 136,178 cells,
+utilization 62.0%), ``check-congestion``, ``check-route`` (0 violations, 0
+unrouted nets), ``interface-timing`` (no budget missed), ``equiv``,
+``scan-shift`` (16 chains, 4,216 edges) and ``xcheck``. ``make report-gates``
+gave the SRAM gate enables +81.0 ps at SS and +124.4 ps at FF, the aligner
+gate enables +287.2 and +106.7 ps, and the 4,304 macro inputs +55.2 and
++10.4 ps.

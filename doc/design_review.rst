@@ -140,7 +140,7 @@ was reviewed by reading it against the requirements before the RTL changed,
 with cases worked through by hand. Each row below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Rows C1 to C12 were found in the first reading, P1 in a second one, and
-P2 in the layout runs that followed.
+P2 to P4 in the layout runs and sign-off runs that followed.
 
 .. list-table:: Release 2.0 review findings
    :header-rows: 1
@@ -261,3 +261,21 @@ P2 in the layout runs that followed.
      - Every pin is placed from a table of release 1.1's places, and the
        floorplan check holds every pin to it.
      - make check-floorplan (pin_places), run 23.
+   * - P3
+     - A repair after routing may take a port's buffer out or rebuild the
+       logic behind it, so a port meets logic directly (mac_ready in run 22)
+       and the chip's drive reaches the block's gates unbuffered.
+     - High
+     - The net between each pin and its buffer is kept from every repair
+       from the repair stage on, once the buffers are placed.
+     - Sign-off electrical (port_buffers), run 29.
+   * - P4
+     - Both modes hold scan_en at a constant, and under that case the flow's
+       timer shows the slews of the scan_en tree about 60 ps low, so no
+       repair fixes a tree net over the slew limit (330 against 320 ps on a
+       lane gate's SE pin in run 25), while a switching scan_en in test
+       sees it.
+     - High
+     - The repair stage lifts the case on scan_en for a design repair with
+       15% of the slew limit in hand, then sets it again.
+     - Sign-off electrical (slew items in both modes), run 29.

@@ -72,7 +72,7 @@ Starting utilization        0.5593 (16,802 um2 of cells and 37,330 um2 of
                             macros)
 ==========================  ==================================================
 
-The die area that the sign-off records is the bounding rectangle, and run 12
+The die area that the sign-off records is the bounding rectangle, and run 29
 measured 118,667 um2 against a limit of 118,700 um2. The height is a whole
 number of 0.54 um steps (860 row heights) and the width a whole number of 0.432 um
 steps. The layout places nothing in the notch.
@@ -256,8 +256,8 @@ scan_in must be held low outside shift, because the functional constraints
 take every scan_in bit as a constant 0 at the first flop of its chain, and any
 other value there is not timed. The scan shift test of the final netlist
 shifts a random pattern through every chain in mode shift with both resets
-released. It passed on the 16 chains of run 12 (*Whole sign-off of runs 11 and
-12*, section 2).
+released. It passed on the 16 chains of run 29, the release run of release
+2.0 (*Release 2.0 layouts, power and sign-off*, section 10).
 
 7. Supply
 =========
@@ -293,8 +293,8 @@ each rail, with the SRAMs at the powers stated in the specification
 Item                                        Value
 ==========================================  ====================================
 Limit inside the block                      3% per rail, static
-Drop of run 12, VDD, from the sign-off      0.77% (5.38 mV)
-Drop of run 12, VSS, from the sign-off      1.04% (7.29 mV)
+Drop of run 29, VDD, from the sign-off      0.75% (5.25 mV)
+Drop of run 29, VSS, from the sign-off      0.76% (5.33 mV)
 Share of the chip's drop budget             set by the chip integration
 ==========================================  ====================================
 
@@ -392,7 +392,7 @@ The line of 12.44 Gb/s delivers 17,280 sent bits a codeword, so it needs
 rate.
 
 The power of one block and of the 16 instances of the chip is given below,
-from the whole sign-off of run 12 on the sustained workload (six codewords at
+from the whole sign-off of run 29 on the sustained workload (six codewords at
 line rate, three iterations each, early termination off), at the signed-off
 period of 709 ps, at TT as the sign-off reads power. These figures are
 estimates. The activity comes from a simulation without cell delays, so
@@ -404,16 +404,20 @@ fakeram_256x128 and 3 mW for each fakeram7_64x256, 98 mW a block).
 ==============================  ================  ================
 Item                            One block (mW)    16 blocks (mW)
 ==============================  ================  ================
-Total, workload                 264.8             4,237
-SRAMs                           177.8             2,844
-Clock network                   17.7              283
-Registers                       33.4              535
-Combinational logic             36.0              576
+Total, workload                 224.9             3,598
+SRAMs                           139.0             2,224
+Clock network                   17.1              274
+Registers                       31.9              510
+Combinational logic             36.9              590
 Leakage, included above         2.9               46
 ==============================  ================  ================
 
-Leakage was read at TT only. At SS and 100 C it is several times higher,
-and it was not measured there.
+The SRAMs' share is 41.0 mW of Liberty power and the 98 mW stated, and the
+clock network holds the tree's buffers (16.6 mW) and the clock gates
+(0.5 mW), by ``make power-groups`` on the sign-off's table. Release 1.0 took
+264.8 mW on the same workload (run 12), and the saving comes from the SRAM
+clock gates (section 14.1). Leakage was read at TT only. At SS and 100 C it
+is several times higher, and it was not measured there.
 
 11. Views
 =========
@@ -512,10 +516,10 @@ Unknown status bits in four-state runs      In the four-state check the first de
                                             (*brx testbench*, section 5). A four-state
                                             simulation of the chip will see the same.
 DRC on part of the die                      The DRC deck of the sign-off ran on 250 of the
-                                            die's 1,248 windows in run 12.
+                                            die's 1,248 windows in run 29.
 LVS on metal only                           The kit has no LVS deck, so the sign-off traced
                                             metal and vias to the cells' pins.
-Equivalence not a full proof                In run 12, 229 of 100,178 compare points in
+Equivalence not a full proof                In run 29, 226 of 100,414 compare points in
                                             the aligner rest on 20,000 random cycles
                                             of the sign-off's equivalence check.
 No antenna check                            The kit has no antenna rules.
@@ -524,8 +528,8 @@ SRAMs as estimates                          SRAM timing rests on typical views w
                                             powers.
 No SRAM layout                              The GDS holds the fakerams as empty cells.
 One placement seed                          The layout is placed with one seed (1), so the
-                                            sign-off margins of run 12 (+5.6 ps of setup
-                                            at SS, +4.1 ps of hold at FF) come from one
+                                            sign-off margins of run 29 (+14.2 ps of setup
+                                            at SS, +4.0 ps of hold at FF) come from one
                                             placement.
 Shift mode only                             No capture mode is constrained, and no test
                                             coverage has been measured.
@@ -574,16 +578,22 @@ supply grid, with the function, ports and registers of release 1.1. It adds a
 clock gate in front of every SRAM macro and on the aligner's correlator, and
 holds spare cells for fixes in the metal layers. The outline, the supply
 grid and every pin are those of release 1.1, so the LEF abstract's pins are
-unchanged. The figures below are those of run 29 (*Layout runs*), the layout
-of the release, whose flow figures equal run 27's.
+unchanged. Release 2.0 is signed off at commit bfc12bf: on a clean clone,
+the release run 29 gave SIGNOFF PASS with the release bars and nothing
+open (*Release 2.0 layouts, power and sign-off*, section 10). The figures
+below are those of run 29 (*Layout runs*), whose flow figures equal run
+27's.
 
 ==========================================  ==================  ==================
 Figure                                      Release 1.1         Release 2.0
 ==========================================  ==================  ==================
-Power, workload at 709 ps, TT               264.9 mW            224.9 mW (run 22)
+Power, workload at 709 ps, TT               264.9 mW            224.9 mW
 Scan chains 0 to 14 (clk), flops            2,089 to 2,125      2,091 to 2,092
 Scan chain 15 (axi_clk), flops              595                 595
 Spare cells                                 none                1,386 in 126 groups
+Sign-off setup, worst, SS                   +8.5 ps             +14.2 ps
+Sign-off hold, worst, FF                    +4.1 ps             +4.0 ps
+Static IR drop, VDD / VSS                   0.77% / 1.04%       0.75% / 0.76%
 Flow setup, worst, SS                       +7.5 ps             +7.6 ps
 Flow hold, worst, FF                        +6.2 ps             +6.1 ps
 ==========================================  ==================  ==================
@@ -591,7 +601,7 @@ Flow hold, worst, FF                        +6.2 ps             +6.1 ps
 14.1 Power saving
 -----------------
 
-The saving of about 41 mW (*Release 2.0 layouts, power and sign-off*, section 1)
+The saving of 40.0 mW (*Release 2.0 layouts, power and sign-off*, section 10)
 rests almost wholly on the kit's SRAM model. Its Liberty view charges
 1.345 pJ on each edge of a macro's clock pin whether the chip enable is high
 or not, so a macro clocked in every cycle costs 3.8 mW at 709 ps, and a gated

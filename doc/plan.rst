@@ -816,3 +816,28 @@ workload figure.
 The saving rests on the kit's SRAM model, which charges its clock energy on
 every edge. A production SRAM model may credit a low chip enable differently,
 so the figure is an estimate of the same kind as release 1.1's.
+
+12.7 Measured saving
+--------------------
+
+The table below gives the groups of release 2.0 from the whole sign-off of
+run 29, the release run, on the same workload and window as release 1.1's
+(``make power-groups`` on its ``power/instances.tsv``), against the groups
+of section 12.1.
+
+==========================================  ==========  ==========  ==========  ==========
+Group                                       1.1 (mW)    2.0 (mW)    Change      Expected
+==========================================  ==========  ==========  ==========  ==========
+SRAM macros, stated power                   98.0        98.0        0           0
+SRAM macros, Liberty                        79.8        41.0        -38.8       -38.8
+Registers                                   33.5        31.9        -1.6        -2
+Combinational logic                         36.0        36.9        +0.9        \-
+Clock network, tree and gates               17.7        17.1        -0.6        -1
+Total                                       264.9       224.9       -40.0       about -42
+==========================================  ==========  ==========  ==========  ==========
+
+The SRAM gates save what the enable duty predicted, to the tenth of a
+milliwatt. The register gates save a little less than expected, and the
+logic of the new layout takes 0.9 mW more than release 1.1's. The 1,386
+spare cells have their inputs tied, so they draw only leakage. The figure holds the goal of 230 mW with 5.1 mW to
+spare, and it is an estimate on the kit's SRAM model, as section 12.6 says.

@@ -322,14 +322,26 @@ does not give.
      - 20,703
      - 0.807
      - ``release_2_0.rst``
+   * - 29
+     - bfc12bf, clean checkout, the release run of release 2.0, equal to run 27
+     - final
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - 0.797
+     - ``release_2_0.rst``
 
 2. Records
 ==========
 
 The records are listed below. ``signoff.csv`` holds the main figures of
-the last whole sign-off run with ``--record`` (runs 10 and 11 gave the same
-figures), written by ``signoff run --record``
-and not edited by hand.
+release 2.0 (run 27, equal to the release run 29), written by ``signoff run
+--record --only`` with the checks that give them, and not edited by hand.
+Its ``brx_backlog`` rows are those of release 1.1's ECO configuration (run
+16), which main no longer holds.
 
 ======================  =======================================================
 Record                  Decision
@@ -357,17 +369,18 @@ release_1_1.rst         Whole sign-off of release 1.1 on run 13, the bench's
                         signoff`` of both releases (run 16)
 release_2_0.rst         Release 2.0: power before and after, mac_ready and
                         the packer region, rotate region congestion, runs 17
-                        to 21 and their whole sign-off
+                        to 29, the whole sign-off of run 22, the port
+                        buffers, the spare grid, the scan_en tree's slew and
+                        the release run 29
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 22 is ``make final`` on a clean clone of commit 6dc9288, the RTL of
-release 2.0 with the packer region, the spare groups kept out of the rotate
-region and a density cap over the rotators' lowest rows. Its stages, its
-rotate region and the worst paths through the new clock gates are given in
-*Release 2.0 layouts, power and sign-off*, sections 3 to 5. It meets setup
-(+6.1 ps at SS) and hold (+6.1 ps at FF) in the flow's final timing, and the
-rotate region peaks at 0.829 (M2), 0.583 (M3), 0.858 (M4) and 0.640 (M5)
-after the global route (``congestion_release_2_0.png``).
+Run 29 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean clone of
+commit bfc12bf, release 2.0. Its layout equals run 27's byte for byte. It
+meets setup (+7.6 ps at SS) and hold (+6.1 ps at FF) in the flow's final
+timing, the rotate region peaks at 0.797 (M2), 0.586 (M3), 0.846 (M4) and
+0.609 (M5) after the global route (``congestion_release_2_0.png``, drawn
+from run 27), and the sign-off gave SIGNOFF PASS with the release bars
+(*Release 2.0 layouts, power and sign-off*, section 10).

@@ -463,3 +463,99 @@ unrouted nets), ``interface-timing`` (no budget missed), ``equiv``,
 gave the SRAM gate enables +81.0 ps at SS and +124.4 ps at FF, the aligner
 gate enables +287.2 and +106.7 ps, and the 4,304 macro inputs +55.2 and
 +10.4 ps.
+
+10. Release run 29
+==================
+
+``make signoff SIGNOFF_ARGS="-j 8 --release"`` ran on a clean clone of
+commit bfc12bf inside the project's folder, with an empty build folder. The
+flow rebuilt the layout from synthesis (run 29, 17 minutes at four threads)
+and the sign-off then took 7,707 seconds, beside the ``--record`` run below
+at four more threads for most of it. The sign-off's lines are given below.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 97 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 209 s
+   PASS  crossings    3 of 3 items passed, 283 s
+   PASS  bench        16 of 16 items passed, 478 s
+   PASS  coverage     3 of 3 items passed, 481 s
+   PASS  placement    4 of 4 items passed, 817 s
+   PASS  gatesim      24 of 24 items passed, 1026 s
+   PASS  lvs          7 of 7 items passed, 1035 s
+   PASS  grid         7 of 7 items passed, 1157 s
+   PASS  rtl          7 of 7 items passed, 1449 s
+           note: not a full proof: 226 of 100414 compare points rest on 20000 random cycles
+   PASS  mutants      2 of 2 items passed, 1878 s
+   PASS  drc          3 of 3 items passed, 2439 s
+           note: the deck ran on 250 of the die's 1248 windows; --seed draws others
+   PASS  electrical   13 of 13 items passed, 4218 s
+   PASS  parasitics   3 of 3 items passed, 4221 s
+   PASS  slack        42 of 42 items passed, 4229 s
+   PASS  corners      11 of 11 items passed, 4229 s
+   PASS  power        4 of 4 items passed, 4638 s
+   PASS  exceptions   3 of 3 items passed, 6414 s
+   PASS  constrained  19 of 19 items passed, 6415 s
+   PASS  clocks       16 of 16 items passed, 6415 s
+   PASS  sdc          21 of 21 items passed, 6416 s
+   PASS  macros       15 of 15 items passed, 6707 s
+   PASS  ir           2 of 2 items passed, 6984 s
+   PASS  routing      6 of 6 items passed, 7707 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: synth_cells=97296 cell_area_um2=22398 wire_length_um=1.6757e+06
+            power_mw=224.88 setup_slack_ns=0.014185 hold_slack_ns=0.003967
+   SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+After the sign-off every own check of ``make signoff`` passed on run 29:
+``xcheck`` (4,495 clk cycles), ``scan-shift`` (16 chains, 4,216 edges, 427
+s), ``check-floorplan`` (spare share 1.23%, 372 of 372 pins at release 1.1's
+places), ``check-targets`` (SLVT 10.7%, utilization 62.0%),
+``check-congestion`` (0.797, 0.586, 0.846, 0.609), ``check-route``,
+``interface-timing``, the schedule check, ``counter-unit`` with its 18
+broken copies and ``bench-misses`` (backlog_fullrate fails as listed). The
+target ended with ``make signoff: every step passed``. ``make handoff`` then
+collected the eight views and their checksums into
+``build/handoff/release-2.0``.
+
+The record check compared the figures with run 22's in ``runs/signoff.csv``.
+Setup slack is +14.2 ps at SS and +146.7 ps at FF, hold +17.1 ps at SS and
++4.0 ps at FF, in both modes, and shift setup +689.6 and +697.5 ps. The
+static drop is 0.75% on VDD (5.25 mV) and 0.76% on VSS (5.33 mV), the clock
+skew 67 ps and the port skew 28 ps. The mutants catch 93% of all and 85% of
+the control mutants, with the same five survivors as run 22, and the bench
+covers 99.7% of lines and 99.5% of branches.
+
+The power groups of run 29 (``make power-groups`` on the release run's
+``power/instances.tsv``) are given below, against release 1.1's (run 16)
+and the first layout of the new RTL (run 17), as in section 1.
+
+==========================================  ==========  ==========  ==========
+Group                                       Run 16      Run 17      Run 29
+                                            (mW)        (mW)        (mW)
+==========================================  ==========  ==========  ==========
+SRAM macros, stated power                   98.0        98.0        98.0
+SRAM macros, Liberty (clock pins mostly)    79.8        41.0        41.0
+Registers                                   33.5        32.2        31.9
+Combinational logic                         36.0        35.7        36.9
+Clock tree buffers                          17.4        16.2        16.6
+Clock gates                                 0.3         0.5         0.5
+Total                                       264.9       223.5       224.9
+==========================================  ==========  ==========  ==========
+
+The plan's section on the measured saving sets these against the expected
+saving.
+
+``runs/signoff.csv`` was then written by ``signoff run signoff/brx.toml
+--record --only bench,size,placement,routing,power,slack,constrained,exceptions
+-j 4`` on run 27's build, whose layout equals run 29's byte for byte, in a
+clone of bfc12bf. It gave the same figures as the release run (setup
+0.014185 ns, hold 0.003967 ns, power 224.882 mW, wire length 1,675,737 um)
+and passed every check that it ran. A run with ``--record`` and
+``--release`` together is refused, so the two were separate. The pictures
+``layout_release_2_0.png``, ``congestion_release_2_0.png`` and
+``spare_cells.png`` were drawn again from run 27 after the release run, by
+the make targets of section 8.

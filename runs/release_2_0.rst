@@ -251,11 +251,11 @@ delay cells (12,998 in the whole layout after repair, against 11,474 in run
 6dc9288 (run 22's layout), alone on the machine, from 05:31 for 107 minutes
 of sign-off and then the project's own checks. A run with ``--record`` and
 ``--release`` together is refused, so the release run is one of its own. The
-sign-off's lines are given below.
+sign-off's lines are given below, without the line of the lock check,
+which was not applicable in that clone.
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  size         2 of 2 items passed, 64 s
    PASS  structure    7 of 7 items passed, 74 s
    PASS  design       14 of 14 items passed, 136 s

@@ -279,3 +279,86 @@ P2 to P4 in the layout runs and sign-off runs that followed.
      - The repair stage lifts the case on scan_en for a design repair with
        15% of the slew limit in hand, then sets it again.
      - Sign-off electrical (slew items in both modes), run 29.
+
+3. Release 2.1 review
+=====================
+
+The plan's section 13 (overrun flag in spare cells) was reviewed by reading it
+against the requirements and the interface specification before the patch was
+written, with cases worked through cycle by cycle. Each row below gives the
+failing case, its severity, the fix now in the plan or the reason for none,
+and the test or run that covers it.
+
+.. list-table:: Release 2.1 review findings
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - V1
+     - If the written position counted a word one cycle before the macros
+       take it, the first write of a word that the loader waits for would
+       meet every term of the condition, and the flag would set on nearly
+       every codeword at the line rate.
+     - High
+     - None needed. The written position and the write address advance at
+       the edge that writes the word (``brx_alignment_buffer``), so the word
+       is not complete in the cycle of its first write. Section 13.2 states it.
+     - Bench runs workload, backlog and ready_low on the patched RTL with the
+       flag checked at 0 at the end of every run.
+   * - V2
+     - A toggle clocked from a gated leaf of the loader would miss an event
+       at an edge without a read grant, which is every event edge.
+     - Medium
+     - The read_address leaf is driven by the clk tree's buffers alone. The
+       ECO script checks that no clock gate lies on a new flop's clock path
+       (section 13.7).
+     - ECO stage log; full-rate bench run on the ECO netlist in sign-off.
+   * - V3
+     - The copy from the toggle to ``overrun_seen`` crosses from the clk to
+       the axi_clk tree, whose skew the plan did not give, so hold at FF was
+       not argued.
+     - Medium
+     - The copy passes an inverter, as the existing event counts do, and
+       the hold of every crossing path is read from the ECO's timing report.
+     - Hold at FF of the crossing paths in the run record; sign-off hold in
+       both modes.
+   * - V4
+     - A new irq term ORed into the D net without the AXI reset would keep
+       irq high for one axi_clk cycle into an AXI reset.
+     - Medium
+     - The new term is gated by the AXI reset, as the old ones are (section
+       13.5).
+     - Unit testbench, AXI reset alone with the flag and enable set.
+   * - V5
+     - An event in the last two clk cycles before either reset takes effect
+       may or may not set the flag, depending on the phase of axi_clk, and
+       the specification gave no outcome.
+     - Low
+     - The outcome is left open and the plan says so (section 13.5). A core
+       reset drops the event's codeword and an AXI reset clears the flag.
+     - None, the outcome is open.
+   * - V6
+     - The written reason for keeping the new flops off the chains was wrong,
+       and their cost was understated (irq and s_axi_rdata[5] become unknown
+       in a scan test wherever the old terms are 0).
+     - Low
+     - Section 13.8 gives the reason (release 2.0's chains and patterns are
+       kept) and the full cost.
+     - make eco-scan-shift through all 16 chains.
+   * - V7
+     - The qualifying AND takes four gates, not three, and the toggle and
+       the crossing each take an XOR2 too, so the patch needs ten XOR2.
+     - Low
+     - Section 13.6 gives the synthesized counts (80 gates, 10 XOR2).
+     - Table of the spares used in the run record.
+   * - V8
+     - The patch loads 19 nets of release 2.0 and two clock leaf nets, but
+       only the new paths were to be timed.
+     - Low
+     - Sign-off times every path. The run record gives the slack of the
+       tapped nets before and after.
+     - Sign-off timing; run record.

@@ -80,6 +80,18 @@ outside this specification. With llr_valid high in every cycle, a burst of
 five codewords that run to an iteration limit of 6 makes the loader fall
 behind the input, so buffer words are overwritten before they are read.
 
+Such an overrun is reported in IRQ_STATUS[5]. The buffer is a ring of 256
+words. An overrun event is taken at a clk edge at which the input writes a
+buffer word while the loader is loading a codeword, has words of it left to
+read, and the word at its next read address is the one written and already
+holds input. That word is then lost to the codeword, which is loaded from the
+new input. The codeword is decoded and sent as a decoded codeword of 114
+beats with its usual status word, and its data and status are not defined.
+Later codewords whose start lies 23,808 LLRs or more behind the input when
+the loader reaches them are discarded as in section 4. An event is taken for
+every codeword loaded from an overwritten word and for no other, so at or
+below the line rate none is taken.
+
 A burst consists of a preamble, the 64-bit delimiter and the burst's codewords,
 each of 17,280 LLRs in the order of mother bits 384 to 17,663. Delimiter bit j
 is compared with the hard decision of LLR p - 64 + j, where p is the first LLR
@@ -155,7 +167,7 @@ Reserved bits read 0 and ignore writes.
 ======  ================  =======  ====================================================  ==============
 Offset  Name              Access   Fields                                                Reset
 ======  ================  =======  ====================================================  ==============
-0x000   ID                RO       block identifier                                      0x4252_5802
+0x000   ID                RO       block identifier                                      0x4252_5803
 0x004   CTRL              RW       [0] enable, [1] early termination,                    0x0000_0062
                                    [6:4] iteration limit (1 to 6)
 0x008   DELIMITER_LO      RW       delimiter bits 31:0                                   0xB2C5_0FA1
@@ -168,8 +180,8 @@ Offset  Name              Access   Fields                                       
                                    [4:2] slots loaded or decoding,
                                    [5] command pending
 0x01C   IRQ_STATUS        RW1C     [0] decoded, [1] failed, [2] dropped, [3] missing,    0
-                                   [4] backlog
-0x020   IRQ_ENABLE        RW       [4:0] enables of the IRQ_STATUS bits                  0
+                                   [4] backlog, [5] overrun
+0x020   IRQ_ENABLE        RW       [5:0] enables of the IRQ_STATUS bits                  0
 0x024   COMMAND           WO       [0] clear the core's counters                         reads 0
 0x030   DECODED_COUNT     RO       decoded codewords sent                                0
 0x034   FAILED_COUNT      RO       decoded codewords sent not converged                  0
@@ -184,20 +196,30 @@ Offset  Name              Access   Fields                                       
 
 The counters count at the transfer of each mac_last beat, by the kind of its
 codeword, and wrap at 2^32. BACKLOG_COUNT counts the decoded codewords whose
-status word has the backlog bit set. IRQ_STATUS bits are set by the same events, and irq
-is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. An iteration lasts
+status word has the backlog bit set. IRQ_STATUS bits 0 to 4 are set by the same events,
+bit 5 by an overrun event (section 2), and irq is high while any bit of IRQ_STATUS AND
+IRQ_ENABLE is set. An event reaches IRQ_STATUS at the first axi_clk edge after the clk
+edge that takes it, one or two clk cycles later, and irq follows at the next axi_clk
+edge. An iteration lasts
 from the first read of layer 0 to the first read of layer 0 of the codeword's
 next iteration, and a codeword time from its first read to its last posterior
 write. The counters, STATUS[4:2] and the performance registers read 0 while the
 core is in reset, and the COMMAND clears the counters and the performance
 registers.
 
-The table gives releases 1.1 and 2.0, which read the same ID. Release 2.0
-changes only clocking and layout, so software sees no difference between them
-and the ID stays 0x4252_5802. Release 1.0 (ID 0x4252_5801) has no
-BACKLOG_COUNT, so a read or write of 0x050 answers SLVERR with read data 0 there,
-and bit 4 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores writes. Nothing else
-differs at the ports or registers.
+The table gives release 2.1. The earlier releases differ from it as the table
+below gives, and in nothing else at the ports or registers.
+
+=======  ===========  ==============================================================
+Release  ID           Difference from release 2.1
+=======  ===========  ==============================================================
+2.0      0x4252_5802  bit 5 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores
+                      writes, and no overrun is reported
+1.1      0x4252_5802  as release 2.0, which changes only clocking and layout
+1.0      0x4252_5801  as release 2.0, and BACKLOG_COUNT is missing, so a read or
+                      write of 0x050 answers SLVERR with read data 0, and bit 4 of
+                      IRQ_STATUS and IRQ_ENABLE reads 0 and ignores writes
+=======  ===========  ==============================================================
 
 The responses are given below. A write with SLVERR has no effect.
 
@@ -251,7 +273,11 @@ After either reset the two sides realign their event counts and command
 toggles without raising an event. An AXI access in the first axi_clk cycle after
 axi_rst_n has taken effect to its end is accepted normally. Events of the core
 that fall during an AXI reset are counted by the core, but do not set
-IRQ_STATUS.
+IRQ_STATUS, and the same holds for an overrun event. A core reset clears the
+loader and the buffer, so no overrun event is taken in it, and IRQ_STATUS[5]
+keeps its value through it. An event of the core in the last two clk cycles
+before either reset takes effect, or at the edge at which the AXI reset ends,
+may or may not set its IRQ_STATUS bit.
 
 7. Scan
 =======
@@ -273,8 +299,8 @@ Requests                                             Outcome
 ===================================================  ==================================================
 AXI write and read taken in the same cycle           the write takes effect first; the read returns the
                                                      new value
-IRQ_STATUS write of 1 and an event on the same bit   the bit stays set, bit 4 (backlog) included
-in one cycle
+IRQ_STATUS write of 1 and an event on the same bit   the bit stays set, bits 4 (backlog) and 5
+in one cycle                                         (overrun) included
 COMMAND written, clear and a counting beat in the    the beat is counted after the clear, in
 same core cycle                                      BACKLOG_COUNT as in the other counters
 register write during a burst                        applies from the next descriptor

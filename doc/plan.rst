@@ -841,3 +841,203 @@ milliwatt. The register gates save a little less than expected, and the
 logic of the new layout takes 0.9 mW more than release 1.1's. The 1,386
 spare cells have their inputs tied, so they draw only leakage. The figure holds the goal of 230 mW with 5.1 mW to
 spare, and it is an estimate on the kit's SRAM model, as section 12.6 says.
+
+13. Release 2.1, overrun flag in the metal layers
+=================================================
+
+Release 2.1 gives the control software a flag for input that arrives faster
+than the line rate. Input above the line rate is outside the interface
+specification (section 2). With llr_valid high in every cycle, the input can
+overwrite alignment-buffer words that the loader has still to read, and the
+codewords loaded from them reach the MAC as if decoded. Release 2.0 reports
+this only in the loader's simulation assertion. Release 2.1 adds an interrupt
+bit for it and is made in the metal layers of release 2.0, with its base
+layers unchanged.
+
+13.1 Change
+-----------
+
+IRQ_STATUS[5] (overrun, write 1 to clear) and IRQ_ENABLE[5] are added, and
+irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, bit 5 included.
+ID reads 0x4252_5803. Every other register, port, latency and cycle count is
+that of release 2.0, which reads 0 in bit 5 of both registers and ignores
+writes to it. The RTL and testbench of release 2.0 stay as they are in
+``rtl/`` and ``tb/``. The changes are patches in ``eco/`` that make applies to
+a copy, and the layout change is a script on the routed database of
+release 2.0.
+
+13.2 Condition
+--------------
+
+The buffer is a ring of 256 words of 96 LLRs. The loader reads a codeword's
+words in order from the word address ``read_address``, and the aligner writes
+input words in order at ``write_address``. A word that the loader still needs
+is overwritten only when the writer has gone once round the ring past it. The
+first such word is always the one at ``read_address``, because every unread
+word of the codeword lies between it and the writer.
+
+An overrun event is therefore taken at a clk edge at which all of the
+following hold:
+
+* the aligner writes a word into the buffer (``buffer_write``),
+* the loader is loading a codeword and has reads left (state LOAD,
+  ``reads_left`` not 0),
+* ``write_address`` equals ``read_address``,
+* the word at ``read_address`` is already complete, which is the loader's own
+  ready compare (``word_written``, written position at or past the word's
+  ready position).
+
+The last term tells an overwrite from the first write of a word that the
+loader is waiting for. The written position counts a word at the edge that
+writes it into the macros, so in the cycle of that first write the word is
+not yet complete and no event is taken. An event is exactly the case in which the loader's
+overwrite assertion fires at the later read of that word, so the flag is set
+for every codeword loaded from an overwritten word and for no other. At or
+below the line rate the assertion never fires in any bench run, and the flag
+then stays 0.
+
+The release 2.0 netlist already computes ``word_written`` (the inverted sign
+of the 24-bit ready margin), ``reads_left`` not 0 and state LOAD, each as one
+net that feeds the loader's read request. The assertion itself is not
+synthesized, and no net compares the two addresses. The flag therefore costs
+an 8-bit equality (8 XOR2 and 7 NAND2 or NOR2), 4 gates to qualify it, and the
+event crossing, status and register logic of section 13.4. Synthesized to the
+spare kinds, the whole patch is 80 gates (30 NAND2, 26 NOR2, 10 XOR2, 13 INV
+and one AOI22) and four flops. A condition on the
+start distance alone (the loader's ``overrun`` register, 23,808 LLRs) would cost
+less, but it is also true while a codeword begun close to the discard
+distance is loaded at the line rate under MAC backpressure, when nothing is
+overwritten, so it is not used.
+
+13.3 After an overrun
+---------------------
+
+The codeword in load is loaded from the overwritten words, decoded and sent
+as a decoded codeword of 114 beats with its usual status word. Its data and
+status are not defined. The loader then starts later codewords only while
+their start lies less than 23,808 LLRs behind the input, and discards the
+others with a status beat, as at the line rate (section 5.4). The MAC still
+receives exactly one mac_last beat for every codeword of every descriptor.
+The flag is the only report of the overrun. It is set once for each
+overwritten word, and stays set until software clears it.
+
+13.4 Crossing, status and interrupt
+-----------------------------------
+
+The core side holds one toggle register, ``overrun_events``, which changes at
+each event. The buffer takes at most one word in six clk cycles, so events
+are at least six clk cycles apart, which is at least three axi_clk cycles. A
+single bit therefore carries every event, where the existing event counts of
+section 7 need two bits for events in consecutive cycles. The register side
+copies the toggle into ``overrun_seen`` at every axi_clk edge, without reset,
+and a difference sets IRQ_STATUS[5] while ``events_open`` (no AXI reset and
+no core reset) is high, as for the other bits.
+
+axi_clk is clk divided by two and synchronous to it, so the path from the
+toggle to the copy is timed as one clk period. An event taken at the clk edge
+that coincides with an axi_clk edge is seen at the next axi_clk edge, two clk
+cycles later. An event at the clk edge between two axi_clk edges is seen one
+clk cycle later. The unit testbench covers both phases.
+
+13.5 Resets and clears
+----------------------
+
+The core reset clears ``overrun_events``. The register side copies the
+cleared toggle while ``events_open`` is low, so a core reset raises no event.
+The AXI reset clears IRQ_STATUS[5] and IRQ_ENABLE[5], and an event during it
+is not kept, as for bits 0 to 4 (interface specification, section 6). A write
+of IRQ_STATUS with bit 5 set clears the flag, and an event in the cycle of
+that write keeps it set. A write of IRQ_ENABLE sets or clears bit 5 with the
+other enables. The new term of irq is gated by the AXI reset as the old ones
+are, so irq falls at the edge at which the reset takes effect.
+
+An event taken in the last two clk cycles before either reset takes effect
+can be lost, depending on the phase of axi_clk, because the copy on the
+register side or the status bit is then already in reset. The codeword of
+such an event is dropped by a core reset, and an AXI reset clears the flag in
+any case, so the interface specification leaves that outcome open.
+
+13.6 Spare cells and nets
+-------------------------
+
+The patch logic is synthesized to the spare kinds alone (NAND2, NOR2, XOR2,
+INV, BUF, AOI22) and the new registers are spare scan flops (SDFH, QN
+output). The nets that the patch joins lie in two places of the release 2.0
+layout, both under the north edge.
+
+======================  ================================================  ===============
+Part                    Nets joined                                       Place (um)
+======================  ================================================  ===============
+Condition and toggle    read_address, write_address, buffer_write,        x 155 to 176,
+                        word_written, reads_left not 0, state LOAD,       y 201 to 221
+                        core reset
+Register side           AXI read and write addresses, write_data[5],      x 117 to 143,
+                        write_request, read_fetch, both resets, D nets    y 224 to 229
+                        of irq, s_axi_rdata[5] and s_axi_rdata[0]
+======================  ================================================  ===============
+
+Each part has ten spare groups within 30 um of its centre, 90 gates and 10
+flops, against about 30 gates and one flop for the condition and about 50
+gates and three flops for the register side. Only the XOR2 is short, with one
+in each group, so the equality, the toggle and the crossing take the XOR2 of
+ten groups. The
+ECO script gives each gate the nearest free spare of its kind to the mean
+place of the pins that it joins, unties the inputs that it uses, and writes a
+table of the spares used.
+
+13.7 Clocking and hold
+----------------------
+
+The toggle takes clk from the leaf net that clocks ``read_address``, and the
+register-side flops take axi_clk from the leaf nets that clock
+``irq_status[4]`` and ``irq_enable[4]``. Each new flop's clock pin then sees
+the arrival of its neighbours, within the wire to it. The read_address leaf is
+driven by the clk tree's buffers alone, with no clock gate above it, so the
+toggle is clocked at every edge, also at an edge with no read grant. The ECO
+script checks that no clock gate lies on a new flop's clock path.
+
+Every new path passes at least one gate. The copy from the toggle to
+``overrun_seen`` passes one inverter between the clk and axi_clk trees, as the
+existing event counts do, and its hold at FF is read from the ECO's timing
+report together with that of the other crossing paths. The patch also loads
+19 nets of release 2.0 and two clock leaf nets, so the run record gives the
+slack of those nets before and after the ECO. Sign-off times every path for
+setup at SS and hold at FF. Timing is repaired only by rewiring and by spare
+buffers and inverters, with no new delay cells.
+
+13.8 Scan
+---------
+
+The four new flops stay off the scan chains. Their SI and SE pins stay on the
+group's tie, so in mode shift they capture their D inputs like any functional
+flop. The chains of release 2.0, with their order and length, are kept, so its
+scan patterns stay valid for release 2.1 apart from the new logic. The cost
+is that the four flops are neither set nor read by a chain. Their values are
+unknown in a scan test, so the patch gates in their fan-in and fan-out go
+untested, and the new terms of ``irq`` and ``s_axi_rdata[5]`` make those two
+registers' D inputs unknown wherever the old terms are 0. The patch is 80
+gates of 113,122 placed cells. The scan shift simulation runs through all 16
+chains of the ECO layout as before.
+
+13.9 Layers
+-----------
+
+The new nets are routed on M1 to M7, and M8, V8 and M9 (the supply straps)
+are left alone. The ECO routes only the nets that it changes, with every
+other wire held, so that the few layers that the new nets use are the only
+ones that change. The sign-off configuration of release 2.1 names the layers
+that stay unchanged, and the run record gives the layers whose shapes
+changed and the nets that were routed again.
+
+13.10 Checks
+------------
+
+Release 2.1 has its own sign-off configuration with the locked limits and the
+power goal of 230 mW. Its frozen table starts from the final DEF of release
+2.0 and keeps ports, pins, pin order, outline, placement and base layers, and
+the layers of section 13.9. Its equivalence and RTL checks compare against the
+patched RTL. The bench patch adds a full-rate run that checks the flag, the
+interrupt and the clear, and every other run checks that the flag stays 0. A
+unit testbench of the flag logic covers set, clear, set and clear in the same
+cycle, each reset alone and the crossing at each phase, with broken copies
+that it must catch.

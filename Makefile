@@ -6,7 +6,8 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
-# Options of the whole sign-off run, such as -j 8 --release
+SIGNOFF_ECO_CFG := signoff/brx_overrun.toml
+# Options of each whole sign-off run, such as -j 8 --release
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: all test model-test schedule-check unit counter-unit bench bench-misses rom vectors \
@@ -79,16 +80,21 @@ POWER_TABLE ?= $(BUILD)/signoff/full/power/instances.tsv
 power-groups:
 	python3 flow/power_groups.py $(POWER_TABLE)
 
-# The whole run, then the project's own checks. Every step runs, so one
-# report shows all misses, and the target fails if any did.
+# The whole runs of release 2.0 and of the release 2.1 ECO, one after the
+# other, since each takes about 25 GB, then the project's own checks of
+# both. Every step runs, so one report shows all misses, and the target
+# fails if any did.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
-signoff: final
+signoff: final eco-final eco-synth
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 \
 	    || echo "signoff run brx" >> $(SIGNOFF_FAILED)
 	tail -n 60 $(BUILD)/signoff/full.log
+	signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/overrun > $(BUILD)/signoff/overrun.log 2>&1 \
+	    || echo "signoff run brx_overrun" >> $(SIGNOFF_FAILED)
+	tail -n 60 $(BUILD)/signoff/overrun.log
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
@@ -99,6 +105,15 @@ signoff: final
 	$(PYTHON) model/schedule.py --check || echo schedule-check >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory counter-unit || echo counter-unit >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory bench-misses || echo bench-misses >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-xcheck || echo eco-xcheck >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-scan-shift || echo eco-scan-shift >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-check-targets || echo eco-check-targets >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-check-route || echo eco-check-route >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-interface-timing || echo eco-interface-timing >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-layers || echo eco-layers >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-nets || echo eco-nets >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-overrun-unit || echo eco-overrun-unit >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-bench-misses || echo eco-bench-misses >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"
 
@@ -110,3 +125,6 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/eco.mk
+include eco/eco.mk
+include tools/eco_checks.mk

@@ -87,6 +87,8 @@ read, and the word at its next read address is the one written and already
 holds input. That word is then lost to the codeword, which is loaded from the
 new input. The codeword is decoded and sent as a decoded codeword of 114
 beats with its usual status word, and its data and status are not defined.
+It counts as a decoded codeword, and the counters and IRQ_STATUS bits that
+its status word would set are not defined either.
 Later codewords whose start lies 23,808 LLRs or more behind the input when
 the loader reaches them are discarded as in section 4. An event is taken for
 every codeword loaded from an overwritten word and for no other, so at or

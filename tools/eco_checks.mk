@@ -4,10 +4,10 @@
 
 .PHONY: eco-equiv eco-xcheck eco-scan-shift
 
-# The ECO's final netlist against its synthesized netlist, and that
-# against the patched RTL
+# The ECO's synthesized and final netlists against the patched RTL, with
+# the spare flops named after the registers that they hold
 eco-equiv: $(ECO_FINAL_DONE) $(ECO_SYNTH_DONE)
-	FLOW_DIR=$(ECO_DIR) EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_LAYOUT_AGAINST=synth \
+	FLOW_DIR=$(ECO_DIR) EQUIV_RTL=$(ECO_SRC)/rtl EQUIV_REGISTERS=$(ECO_DIR)/layout/registers.txt \
 	    EQUIV_WORK=build/equiv/eco EQUIV_THREADS=$(FLOW_THREADS) \
 	    tools/equiv.sh final
 

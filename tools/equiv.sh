@@ -109,6 +109,31 @@ EOF
 }
 drop_scan_out "$work/layout_full.v" "$inputs/layout/brx.v"
 
+# Registers built from spare flops by a metal-only ECO keep the spare's name
+# in the layout. EQUIV_REGISTERS lists each spare with the register that it
+# holds, and the copy gives the spare the synthesized register's name, so
+# that the proof pairs them as it pairs every other register.
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+    python3 - "$EQUIV_REGISTERS" "$inputs/synth/brx.v" "$inputs/layout/brx.v" > "$work/renamed.txt" <<'EOF'
+import re
+import sys
+
+rows = [line.split() for line in open(sys.argv[1]) if line.strip() and not line.startswith("#")]
+synth = open(sys.argv[2]).read()
+layout = open(sys.argv[3]).read()
+for spare, register in rows:
+    names = set(re.findall(r"\\" + re.escape(register) + r"\$_[A-Z0-9_]+_ ", synth))
+    if len(names) != 1:
+        sys.exit(f"{register}: {len(names)} registers of that name in the synthesized netlist")
+    full = names.pop()
+    layout, count = re.subn(r"(\n\s*\w+ )" + re.escape(spare) + r" \(", lambda m: m.group(1) + full + "(", layout)
+    if count != 1:
+        sys.exit(f"{spare}: found {count} times in the layout netlist")
+    print(f"{spare} -> {full.strip()}")
+open(sys.argv[3], "w").write(layout)
+EOF
+fi
+
 # ----------------------------------------------------------------------------
 # Proofs
 # ----------------------------------------------------------------------------

@@ -220,14 +220,15 @@ proc untie {inst pins} {
 # New registers
 # ------------------------------------------------------------------
 
-# Each new register is the spare flop nearest its anchor, a register of
-# the same clock that it works with. It takes the anchor's clock leaf. Its
-# SE and SI stay tied, so it is on no scan chain.
+# Each new register, by its name in the patched RTL, is the spare flop
+# nearest its anchor, a register of the same clock that it works with. It
+# takes the anchor's clock leaf. Its SE and SI stay tied, so it is on no
+# scan chain.
 set new_rows {
-    overrun_events      u_loader.read_address[0]   overrun_events_n      overrun_events_next
-    overrun_seen        u_registers.irq_status[4]  overrun_seen_n        overrun_seen_next
-    irq_status_overrun  u_registers.irq_status[4]  irq_status_overrun_n  irq_status_overrun_next
-    irq_enable_overrun  u_registers.irq_enable[4]  irq_enable_overrun_n  irq_enable_overrun_next
+    u_core_status.overrun_events  u_loader.read_address[0]   overrun_events_n      overrun_events_next
+    u_registers.overrun_seen      u_registers.irq_status[4]  overrun_seen_n        overrun_seen_next
+    u_registers.irq_status[5]     u_registers.irq_status[4]  irq_status_overrun_n  irq_status_overrun_next
+    u_registers.irq_enable[5]     u_registers.irq_enable[4]  irq_enable_overrun_n  irq_enable_overrun_next
 }
 # A clock leaf with a clock gate above it would miss the edges at which
 # the gate is closed.
@@ -614,6 +615,14 @@ foreach entry $hold_buffers {
         [um $x] [um $y] "hold, $end_name" [join $nets " "]]
 }
 close $table
+
+# Spare flops and the registers of the patched RTL that they hold, for
+# the equivalence check
+set names [open $stage_dir/registers.txt w]
+foreach entry $new_registers {
+    puts $names "[[lindex $entry 1] getName] [lindex $entry 0]"
+}
+close $names
 
 set rerouted [open $stage_dir/nets_touched.txt w]
 foreach net $touched_nets {

@@ -41,9 +41,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
                         a descriptor with count 0, COMMAND, an IRQ_STATUS clear in the
                         cycle of an event, COMMAND during a core reset
  resets                 both resets at 16 cycles from the start state; a core reset while
-@@ -138,9 +147,14 @@
+@@ -136,11 +145,18 @@
+                        backlog (below); BACKLOG_COUNT and IRQ_STATUS[4] with irq,
+                        an IRQ_STATUS[4] clear and a COMMAND in the cycle of a stop, a
                         core reset in mid-count, a stop during an AXI reset, and an
-                        access in the first cycle after each reset
+-                       access in the first cycle after each reset
++                       access in the first cycle after each reset; then the overrun
++                       run's checks
  backlog_fullrate       the backlog run's burst of five at the full input rate, llr_valid
 -                       high in every cycle; a listed miss that fails on the loader's
 -                       overwrite assertion and is not in the list of ``design.json``
@@ -51,7 +55,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                       high in every cycle, checked as at line rate; a listed miss that
 +                       fails on the discard that follows the overrun and is not in the
 +                       list of ``design.json`` (section 6)
-+overrun                two such bursts, which must set IRQ_STATUS[5], with IRQ_ENABLE 0
++overrun                (run by the backlog run, and alone with ``+test=overrun``)
++                       two such bursts, which must set IRQ_STATUS[5], with IRQ_ENABLE 0
 +                       and then only IRQ_ENABLE[5] set; a core reset that keeps the
 +                       flag, irq against IRQ_ENABLE[5], clears of the other bits and of
 +                       bit 5, an AXI reset that clears it, and a burst of five at line
@@ -59,7 +64,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ===================================================================
  
  Noise bursts, used as cheap events, are zero words under a window of eight
-@@ -201,6 +215,43 @@
+@@ -201,6 +217,43 @@
  bit 3 with missing codewords, and the backlog run for bit 4 with backlog
  stops.
  
@@ -103,12 +108,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  4. Running
  ==========
  
-@@ -208,10 +259,11 @@
+@@ -208,10 +261,13 @@
  ``design.json`` one after another, with a log per run. ``tb/run.sh NAME
  [+seed=N]`` runs one, and ``BENCH_NO_BUILD=1`` reuses the last build. A run
  passes when its last line is ``BENCH PASS`` and no line holds ``BENCH FAIL``,
 -a Verilator error or a failed assertion. The twelve runs take about 14 s
-+a Verilator error or a failed assertion. The thirteen runs take about 15 s
++a Verilator error or a failed assertion. The sign-off takes at most twelve
++runs, so the backlog run goes on with the overrun run's checks, and
++``+test=overrun`` runs them alone. The twelve runs take about 15 s
  together on the RTL, depending on the load of the machine, after a build of
  about four minutes. The backlog_fullrate run is left out of the list, and
 -``eco/bench_misses.sh`` runs it and expects its known failure.
@@ -117,7 +124,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  5. Four-state check
  ===================
-@@ -299,32 +351,37 @@
+@@ -299,32 +355,37 @@
  
  BACKLOG_COUNT is not run up to its wrap at 2^32. The backlog run sends its
  bursts at line rate, because at the full input rate a burst of five such
@@ -190,17 +197,26 @@ diff -ruN a/tb/brx_tb.sv b/tb/brx_tb.sv
  localparam logic [31:0] RESET_CTRL            = 32'h0000_0062;
  localparam logic [31:0] RESET_DELIMITER_LO    = 32'hB2C5_0FA1;
  localparam logic [31:0] RESET_DELIMITER_HI    = 32'h5AE3_C1D6;
-@@ -344,6 +344,7 @@
+@@ -342,8 +342,9 @@
+         "registers":        watchdog_cycles = 15000;
+         "alignment":        watchdog_cycles = 100000;
          "resets":           watchdog_cycles = 170000;
-         "backlog":          watchdog_cycles = 500000;
+-        "backlog":          watchdog_cycles = 500000;
++        "backlog":          watchdog_cycles = 630000;
          "backlog_fullrate": watchdog_cycles = 60000;
 +        "overrun":          watchdog_cycles = 130000;
          default:            watchdog_cycles = 1000;
      endcase
  
-@@ -361,6 +362,7 @@
+@@ -359,8 +360,12 @@
+         "ready_drops":      run_ready_drops();
+         "registers":        run_registers();
          "resets":           run_resets();
-         "backlog":          run_backlog();
+-        "backlog":          run_backlog();
++        "backlog": begin
++            run_backlog();
++            run_overrun();
++        end
          "backlog_fullrate": run_backlog_fullrate();
 +        "overrun":          run_overrun();
          default: begin

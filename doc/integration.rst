@@ -21,7 +21,9 @@ one flat ASAP7 hard macro with 20 fakeram SRAMs, closed at 709 ps at SS
 Ports, registers and behaviour are given in the interface specification
 (*brx interface specification*), and the function, floorplan and clocking in
 the specification (*brx specification*). These notes give what the chip needs
-to place, connect, clock, test and time the block. They describe release 2.0,
+to place, connect, clock, test and time the block. Release 2.1 changes only
+the metal layers of release 2.0 and is described in section 15. The other
+sections describe release 2.0,
 the layout of run 29 on commit bfc12bf, which carries the function of release
 1.1 with clock gates on the SRAMs and the aligner and with spare cells
 (section 14). The outline, the pins, the supply grid and the layers are those
@@ -630,3 +632,48 @@ orientation from the final DEF to ``build/flow/final/spare_cells.txt``.
 .. image:: ../runs/spare_cells.png
    :width: 600
    :alt: Spare cell groups of release 2.0 on the die, none in the rotate region
+
+15. Release 2.1
+===============
+
+Release 2.1 is release 2.0's layout with the overrun flag of the interface
+specification (IRQ_STATUS[5], IRQ_ENABLE[5], ID 0x4252_5803) made in its
+metal layers alone. Every cell, its place and orientation, the fill, the
+outline, the pins and the supply grid are release 2.0's, so the base layers
+and the M8, V8, M9 and V7 masks are unchanged, and the LEF abstract's pins
+and obstructions are the same. The patch takes 87 of release 2.0's spare
+cells (four flops, 82 gates and one buffer) under the north edge, and the
+router changed wires on M1 to M7 and vias V1 to V6 of 304 nets (*Release 2.1
+overrun ECO in spare cells*, section 4). The netlist, SPEF, Liberty views
+and GDS are new. The four new flops are on no scan chain, so the chains and
+their order are release 2.0's and its scan patterns stay valid, apart from
+the untested patch logic (*brx specification*, section 13.8).
+
+Release 2.1 is signed off at commit 2be8495 (run 36, *Release 2.1 overrun
+ECO in spare cells*, section 7). Its figures that the chip uses are given
+below against release 2.0's. The interface margins of the Liberty views are
+within 0.2 ps of release 2.0's on every interface (``make
+eco-interface-timing``).
+
+==========================================  ==================  ==================
+Figure                                      Release 2.0         Release 2.1
+==========================================  ==================  ==================
+ID                                          0x4252_5802         0x4252_5803
+Power, workload at 709 ps, TT               224.9 mW            224.8 mW
+Sign-off setup, worst, SS                   +14.2 ps            +14.2 ps
+Sign-off hold, worst, FF                    +4.0 ps             +2.2 ps
+Static IR drop, worst rail                  0.76%               0.76%
+Clock skew, port skew                       67 ps, 28 ps        67 ps, 28 ps
+Scan chains, flops                          2,091 to 2,092      2,091 to 2,092
+                                            and 595             and 595
+Spare cells free                            1,386               1,299
+==========================================  ==================  ==================
+
+The worst hold of release 2.1 is on an LLR input, whose budget sign-off counts
+from a register near the mean clk arrival, and that register moved when the
+new flop joined the clk tree. The same path read +4.0 ps in release 2.0.
+
+``make eco-final`` builds the layout from release 2.0's final database, and
+``make handoff`` collects its views into ``build/handoff/release-2.1`` beside
+release 2.0's. Software that reads ID 0x4252_5803 can enable the overrun
+interrupt. Release 2.0 reads 0 in bit 5 of both interrupt registers.

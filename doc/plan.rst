@@ -901,9 +901,12 @@ of the 24-bit ready margin), ``reads_left`` not 0 and state LOAD, each as one
 net that feeds the loader's read request. The assertion itself is not
 synthesized, and no net compares the two addresses. The flag therefore costs
 an 8-bit equality (8 XOR2 and 7 NAND2 or NOR2), 4 gates to qualify it, and the
-event crossing, status and register logic of section 13.4. Synthesized to the
-spare kinds, the whole patch is 80 gates (30 NAND2, 26 NOR2, 10 XOR2, 13 INV
-and one AOI22) and four flops. A condition on the
+event crossing, status and register logic of section 13.4. The loader's state
+LOAD net arrives 340 ps into the cycle behind repair buffers, so the patch
+forms that term again from the two state flops (one NOR2) and joins only
+``word_written`` and ``reads_left`` not 0 of the loader's nets. Synthesized to
+the spare kinds with the arrival of each input, the whole patch is 82 gates
+(30 NAND2, 27 NOR2, 10 XOR2, 13 INV and two AOI22) and four flops. A condition on the
 start distance alone (the loader's ``overrun`` register, 23,808 LLRs) would cost
 less, but it is also true while a codeword begun close to the discard
 distance is loaded at the line rate under MAC backpressure, when nothing is
@@ -968,8 +971,8 @@ layout, both under the north edge.
 ======================  ================================================  ===============
 Part                    Nets joined                                       Place (um)
 ======================  ================================================  ===============
-Condition and toggle    read_address, write_address, buffer_write,        x 155 to 176,
-                        word_written, reads_left not 0, state LOAD,       y 201 to 221
+Condition and toggle    read_address, write_address, buffer_write,        x 155 to 235,
+                        word_written, reads_left not 0, the state flops,  y 201 to 221
                         core reset
 Register side           AXI read and write addresses, write_data[5],      x 117 to 143,
                         write_request, read_fetch, both resets, D nets    y 224 to 229
@@ -1000,7 +1003,8 @@ Every new path passes at least one gate. The copy from the toggle to
 ``overrun_seen`` passes one inverter between the clk and axi_clk trees, as the
 existing event counts do, and its hold at FF is read from the ECO's timing
 report together with that of the other crossing paths. The patch also loads
-19 nets of release 2.0 and two clock leaf nets, so the run record gives the
+the nets of 44 register outputs and two loader terms of release 2.0, the D
+nets of three registers and three clock leaf nets, so the run record gives the
 slack of those nets before and after the ECO. Sign-off times every path for
 setup at SS and hold at FF. Timing is repaired only by rewiring and by spare
 buffers and inverters, with no new delay cells.

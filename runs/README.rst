@@ -333,13 +333,91 @@ does not give.
      - 20,703
      - 0.797
      - ``release_2_0.rst``
+   * - 30
+     - working tree of 445dba9, ECO of release 2.1 on run 29: patch with one 250 ps bound
+     - eco
+     - -80.4
+     - -0.08
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 31
+     - as 30, input arrivals in the patch constraints, state LOAD from the loader's buffered net
+     - eco
+     - -132.0
+     - -0.13
+     - +5.3
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 32
+     - as 31, state LOAD formed from the state flops
+     - eco
+     - -50.5
+     - -0.05
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 33
+     - as 32, late-input gates placed first
+     - eco
+     - +7.6
+     - 0.0
+     - -1.5
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 34
+     - as 33, hold repair by spare buffers
+     - eco
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 35
+     - 445dba9, ``make eco-final``, release 2.1 (45620ba builds the same DEF)
+     - eco final
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 36
+     - 2be8495, whole sign-off of run 35 with the release bars (SIGNOFF PASS)
+     - eco final
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
 
 2. Records
 ==========
 
 The records are listed below. ``signoff.csv`` holds the main figures of
-release 2.0 (run 27, equal to the release run 29), written by ``signoff run
---record --only`` with the checks that give them, and not edited by hand.
+release 2.0 (run 27, equal to the release run 29) and of release 2.1 (run
+36a on run 35), written by ``signoff run --record --only`` with the checks
+that give them, and not edited by hand.
 Its ``brx_backlog`` rows are those of release 1.1's ECO configuration (run
 16), which main no longer holds.
 
@@ -372,15 +450,17 @@ release_2_0.rst         Release 2.0: power before and after, mac_ready and
                         to 29, the whole sign-off of run 22, the port
                         buffers, the spare grid, the scan_en tree's slew and
                         the release run 29
+release_2_1.rst         Release 2.1 overrun ECO in spare cells: runs 30 to 35,
+                        spares used, layers changed, timing, power and
+                        sign-off
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 29 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean clone of
-commit bfc12bf, release 2.0. Its layout equals run 27's byte for byte. It
-meets setup (+7.6 ps at SS) and hold (+6.1 ps at FF) in the flow's final
-timing, the rotate region peaks at 0.797 (M2), 0.586 (M3), 0.846 (M4) and
-0.609 (M5) after the global route (``congestion_release_2_0.png``, drawn
-from run 27), and the sign-off gave SIGNOFF PASS with the release bars
-(*Release 2.0 layouts, power and sign-off*, section 10).
+Run 35 is ``make eco-final`` of release 2.1 on the final database of release
+2.0 (run 29's stage keys), and run 36 its whole sign-off with the release
+bars, SIGNOFF PASS at commit 2be8495 (*Release 2.1 overrun ECO in spare
+cells*, section 7). The ECO keeps every cell of release 2.0 in place and its
+timing in the flow (setup +7.6 ps at SS, hold +6.1 ps at FF). It runs no
+global route, so the rotate region's figures are release 2.0's (run 29).

@@ -156,8 +156,40 @@ M7      105    V7       0
 
 The plan aimed at changing only the few layers that the new nets need. The
 router's incremental pass reroutes a neighbour whole once it moves one of its
-wires, so every signal layer changed. Holding every other net as fixed
-special wiring, so that only the new nets are routed, was not tried.
+wires, so every signal layer changed.
+
+Runs 38 to 40 tried three ways to keep the upper layers, each a change to a
+scratch copy of ``eco/layout.tcl`` at commit 91f7a9c (not committed), with
+``make eco-layout`` on run 29's database at four threads and
+``eco/layers.py`` on the layout DEF. In run 35 the 70 joined nets of release
+2.0 had routed on M4 and below (one on M5), but after the ECO 77 of the 157
+changed nets reached M6 or M7, and 147 nets that the ECO did not change were
+moved too, most of them on M4 to M7.
+
+======  ====================================================  =====  ===========  ===========
+Run     Change to the ECO script                              Nets   M5, M6, M7   V4, V5, V6
+                                                              moved  nets         nets
+======  ====================================================  =====  ===========  ===========
+35      none (release 2.1)                                    304    236, 187,    202, 181,
+                                                                     105          102
+38      the changed nets kept to M2 to M4                     300    103, 79, 40  95, 77, 37
+        (``set_net_routing -layers``) before routing
+39      as 38, and every other signal and clock net           314    109, 80, 43  104, 76, 43
+        ``set_dont_touch``
+40      as 38, and the changed nets routed first              324    111, 79, 40  103, 77, 37
+        (``detailed_route -first_nets``)
+======  ====================================================  =====  ===========  ===========
+
+Each run met the flow's timing of release 2.0 (setup +7.6 ps at SS, hold
++6.1 ps at FF) with 0 router violations, with two spare buffers for hold
+where run 35 took one. In run 38 the changed nets stay on M1 to M4 (one on
+M5, as before), and the nets moved on M5 to M7 fall by about half, but they
+are all neighbours that the router moved to make way, so M1 to M7 and V1 to
+V6 still all change. The router moves dont_touch nets all the same (run 39),
+and routing the changed nets first moved more neighbours (run 40). None of
+the three leaves a layer unchanged that run 35 changes, so release 2.1 keeps
+run 35's script. Holding every other net as fixed special wiring was not
+tried: the router is known here to stall on fixed wires.
 
 5. Timing
 =========

@@ -410,6 +410,50 @@ does not give.
      - 20,703
      - \-
      - ``release_2_1.rst``
+   * - 37
+     - 91f7a9c, ``make signoff`` on a clean checkout, stopped in sign-off of release 2.0: its rtl check ran out of memory beside a CI run
+     - final
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``release_2_1.rst``
+   * - 38
+     - as 35, changed nets kept to M2 to M4
+     - eco
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 39
+     - as 38, other nets dont_touch
+     - eco
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
+   * - 40
+     - as 38, changed nets routed first
+     - eco
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
 
 2. Records
 ==========

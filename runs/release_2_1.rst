@@ -339,6 +339,22 @@ caught), ``eco-bench-misses`` and ``signoff run --only lock,design,bench``
 of this configuration, beside every check of release 2.0 that CI runs. ``make
 eco-handoff`` collected the eight views into ``build/handoff/release-2.1``.
 
+Run 37 was ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
+checkout of commit 91f7a9c, with build/ on an empty folder. It rebuilt
+release 2.0 and the ECO in 17 minutes, and sign-off of release 2.0 then ran
+beside a local CI run and the ECO layout runs 38 to 40. After 968 s its rtl
+check failed: the machine ran out of its 47 GB, and the kernel ended both
+reads of the written netlist (about 10 GB each).
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 968 s
+           error run: read_verilog: yosys had not finished after 15 minutes
+           (...); read_slang: yosys exited with -9: no output
+
+The run was stopped there. A whole sign-off run takes about 36 GB at
+``-j 8`` and must have the machine to itself.
+
 8. Open
 =======
 

@@ -454,6 +454,17 @@ does not give.
      - 20,703
      - \-
      - ``release_2_1.rst``
+   * - 41
+     - a2a46e5, ``make signoff`` on a clean checkout, releases 2.0 and 2.1 (SIGNOFF PASS, both)
+     - eco final
+     - +7.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,703
+     - \-
+     - ``release_2_1.rst``
 
 2. Records
 ==========
@@ -495,16 +506,21 @@ release_2_0.rst         Release 2.0: power before and after, mac_ready and
                         buffers, the spare grid, the scan_en tree's slew and
                         the release run 29
 release_2_1.rst         Release 2.1 overrun ECO in spare cells: runs 30 to 35,
-                        spares used, layers changed, timing, power and
-                        sign-off
+                        spares used, layers changed (runs 38 to 40), timing,
+                        power, sign-off (run 36) and ``make signoff`` of both
+                        releases on a clean checkout (runs 37 and 41)
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 35 is ``make eco-final`` of release 2.1 on the final database of release
-2.0 (run 29's stage keys), and run 36 its whole sign-off with the release
-bars, SIGNOFF PASS at commit 2be8495 (*Release 2.1 overrun ECO in spare
-cells*, section 7). The ECO keeps every cell of release 2.0 in place and its
+Run 41 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
+checkout of commit a2a46e5. It rebuilt release 2.0 (byte for byte run 29)
+and the release 2.1 ECO (byte for byte run 35), and gave SIGNOFF PASS with
+the release bars for both, one after the other, with every own check of
+both passed (*Release 2.1 overrun ECO in spare cells*, section 7). Run 35 is
+``make eco-final`` of release 2.1 on the final database of release 2.0, and
+run 36 its whole sign-off with the release bars, SIGNOFF PASS at commit
+2be8495. The ECO keeps every cell of release 2.0 in place and its
 timing in the flow (setup +7.6 ps at SS, hold +6.1 ps at FF). It runs no
 global route, so the rotate region's figures are release 2.0's (run 29).

@@ -355,13 +355,50 @@ reads of the written netlist (about 10 GB each).
 The run was stopped there. A whole sign-off run takes about 36 GB at
 ``-j 8`` and must have the machine to itself.
 
+Run 41 is the same command on a clean checkout of commit a2a46e5, with
+build/ on an empty folder and nothing else running beside it. Synthesis to
+the final layout of release 2.0 and the ECO took 27 minutes, and their final
+DEFs and netlist are byte for byte those of runs 29 and 35. Sign-off of
+release 2.0 gave SIGNOFF PASS with the release bars in 5,818 s, then
+sign-off of release 2.1 in 5,654 s, one after the other:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 5818 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
+   PASS  routing      6 of 6 items passed, 5654 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx_overrun: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The figures of both equal those of runs 29 and 36 (release 2.0: setup
++14.2 / +146.7 ps, hold +17.1 / +4.0 ps at SS / FF, 224.9 mW; release 2.1:
+setup +14.2 / +145.7 ps, hold +17.1 / +2.2 ps, 224.8 mW, IR drop 0.76%,
+frozen 0 changes in each of its ten items). After them ``make signoff``
+ran every own check of both releases, and each passed. For release 2.0:
+``xcheck``, ``scan-shift`` (16 chains, 4,216 edges), ``check-floorplan``,
+``check-targets`` (SLVT 10.67%, utilization 62.03%), ``check-congestion``
+(M2 peak 0.797 in the rotate region), ``check-route`` (0 violations, 0
+unrouted nets), ``interface-timing``, the schedule check, ``counter-unit``
+(18 broken copies, all failed) and ``bench-misses``. For release 2.1:
+``eco-xcheck``, ``eco-scan-shift`` (16 chains), ``eco-check-targets``,
+``eco-check-route``, ``eco-interface-timing``, ``eco-layers`` (304 nets, as
+in section 4), ``eco-nets`` (2,000 of 2,000 samples agree for both nets, and
+the swapped pair is refused), ``eco-overrun-unit`` (17 broken copies, all
+caught) and ``eco-bench-misses``. The command took 248 minutes and ended:
+
+.. code-block:: text
+
+   bench misses: PASS, 1 of 1 runs fail as listed
+   make signoff: every step passed
+
 8. Open
 =======
 
-``make signoff`` on a clean checkout, which rebuilds release 2.0, builds the
-ECO and signs off both configurations one after the other, was not run. Its
-two whole runs take about 4 hours together, and release 2.0's flow and
-configuration are those of run 29. The router changed every signal layer
-(section 4). The four new flops are on no scan chain, and a codeword loaded
+The router changed every signal layer, and runs 38 to 40 left none of them
+unchanged (section 4). The four new flops are on no scan chain, and a codeword loaded
 from overwritten words carries no mark of its own in its status word. An
 overrun event in the last two clk cycles before a reset may be lost.

@@ -6,18 +6,17 @@ SHELL       := /bin/bash
 PYTHON      ?= python3
 BUILD       := build
 SIGNOFF_CFG := signoff/brx.toml
-SIGNOFF_ECO_CFG := signoff/brx_overrun.toml
 # Options of each whole sign-off run, such as -j 8 --release
 SIGNOFF_ARGS ?= -j 8
 
-.PHONY: all test model-test schedule-check unit counter-unit bench bench-misses rom vectors \
+.PHONY: all test model-test schedule-check unit counter-unit overrun-unit bench bench-misses rom vectors \
         signoff-function signoff-early signoff check-route picture-route clean
 
 all: test
 
 # Test command ---------------------------------------------------------------
 
-test: model-test schedule-check unit counter-unit bench
+test: model-test schedule-check unit counter-unit overrun-unit bench
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -31,6 +30,10 @@ unit:
 # Counter and interrupt unit bench, then its broken copies
 counter-unit:
 	bash tests/counter_unit/run.sh all
+
+# Overrun flag unit bench, then its broken copies
+overrun-unit:
+	bash tests/overrun_unit/run.sh all
 
 bench:
 	bash tb/run.sh all
@@ -80,21 +83,16 @@ POWER_TABLE ?= $(BUILD)/signoff/full/power/instances.tsv
 power-groups:
 	python3 flow/power_groups.py $(POWER_TABLE)
 
-# The whole runs of release 2.0 and of the release 2.1 ECO, one after the
-# other, since each takes about 25 GB, then the project's own checks of
-# both. Every step runs, so one report shows all misses, and the target
-# fails if any did.
+# The whole sign-off run, then the project's own checks. Every step runs,
+# so one report shows all misses, and the target fails if any did.
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
-signoff: final eco-final eco-synth
+signoff: final
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
 	signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1 \
 	    || echo "signoff run brx" >> $(SIGNOFF_FAILED)
 	tail -n 60 $(BUILD)/signoff/full.log
-	signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/overrun > $(BUILD)/signoff/overrun.log 2>&1 \
-	    || echo "signoff run brx_overrun" >> $(SIGNOFF_FAILED)
-	tail -n 60 $(BUILD)/signoff/overrun.log
 	$(MAKE) --no-print-directory xcheck || echo xcheck >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory scan-shift || echo scan-shift >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
@@ -104,16 +102,8 @@ signoff: final eco-final eco-synth
 	$(MAKE) --no-print-directory interface-timing || echo interface-timing >> $(SIGNOFF_FAILED)
 	$(PYTHON) model/schedule.py --check || echo schedule-check >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory counter-unit || echo counter-unit >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory overrun-unit || echo overrun-unit >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory bench-misses || echo bench-misses >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-xcheck || echo eco-xcheck >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-scan-shift || echo eco-scan-shift >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-check-targets || echo eco-check-targets >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-check-route || echo eco-check-route >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-interface-timing || echo eco-interface-timing >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-layers || echo eco-layers >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-nets || echo eco-nets >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-overrun-unit || echo eco-overrun-unit >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory eco-bench-misses || echo eco-bench-misses >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "make signoff: every step passed"
 
@@ -125,6 +115,3 @@ include tools/sim.mk
 include tools/scan.mk
 include flow/flow.mk
 include tools/equiv.mk
-include tools/eco.mk
-include eco/eco.mk
-include tools/eco_checks.mk

@@ -113,6 +113,9 @@ module brx (
     wire         buffer_read_grant;
     wire [383:0] buffer_read_data;
     wire [23:0]  written_position;
+    wire [7:0]   buffer_write_address;
+    wire         event_overrun;
+    wire         overrun_events;
 
     // Loader, sequencer and posterior store
     wire         slot_free;
@@ -331,6 +334,7 @@ module brx (
         .read_address     (buffer_read_address),
         .read_grant       (buffer_read_grant),
         .read_data        (buffer_read_data),
+        .write_address    (buffer_write_address),
         .written_position (written_position)
     );
 
@@ -353,6 +357,9 @@ module brx (
         .read_grant              (buffer_read_grant),
         .read_data               (buffer_read_data),
         .written_position        (written_position),
+        .buffer_write            (buffer_write),
+        .buffer_write_address    (buffer_write_address),
+        .overrun_event           (event_overrun),
         .slot_free               (slot_free),
         .slot_id                 (slot_id),
         .load_start              (load_start),
@@ -615,6 +622,7 @@ module brx (
         .event_missing         (event_missing),
         .event_second          (event_second),
         .event_backlog         (event_backlog),
+        .event_overrun         (event_overrun),
         .iteration_cycles_max  (iteration_cycles_max),
         .codeword_cycles_sum   (codeword_cycles_sum),
         .codeword_count        (codeword_count),
@@ -629,6 +637,7 @@ module brx (
         .dropped_events        (dropped_events),
         .missing_events        (missing_events),
         .backlog_events        (backlog_events),
+        .overrun_events        (overrun_events),
         .decoded_count         (decoded_count),
         .failed_count          (failed_count),
         .dropped_count         (dropped_count),
@@ -659,6 +668,7 @@ module brx (
         .dropped_events        (dropped_events),
         .missing_events        (missing_events),
         .backlog_events        (backlog_events),
+        .overrun_events        (overrun_events),
         .decoded_count         (decoded_count),
         .failed_count          (failed_count),
         .dropped_count         (dropped_count),

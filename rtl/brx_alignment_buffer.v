@@ -17,14 +17,13 @@ module brx_alignment_buffer (
     output wire         read_grant,
     output reg  [383:0] read_data,
 
+    output reg  [7:0]   write_address,
     output reg  [23:0]  written_position
 );
 
     // ------------------------------------------------------------------------
     // Port arbitration
     // ------------------------------------------------------------------------
-
-    reg [7:0] write_address;
 
     // Input words have priority, the loader retries in the next cycle
     assign read_grant = read_request & ~write_enable;

@@ -14,6 +14,7 @@ module brx_core_status (
     input  wire        event_missing,
     input  wire        event_second,
     input  wire        event_backlog,
+    input  wire        event_overrun,
 
     input  wire [31:0] iteration_cycles_max,
     input  wire [31:0] codeword_cycles_sum,
@@ -31,6 +32,7 @@ module brx_core_status (
     output reg  [1:0]  dropped_events,
     output reg  [1:0]  missing_events,
     output reg  [1:0]  backlog_events,
+    output reg         overrun_events,
 
     output reg  [31:0] decoded_count,
     output reg  [31:0] failed_count,
@@ -84,6 +86,14 @@ module brx_core_status (
             missing_events <= missing_events + {1'b0, event_missing};
             backlog_events <= backlog_events + {1'b0, event_backlog};
         end
+    end
+
+    // Overrun events are at least six cycles apart, so one bit carries them
+    always @(posedge clk) begin
+        if (reset)
+            overrun_events <= 1'b0;
+        else
+            overrun_events <= overrun_events ^ event_overrun;
     end
 
     // ------------------------------------------------------------------------

@@ -27,6 +27,9 @@ module brx_loader (
     input  wire         read_grant,
     input  wire [383:0] read_data,
     input  wire [23:0]  written_position,
+    input  wire         buffer_write,
+    input  wire [7:0]   buffer_write_address,
+    output wire         overrun_event,
 
     // Sequencer
     input  wire         slot_free,
@@ -316,6 +319,12 @@ module brx_loader (
     wire        want_read    = (state == STATE_LOAD) & (reads_left != 8'd0) & word_written & bank_room & read_spaced & zeros_placed;
     wire        read_granted = read_request & read_grant;
 
+    // Overrun: the input rewrites the complete word that the loader reads
+    // next. The written position counts a word only at the edge that writes
+    // it, so the first write of a word that the loader waits for is no event.
+    wire        loading      = (state == STATE_LOAD) & (reads_left != 8'd0);
+    assign overrun_event = buffer_write & loading & word_written & (buffer_write_address == read_address);
+
     always @(posedge clk) begin
         if (reset) begin
             read_request <= 1'b0;
@@ -366,20 +375,26 @@ module brx_loader (
     end
 
     // Overwrite check. The loader has no way to drop a codeword once it has
-    // started, so a buffer word overwritten before its read is reported. The
-    // early ready position is checked too. The checks wait until reset has
-    // acted, because the state before it is not defined. Only the checks
-    // read this flag.
+    // started, so a buffer word read after it was overwritten must have been
+    // flagged as an overrun of that codeword. The early ready position is
+    // checked too. The checks wait until reset has acted, because the state
+    // before it is not defined. Only the checks read these flags.
     reg reset_acted = 1'b0;
+    reg overrun_taken = 1'b0;
 
     always @(posedge clk) begin
         if (reset) begin
-            reset_acted <= 1'b1;
+            reset_acted   <= 1'b1;
+            overrun_taken <= 1'b0;
         end else if (reset_acted) begin
             if (read_granted)
-                assert (ready_margin[23] || ready_margin <= OVERWRITE_MARGIN);
+                assert (ready_margin[23] || ready_margin <= OVERWRITE_MARGIN || overrun_taken);
             if (load_start)
                 assert (ready_start == codeword_start - {17'd0, offset} + WORD_LLRS);
+            if (load_start)
+                overrun_taken <= 1'b0;
+            else if (overrun_event)
+                overrun_taken <= 1'b1;
         end
     end
 

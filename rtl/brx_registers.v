@@ -23,6 +23,7 @@ module brx_registers (
     input  wire [1:0]  dropped_events,
     input  wire [1:0]  missing_events,
     input  wire [1:0]  backlog_events,
+    input  wire        overrun_events,
     input  wire [31:0] decoded_count,
     input  wire [31:0] failed_count,
     input  wire [31:0] dropped_count,
@@ -72,7 +73,7 @@ module brx_registers (
     localparam [9:0] ADDRESS_CODEWORD_COUNT   = 10'h013;
     localparam [9:0] ADDRESS_BACKLOG_COUNT    = 10'h014;
 
-    localparam [31:0] BLOCK_ID = 32'h4252_5802;
+    localparam [31:0] BLOCK_ID = 32'h4252_5803;
 
     // ------------------------------------------------------------------------
     // Status shadows
@@ -127,6 +128,7 @@ module brx_registers (
     reg [1:0] dropped_seen;
     reg [1:0] missing_seen;
     reg [1:0] backlog_seen;
+    reg       overrun_seen;
 
     // The seen counts follow the core every cycle, in either reset too. A
     // reset thus realigns them without raising an event.
@@ -136,16 +138,18 @@ module brx_registers (
         dropped_seen <= dropped_events;
         missing_seen <= missing_events;
         backlog_seen <= backlog_events;
+        overrun_seen <= overrun_events;
     end
 
     wire       events_open = ~reset & ~core_in_reset;
-    wire [4:0] irq_events;
+    wire [5:0] irq_events;
 
     assign irq_events[0] = events_open & (decoded_events != decoded_seen);
     assign irq_events[1] = events_open & (failed_events != failed_seen);
     assign irq_events[2] = events_open & (dropped_events != dropped_seen);
     assign irq_events[3] = events_open & (missing_events != missing_seen);
     assign irq_events[4] = events_open & (backlog_events != backlog_seen);
+    assign irq_events[5] = events_open & (overrun_events != overrun_seen);
 
     // ------------------------------------------------------------------------
     // Write decode
@@ -186,8 +190,8 @@ module brx_registers (
     // Configuration
     // ------------------------------------------------------------------------
 
-    reg [4:0] irq_status;
-    reg [4:0] irq_enable;
+    reg [5:0] irq_status;
+    reg [5:0] irq_enable;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -199,7 +203,7 @@ module brx_registers (
             window_length      <= 9'd384;
             score_threshold    <= 7'd56;
             syndrome_threshold <= 12'd900;
-            irq_enable         <= 5'd0;
+            irq_enable         <= 6'd0;
         end else if (write_accepted) begin
             case (write_address)
                 ADDRESS_CTRL: begin
@@ -220,7 +224,7 @@ module brx_registers (
                     syndrome_threshold <= write_data[27:16];
                 end
                 ADDRESS_IRQ_ENABLE:
-                    irq_enable <= write_data[4:0];
+                    irq_enable <= write_data[5:0];
                 default: begin
                 end
             endcase
@@ -232,11 +236,11 @@ module brx_registers (
     // ------------------------------------------------------------------------
 
     // An event in the cycle of a clearing write keeps its bit set
-    wire [4:0] irq_clear = (write_accepted & (write_address == ADDRESS_IRQ_STATUS)) ? write_data[4:0] : 5'd0;
+    wire [5:0] irq_clear = (write_accepted & (write_address == ADDRESS_IRQ_STATUS)) ? write_data[5:0] : 6'd0;
 
     always @(posedge clk) begin
         if (reset) begin
-            irq_status <= 5'd0;
+            irq_status <= 6'd0;
             irq        <= 1'b0;
         end else begin
             irq_status <= (irq_status & ~irq_clear) | irq_events;
@@ -311,9 +315,9 @@ module brx_registers (
             ADDRESS_STATUS:
                 read_data = {26'd0, command_pending, shadow_slots, shadow_busy, core_in_reset};
             ADDRESS_IRQ_STATUS:
-                read_data = {27'd0, irq_status};
+                read_data = {26'd0, irq_status};
             ADDRESS_IRQ_ENABLE:
-                read_data = {27'd0, irq_enable};
+                read_data = {26'd0, irq_enable};
             ADDRESS_COMMAND:
                 read_data = 32'd0;
             ADDRESS_DECODED_COUNT:

@@ -30,7 +30,7 @@ localparam logic [11:0] ADDR_CODEWORD_CYCLES  = 12'h048;
 localparam logic [11:0] ADDR_CODEWORD_COUNT   = 12'h04C;
 localparam logic [11:0] ADDR_BACKLOG_COUNT    = 12'h050;
 
-localparam logic [31:0] RESET_ID              = 32'h4252_5802;
+localparam logic [31:0] RESET_ID              = 32'h4252_5803;
 localparam logic [31:0] RESET_CTRL            = 32'h0000_0062;
 localparam logic [31:0] RESET_DELIMITER_LO    = 32'hB2C5_0FA1;
 localparam logic [31:0] RESET_DELIMITER_HI    = 32'h5AE3_C1D6;
@@ -342,8 +342,9 @@ initial begin : main
         "registers":        watchdog_cycles = 15000;
         "alignment":        watchdog_cycles = 100000;
         "resets":           watchdog_cycles = 170000;
-        "backlog":          watchdog_cycles = 500000;
+        "backlog":          watchdog_cycles = 630000;
         "backlog_fullrate": watchdog_cycles = 60000;
+        "overrun":          watchdog_cycles = 130000;
         default:            watchdog_cycles = 1000;
     endcase
 
@@ -359,8 +360,12 @@ initial begin : main
         "ready_drops":      run_ready_drops();
         "registers":        run_registers();
         "resets":           run_resets();
-        "backlog":          run_backlog();
+        "backlog": begin
+            run_backlog();
+            run_overrun();
+        end
         "backlog_fullrate": run_backlog_fullrate();
+        "overrun":          run_overrun();
         default: begin
             fail($sformatf("unknown run %s", test_name));
         end

@@ -173,12 +173,15 @@ task automatic check_access_types();
     check_field(ADDR_CTRL, RESET_CTRL, RESET_CTRL, "CTRL reset value");
 
     // Interrupt enable
-    check_field(ADDR_IRQ_ENABLE, 32'h0000_001F, 32'h0000_001F, "IRQ_ENABLE all");
-    check_field(ADDR_IRQ_ENABLE, 32'hFFFF_FFF5, 32'h0000_0015, "IRQ_ENABLE pattern, reserved bits set");
+    check_field(ADDR_IRQ_ENABLE, 32'h0000_003F, 32'h0000_003F, "IRQ_ENABLE all");
+    check_field(ADDR_IRQ_ENABLE, 32'hFFFF_FFF5, 32'h0000_0035, "IRQ_ENABLE pattern, reserved bits set");
     check_field(ADDR_IRQ_ENABLE, 32'h0000_0010, 32'h0000_0010, "IRQ_ENABLE backlog");
+    check_field(ADDR_IRQ_ENABLE, 32'h0000_0020, 32'h0000_0020, "IRQ_ENABLE overrun");
+    check_field(ADDR_IRQ_ENABLE, 32'hFFFF_FFDF, 32'h0000_001F, "IRQ_ENABLE all but overrun");
     check_field(ADDR_IRQ_ENABLE, 32'h0000_0000, 32'h0000_0000, "IRQ_ENABLE none");
 
     // Interrupt status with no event
+    check_field(ADDR_IRQ_STATUS, 32'h0000_0020, 32'h0000_0000, "IRQ_STATUS overrun with no event");
     check_field(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0000_0000, "IRQ_STATUS ones with no event");
 
     // Low address bits and strobes
@@ -206,7 +209,7 @@ task automatic check_access_types();
     // Write and read in one cycle
     same_cycle_access(ADDR_DELIMITER_LO, 32'hA5A5_F00F, 32'h8765_4321, 32'hA5A5_F00F, 32'hFFFF_FFFF, OKAY,
                       "DELIMITER_LO write and read");
-    same_cycle_access(ADDR_IRQ_ENABLE, 32'h0000_0019, 32'h0000_0000, 32'h0000_0019, 32'h0000_001F, OKAY,
+    same_cycle_access(ADDR_IRQ_ENABLE, 32'h0000_0039, 32'h0000_0000, 32'h0000_0039, 32'h0000_003F, OKAY,
                       "IRQ_ENABLE write and read");
     same_cycle_access(ADDR_CTRL, 32'h0000_0001, RESET_CTRL, RESET_CTRL, 32'h0000_0073, SLVERR,
                       "CTRL refused write and read");
@@ -348,7 +351,7 @@ task automatic check_events();
     if (irq)
         fail("irq high with IRQ_ENABLE 0");
 
-    write_register(ADDR_IRQ_ENABLE, 32'h0000_0017);
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0037);
     repeat (4)
         axi_tick();
     if (irq)
@@ -366,7 +369,7 @@ task automatic check_events();
         axi_tick();
     if (irq)
         fail("irq high after IRQ_STATUS was cleared");
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 
     // The full window keeps the aligner busy for 384 words.
     write_register(ADDR_WINDOW, RESET_WINDOW);
@@ -520,7 +523,7 @@ task automatic check_clear_against_event(input int event_bit);
         fail($sformatf("no clear trial of bit %0d acted in the cycle of the event", event_bit));
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -670,7 +673,7 @@ task automatic axi_reset_in_traffic();
     axi_reset(16);
     fork
         axi_read_raw(ADDR_CTRL, 0, value, ctrl_response, ctrl_done);
-        axi_write_raw(ADDR_IRQ_ENABLE, 32'h0000_001F, 4'hF, 0, 0, 0, enable_response, enable_done);
+        axi_write_raw(ADDR_IRQ_ENABLE, 32'h0000_003F, 4'hF, 0, 0, 0, enable_response, enable_done);
     join
     if (ctrl_response !== OKAY || value !== RESET_CTRL)
         fail($sformatf("CTRL in the first cycle after an AXI reset: %08h, answer %0d", value, ctrl_response));
@@ -680,14 +683,14 @@ task automatic axi_reset_in_traffic();
     read_value(ADDR_DELIMITER_HI, RESET_DELIMITER_HI, "DELIMITER_HI after an AXI reset");
     read_value(ADDR_WINDOW, RESET_WINDOW, "WINDOW after an AXI reset");
     read_value(ADDR_THRESHOLD, RESET_THRESHOLD, "THRESHOLD after an AXI reset");
-    read_value(ADDR_IRQ_ENABLE, 32'h0000_001F, "IRQ_ENABLE after an AXI reset");
+    read_value(ADDR_IRQ_ENABLE, 32'h0000_003F, "IRQ_ENABLE after an AXI reset");
 
     wait_codewords(30000, "burst in progress at an AXI reset");
     stop_stream();
     repeat (20)
         axi_tick();
-    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, "IRQ_STATUS after the burst");
-    if (irq != (irq_model != 5'd0))
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, "IRQ_STATUS after the burst");
+    if (irq != (irq_model != 6'd0))
         fail($sformatf("irq %0d with IRQ_STATUS %h and every source enabled", irq, irq_model));
     check_counters("AXI reset in traffic");
 
@@ -708,7 +711,7 @@ task automatic axi_reset_in_traffic();
     wait_codewords(4000, "descriptor after the receiver was enabled again");
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -827,7 +830,7 @@ task automatic event_core_reset_trial(input int offset);
     core_reset(16);
     settle_core(what);
     read_register(ADDR_IRQ_STATUS, value);
-    if (value[2:0] != 3'd0 || value[4])
+    if (value[2:0] != 3'd0 || value[5:4] != 2'd0)
         fail($sformatf("%s: IRQ_STATUS %08h", what, value));
     if (offset > crossing && !value[3])
         fail($sformatf("%s: IRQ_STATUS %08h lost an event that had crossed", what, value));
@@ -904,7 +907,7 @@ task automatic event_reset_loops();
         event_axi_reset_trial(offset);
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endtask
 
 // ----------------------------------------------------------------------------
@@ -1016,7 +1019,7 @@ task automatic backlog_case(input int count, input string what);
     if (backlog_beats == stops)
         fail({what, ": no codeword reported a backlog stop"});
     check_counters(what);
-    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, {what, ": IRQ_STATUS"});
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, {what, ": IRQ_STATUS"});
 endtask
 
 // Stops set IRQ_STATUS[4], which alone drives irq when only its enable is set.
@@ -1047,7 +1050,7 @@ task automatic check_backlog_interrupt();
     if (irq)
         fail("irq high after IRQ_STATUS[4] was cleared");
     write_register(ADDR_IRQ_ENABLE, 32'd0);
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endtask
 
 // The held beat is released offset clk cycles after the AXI tick at which
@@ -1185,13 +1188,13 @@ task automatic backlog_core_reset();
     if (write_response !== OKAY)
         fail($sformatf("IRQ_STATUS write in the first cycle after a core reset answered %0d", write_response));
     irq_model[4] = 1'b0;
-    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, "IRQ_STATUS after a core reset");
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, "IRQ_STATUS after a core reset");
     settle_core("backlog core reset");
 
     backlog_case(BACKLOG_CODEWORDS, "backlog burst after a core reset");
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endtask
 
 // A stop released in the middle of an AXI reset is counted by the core, but
@@ -1238,11 +1241,11 @@ task automatic backlog_axi_reset();
     wait_codewords(30000, "backlog burst across an AXI reset");
     repeat (20)
         axi_tick();
-    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, "IRQ_STATUS after the burst");
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, "IRQ_STATUS after the burst");
     check_counters("backlog stop in an AXI reset");
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endtask
 
 task automatic run_backlog();
@@ -1282,5 +1285,155 @@ task automatic run_backlog_fullrate();
     if (backlog_beats == stops)
         fail({what, ": no codeword reported a backlog stop"});
     check_counters(what);
-    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, {what, ": IRQ_STATUS"});
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, {what, ": IRQ_STATUS"});
+endtask
+
+// ----------------------------------------------------------------------------
+// Overrun run
+// ----------------------------------------------------------------------------
+
+// The first codeword starts at stream word 4, and a word of it can be
+// overwritten only after the input has gone once round the ring of 256
+// buffer words of six input words each.
+localparam int OVERRUN_EARLIEST_WORD = 4 + 256 * 6;
+
+int overrun_first_beat = 0;
+
+function automatic void overrun_flag_seen(input string how, input int clear_cycle, input string what);
+    overrun_seen = 1'b1;
+    irq_model[5] = 1'b1;
+    note($sformatf("%s: overrun flag seen in %s (clear at cycle %0d) at stream word %0d, with %0d of the burst's status beats out",
+                   what, how, clear_cycle, stream_position, status_beats - overrun_first_beat));
+    if (stream_position < OVERRUN_EARLIEST_WORD)
+        fail($sformatf("%s: overrun flag set at stream word %0d, before any word of the burst can be overwritten (%0d)",
+                       what, stream_position, OVERRUN_EARLIEST_WORD));
+endfunction
+
+// The flag is watched in IRQ_STATUS with every enable at 0, or in irq with
+// only IRQ_ENABLE[5] set. A codeword loaded from an overwritten word leaves
+// at least one iteration after its load, far longer than a poll, so the
+// flag is always seen before such a codeword's status beat.
+task automatic wait_overrun_burst(input bit by_irq, input string what);
+    logic [31:0] value;
+    bit          irq_failed;
+    int          clear_cycle;
+
+    waiting_over = 1'b0;
+    irq_failed   = 1'b0;
+    clear_cycle  = clk_cycle;
+    fork
+        while (!waiting_over && !by_irq) begin
+            read_register(ADDR_IRQ_STATUS, value);
+            if (value[5] && !overrun_seen)
+                overrun_flag_seen("IRQ_STATUS", clear_cycle, what);
+            else if (!value[5] && overrun_seen)
+                fail({what, ": IRQ_STATUS[5] cleared with no write"});
+            if (!value[5])
+                clear_cycle = clk_cycle;
+        end
+        while (!waiting_over) begin
+            clk_tick();
+            if (by_irq && irq && !overrun_seen)
+                overrun_flag_seen("irq", clk_cycle - 1, what);
+            if (!irq_failed && !by_irq && irq) begin
+                fail({what, ": irq high with IRQ_ENABLE 0"});
+                irq_failed = 1'b1;
+            end
+            if (!irq_failed && by_irq && overrun_seen && !irq) begin
+                fail({what, ": irq fell with IRQ_STATUS[5] and IRQ_ENABLE[5] set"});
+                irq_failed = 1'b1;
+            end
+        end
+        begin
+            while (!stream_done)
+                clk_tick();
+            wait_codewords(BACKLOG_CODEWORDS * 6000 + 20000, what);
+            waiting_over = 1'b1;
+        end
+    join
+endtask
+
+// The backlog run's burst of five with llr_valid high in every cycle. The
+// loader falls behind the input and the flag must set. Only the counts
+// that stay defined after an overrun are compared.
+task automatic overrun_burst(input bit by_irq, input string what);
+    overrun_seen       = 1'b0;
+    overrun_beats      = 0;
+    overrun_first_beat = status_beats;
+    drops_allowed      = 1'b1;
+    backlog_burst(BACKLOG_CODEWORDS);
+    duty_numerator   = 1;
+    duty_denominator = 1;
+    wait_overrun_burst(by_irq, what);
+    wait_quiet(300);
+    if (!overrun_seen)
+        fail({what, ": overrun flag not set"});
+
+    read_value(ADDR_DECODED_COUNT, model_decoded, {what, ": DECODED_COUNT"});
+    read_value(ADDR_DROPPED_COUNT, model_dropped, {what, ": DROPPED_COUNT"});
+    read_value(ADDR_MISSING_COUNT, 32'd0, {what, ": MISSING_COUNT"});
+    read_value(ADDR_CODEWORD_COUNT, model_decoded, {what, ": CODEWORD_COUNT"});
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_002D, OKAY, {what, ": IRQ_STATUS"});
+    $display("%s: %0d decoded, %0d of them after the flag, %0d dropped", what, model_decoded, overrun_beats,
+             model_dropped);
+endtask
+
+task automatic expect_overrun_irq(input logic [31:0] enable, input bit level);
+    write_register(ADDR_IRQ_ENABLE, enable);
+    repeat (4)
+        axi_tick();
+    if (irq != level)
+        fail($sformatf("irq %0d with IRQ_STATUS[5] set and IRQ_ENABLE %02h", irq, enable));
+endtask
+
+task automatic run_overrun();
+    start_up(1'b0);
+    configure_backlog();
+    read_value(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS before the full-rate bursts");
+
+    overrun_burst(1'b0, "full-rate burst with IRQ_ENABLE 0");
+
+    // A core reset keeps the flag
+    core_reset(16);
+    settle_core("core reset after an overrun");
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_002D, OKAY, "IRQ_STATUS after a core reset");
+
+    // irq against IRQ_ENABLE[5]
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
+    irq_model = 6'h20;
+    read_value(ADDR_IRQ_STATUS, 32'h0000_0020, "IRQ_STATUS with the other bits cleared");
+    expect_overrun_irq(32'h0000_001F, 1'b0);
+    expect_overrun_irq(32'h0000_0020, 1'b1);
+    expect_overrun_irq(32'h0000_0000, 1'b0);
+    expect_overrun_irq(32'h0000_003F, 1'b1);
+
+    // Write 1 to clear
+    write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
+    read_value(ADDR_IRQ_STATUS, 32'h0000_0020, "IRQ_STATUS[5] after a clear of the other bits");
+    write_register(ADDR_IRQ_STATUS, 32'h0000_0020);
+    read_value(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS after a clear of bit 5");
+    repeat (4)
+        axi_tick();
+    if (irq)
+        fail("irq high after IRQ_STATUS[5] was cleared");
+    irq_model = 6'd0;
+
+    write_register(ADDR_IRQ_ENABLE, 32'h0000_0020);
+    overrun_burst(1'b1, "full-rate burst with IRQ_ENABLE[5] set");
+    if (!irq)
+        fail("irq low after the burst with IRQ_STATUS[5] and IRQ_ENABLE[5] set");
+
+    // An AXI reset clears the flag and its enable
+    axi_reset(16);
+    read_value(ADDR_IRQ_STATUS, 32'd0, "IRQ_STATUS after an AXI reset");
+    read_value(ADDR_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after an AXI reset");
+    if (irq)
+        fail("irq high after an AXI reset");
+
+    // Line rate after the overruns, checked in full
+    overrun_seen  = 1'b0;
+    drops_allowed = 1'b0;
+    configure_backlog();
+    clear_counters("line-rate burst after the overruns");
+    backlog_case(BACKLOG_CODEWORDS, "line-rate burst after the overruns");
 endtask

@@ -107,6 +107,7 @@ task automatic check_counters(input string what);
     read_value(ADDR_SECOND_COUNT, model_second, {what, ": SECOND_COUNT"});
     read_value(ADDR_CODEWORD_COUNT, model_decoded, {what, ": CODEWORD_COUNT"});
     read_value(ADDR_BACKLOG_COUNT, model_backlog, {what, ": BACKLOG_COUNT"});
+    read_expect(ADDR_IRQ_STATUS, 32'd0, 32'h0000_0020, OKAY, {what, ": IRQ_STATUS[5] (overrun)"});
 
     // Every iteration reads 220 blocks in two cycles each.
     read_register(ADDR_ITERATION_CYCLES, iteration_cycles);
@@ -122,7 +123,7 @@ task automatic check_counters(input string what);
 endtask
 
 task automatic check_interrupts(input string what);
-    read_expect(ADDR_IRQ_STATUS, {27'd0, irq_model}, 32'h0000_001F, OKAY, {what, ": IRQ_STATUS"});
+    read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, {what, ": IRQ_STATUS"});
     if (irq)
         fail({what, ": irq high with IRQ_ENABLE at its reset value"});
 endtask

@@ -150,6 +150,7 @@ int expected_end        [$];
 int expected_popped     = 0;
 int expected_assigned   = 0;
 bit drops_allowed       = 1'b0;
+bit overrun_seen        = 1'b0;
 int minimum_iterations  = 1;
 
 int model_decoded       = 0;
@@ -160,10 +161,11 @@ int model_second        = 0;
 int model_iterations    = 0;
 int model_multiple      = 0;
 int model_backlog       = 0;
-logic [4:0] irq_model   = 5'd0;
+logic [5:0] irq_model   = 6'd0;
 
 int status_beats            = 0;
 int backlog_beats           = 0;
+int overrun_beats           = 0;
 int last_status_cycle       = 0;
 int last_status_axi         = 0;
 int first_beat_word         = 0;
@@ -416,6 +418,19 @@ function automatic void check_status_beat();
         end
     endcase
 
+    // Once the overrun flag has been seen, a decoded codeword may have been
+    // loaded from overwritten words, and its data and status are not defined.
+    // Only its length is checked. A discard is defined and is checked below.
+    if (overrun_seen && beats_in_codeword != 1) begin
+        if (beats_in_codeword != WORDS_PER_CODEWORD)
+            fail($sformatf("%s: %0d beats after an overrun, expected %0d or one", where, beats_in_codeword,
+                           WORDS_PER_CODEWORD));
+        overrun_beats++;
+        model_decoded++;
+        irq_model[0] = 1'b1;
+        return;
+    end
+
     if (index != expected_index)
         fail($sformatf("%s: codeword index %0d, expected %0d", where, index, expected_index));
     if (second != expected_second_bit)
@@ -586,7 +601,7 @@ function automatic void core_reset_released();
 endfunction
 
 function automatic void axi_reset_released();
-    irq_model = 5'd0;
+    irq_model = 6'd0;
 endfunction
 
 // ----------------------------------------------------------------------------

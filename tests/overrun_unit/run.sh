@@ -6,7 +6,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-source_root=${SOURCE_ROOT:-$root/build/eco/src}
+source_root=${SOURCE_ROOT:-$root}
 build=${BUILD:-$root/build}/overrun_unit
 jobs=${JOBS:-4}
 seed=${SEED:-1}

@@ -69,16 +69,20 @@ A positive LLR favours bit 0, and the hard decision of an LLR is its sign bit.
 The input is ignored while the core is in reset. Every valid word is recorded in
 the alignment buffer, whether a burst is expected or not.
 
-The buffer is written in words of 96 LLRs, one for every six valid input words,
-and a codeword is loaded only once the buffer word that holds its last LLR has
-been written. Up to five valid words must therefore follow a burst's last
-codeword before it is decoded, which the idle pattern of the line provides.
+The buffer is written in words of 96 LLRs, one for every six valid input words.
+The first valid word after the core reset starts a buffer word, and the count
+of six runs on across bursts. A codeword is loaded only once the buffer word
+that holds its last LLR has been written. Up to five valid words must therefore
+follow a burst's last codeword before it is decoded, which the idle pattern of
+the line provides.
 
 The decoder is sized for the line rate, at which llr_valid is high in 55% of
-cycles on average (*brx specification*, section 9.1). A faster input is
-outside this specification. With llr_valid high in every cycle, a burst of
-five codewords that run to an iteration limit of 6 makes the loader fall
-behind the input, so buffer words are overwritten before they are read.
+cycles on average (*brx specification*, section 9.1). The input must carry at
+most 1,080 n / 1,958 + 1 valid words in any n consecutive cycles, which a
+gearbox at the line rate meets. A faster input is outside this specification.
+With llr_valid high in every cycle, a burst of five codewords that run to an
+iteration limit of 6 makes the loader fall behind the input, so buffer words
+are overwritten before they are read.
 
 Such an overrun is reported in IRQ_STATUS[5]. The buffer is a ring of 256
 words. An overrun event is taken at a clk edge at which the input writes a
@@ -104,8 +108,9 @@ of the first codeword.
 
 The MAC announces each burst with a descriptor. A descriptor is taken at a clk
 edge at which mac_burst_valid and mac_burst_ready are both high, and
-mac_burst_count gives the burst's codewords (1 to 255). A descriptor with count
-0 is taken and has no effect.
+mac_burst_count gives the burst's codewords (1 to 255). mac_burst_ready falls at
+the edge that takes any descriptor. A descriptor with count 0 is taken and has
+no other effect, and mac_burst_ready is high again two edges later.
 
 mac_burst_ready is high when the core is out of reset, CTRL.enable is 1 and no
 burst is in progress. A burst is in progress from its descriptor until its
@@ -117,7 +122,8 @@ The search window opens WINDOW.delay valid words after the descriptor is taken
 and lasts WINDOW.length valid words. The first valid word after the edge that
 takes the descriptor is word 0 of that count. A candidate position p counts when
 the word holding LLR p - 1 lies in the window and its score reaches
-THRESHOLD.score. The settings of CTRL, DELIMITER, WINDOW and THRESHOLD in force
+THRESHOLD.score. Hard decisions before the first valid word after the core
+reset count as 0. The settings of CTRL, DELIMITER, WINDOW and THRESHOLD in force
 when the descriptor is taken apply to the whole burst, including after an AXI
 reset or a change of the registers.
 
@@ -189,7 +195,7 @@ Offset  Name              Access   Fields                                       
 0x034   FAILED_COUNT      RO       decoded codewords sent not converged                  0
 0x038   DROPPED_COUNT     RO       discarded codewords sent                              0
 0x03C   MISSING_COUNT     RO       missing codewords sent                                0
-0x040   SECOND_COUNT      RO       codewords sent decoded from candidate 2               0
+0x040   SECOND_COUNT      RO       decoded codewords sent with status bit 7 set          0
 0x044   ITERATION_CYCLES  RO       longest iteration, in clk cycles                      0
 0x048   CODEWORD_CYCLES   RO       sum of codeword times, in clk cycles                  0
 0x04C   CODEWORD_COUNT    RO       codewords in CODEWORD_CYCLES                          0
@@ -200,9 +206,10 @@ The counters count at the transfer of each mac_last beat, by the kind of its
 codeword, and wrap at 2^32. BACKLOG_COUNT counts the decoded codewords whose
 status word has the backlog bit set. IRQ_STATUS bits 0 to 4 are set by the same events,
 bit 5 by an overrun event (section 2), and irq is high while any bit of IRQ_STATUS AND
-IRQ_ENABLE is set. An event reaches IRQ_STATUS at the first axi_clk edge after the clk
-edge that takes it, one or two clk cycles later, and irq follows at the next axi_clk
-edge. An iteration lasts
+IRQ_ENABLE is set. An event of bits 0 to 4 is taken at the clk edge two cycles
+after the transfer of its mac_last beat. An event reaches IRQ_STATUS at the
+first axi_clk edge after the clk edge that takes it, one or two clk cycles
+later, and irq follows at the next axi_clk edge. An iteration lasts
 from the first read of layer 0 to the first read of layer 0 of the codeword's
 next iteration, and a codeword time from its first read to its last posterior
 write. The counters, STATUS[4:2] and the performance registers read 0 while the
@@ -235,6 +242,7 @@ write of CTRL with iteration limit 0 or 7                SLVERR
 write of WINDOW with length 0 or above 384               SLVERR
 write of THRESHOLD with score above 64                   SLVERR
 write of COMMAND while the core is in reset              SLVERR at once
+write of COMMAND with bit 0 clear                        as any other write
 write of COMMAND, core acknowledges                      OKAY when the core has acted
 write of COMMAND, core reset before it acknowledges      SLVERR when the reset is seen
 any other access                                         OKAY
@@ -242,8 +250,16 @@ any other access                                         OKAY
 
 The slave handles one write and one read at a time. No address or data is
 taken on a channel while the response of the previous transfer on that channel
-is outstanding. The response to a write of COMMAND waits for the core, and no
-further write is taken until it has been sent.
+is outstanding. The response to a write of COMMAND with bit 0 set waits for
+the core, and no further write is taken until it has been sent.
+
+A write of any register but COMMAND acts at the axi_clk edge before the one at
+which s_axi_bvalid rises, which is the third axi_clk edge after its address and
+data have both been taken. irq follows at the edge at which s_axi_bvalid rises,
+and a descriptor taken at a later clk edge uses the new settings. An event
+that reaches an IRQ_STATUS bit before that edge is cleared by a write of 1 to
+the bit, although the write was taken earlier. A read returns the registers
+as they are in the axi_clk cycle before s_axi_rvalid rises.
 
 6. Resets
 =========
@@ -267,7 +283,9 @@ axi_rst_n alone            every s_axi ready and valid output and irq are low; t
                            receiver, so no new descriptor is taken; the core completes
                            the burst in progress with its captured settings and sends
                            its codewords; no event or command is raised by the reset
-                           itself
+                           itself; a COMMAND write whose response has not been sent
+                           when the reset takes effect may or may not clear the
+                           counters and the performance registers
 both                       the block returns to its reset state
 =========================  ============================================================
 
@@ -301,11 +319,14 @@ Requests                                             Outcome
 ===================================================  ==================================================
 AXI write and read taken in the same cycle           the write takes effect first; the read returns the
                                                      new value
-IRQ_STATUS write of 1 and an event on the same bit   the bit stays set, bits 4 (backlog) and 5
-in one cycle                                         (overrun) included
+IRQ_STATUS write of 1 and an event reaching the      the bit stays set, bits 4 (backlog) and 5
+same bit at the edge at which the write acts         (overrun) included
 COMMAND written, clear and a counting beat in the    the beat is counted after the clear, in
 same core cycle                                      BACKLOG_COUNT as in the other counters
 register write during a burst                        applies from the next descriptor
+COMMAND clear while a codeword is in decode          an iteration or codeword time that ends at or
+                                                     after the edge at which the clear acts is
+                                                     counted whole
 decoder and loader on one posterior bank             the decoder; the loader waits for an idle cycle
 decoder write and packer read on the output buffer   the write; the packer waits
 input word and loader on the alignment buffer        the input; the loader waits

@@ -60,8 +60,8 @@ signoff-early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/flow/place/brx.def --out $(BUILD)/signoff/early
 
 # Routed layout against the CI gates: router violations, unrouted nets,
-# macros, supply pins, and slack at both corners unless signoff/pending
-# lists it.
+# macros, supply pins, and the slack of both modes at both corners unless
+# signoff/pending lists it.
 check-route: final
 	FINAL_DIR=$(FLOW_DIR)/final DRC_REPORT=$(FLOW_DIR)/eco/drc.rpt PENDING=signoff/pending \
 	    $(PNR_RUN) flow/check_route.tcl 2>&1 | tee $(FLOW_DIR)/final/check_route.txt \

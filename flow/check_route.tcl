@@ -10,7 +10,7 @@ source flow/libraries.tcl
 
 set failures 0
 proc result {name passed detail} {
-    puts [format "%-4s %-20s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
+    puts [format "%-4s %-24s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
     if {!$passed} {
         incr ::failures
     }
@@ -23,7 +23,8 @@ foreach name {FINAL_DIR DRC_REPORT PENDING} {
     }
 }
 set final_dir $::env(FINAL_DIR)
-foreach file [list $final_dir/brx.odb $final_dir/final.txt $::env(DRC_REPORT) $::env(PENDING)] {
+foreach file [list $final_dir/brx.odb $final_dir/final.txt $final_dir/modes_func.txt $final_dir/modes_shift.txt \
+                  $::env(DRC_REPORT) $::env(PENDING)] {
     if {![file exists $file]} {
         puts "FAIL check_route: $file is missing"
         exit 1
@@ -164,29 +165,64 @@ result supply_pins [expr {$open_supply == 0}] "$open_supply unconnected $first_o
 # Slack
 # ------------------------------------------------------------------
 
-# Setup and hold at both corners, as the final stage extracted them.
-set figures [dict create]
-set file [open $final_dir/final.txt]
-foreach line [split [read $file] \n] {
-    if {[string trim $line] eq ""} {
-        continue
+# Each figures file of the final stage holds one name and value a line.
+proc read_figures {path} {
+    set figures [dict create]
+    set file [open $path]
+    foreach line [split [read $file] \n] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            puts "FAIL check_route: unreadable line in [file tail $path]: $line"
+            exit 1
+        }
+        dict set figures [lindex $line 0] [lindex $line 1]
     }
-    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-        puts "FAIL check_route: unreadable line in final.txt: $line"
-        exit 1
-    }
-    dict set figures [lindex $line 0] [lindex $line 1]
+    close $file
+    return $figures
 }
-close $file
-foreach name {setup_wns_ss_ps hold_wns_ss_ps setup_wns_ff_ps hold_wns_ff_ps} {
+
+proc figure {figures file_name name} {
     if {![dict exists $figures $name]} {
-        puts "FAIL check_route: final.txt has no $name"
+        puts "FAIL check_route: $file_name has no $name"
         exit 1
     }
-    set slack [dict get $figures $name]
+    return [dict get $figures $name]
+}
+
+proc slack_result {name slack} {
     set met [expr {$slack >= 0.0}]
     result $name [expr {$met || [listed slack]}] \
         "[format %.1f $slack] ps[expr {!$met && [listed slack] ? ", listed as pending" : ""}]"
+}
+
+set checks {setup_wns_ss_ps hold_wns_ss_ps setup_wns_ff_ps hold_wns_ff_ps}
+
+# Functional slack, as the final stage extracted it
+set final [read_figures $final_dir/final.txt]
+foreach name $checks {
+    slack_result $name [figure $final final.txt $name]
+}
+
+# The mode report times the functional mode again from the written
+# SPEF, and must give the same figures as the final stage.
+set modes [read_figures $final_dir/modes_func.txt]
+set differ {}
+foreach name $checks {
+    set final_slack [figure $final final.txt $name]
+    set mode_slack  [figure $modes modes_func.txt func_$name]
+    if {abs($final_slack - $mode_slack) > 0.05} {
+        lappend differ "$name [format %.1f $final_slack] against [format %.1f $mode_slack]"
+    }
+}
+result func_figures [expr {[llength $differ] == 0}] \
+    [expr {[llength $differ] ? [join $differ ", "] : "final.txt and modes_func.txt agree"}]
+
+# Shift mode slack
+set shift [read_figures $final_dir/modes_shift.txt]
+foreach name $checks {
+    slack_result shift_$name [figure $shift modes_shift.txt shift_$name]
 }
 
 puts "check_route: $failures failed"

@@ -34,20 +34,56 @@ repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_m
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -hold_args [list -max_buffer_percent $hold_buffer_percent]
 
+# ------------------------------------------------------------------
+# Shift mode hold repair
+# ------------------------------------------------------------------
+
+# Worst shift-mode slack at each corner, printed to the log
+proc shift_slack {when} {
+    set slack [dict create]
+    foreach corner $::timing_corners {
+        dict set slack setup_wns_$corner [worst_slack -max -scene $corner]
+        dict set slack hold_wns_$corner [worst_slack -min -scene $corner]
+    }
+    dict for {name value} $slack {
+        puts [format "shift %-13s %-13s %9.1f ps" $name $when $value]
+    }
+    return $slack
+}
+
+# The port budgets are resolved against the clock arrival at the time
+# they are read, and the extracted wires have moved it since. The
+# functional constraints are written out as they stand, to be read back
+# unchanged after the shift repair.
+write_sdc $stage_dir/func.sdc
+
 # Shift mode has hold paths of its own, from the scan inputs that the
-# functional constraints hold at 0. Its constraints are read over the
-# functional ones for one more repair and the functional ones after it.
-unset_case_analysis [get_ports {scan_in[*]}]
+# functional constraints hold at 0 and from the last flop of each chain
+# to the scan_out port that they cut. read_sdc only adds to what is set,
+# whereas the session's first set_mode drops every constraint, so the
+# repair works from the shift constraints alone.
+set_mode shift
+if {[llength [all_clocks]] > 0} {
+    error "eco: the functional constraints were not dropped before the shift repair"
+}
 read_sdc constraints/brx_shift.sdc
 set_propagated_clock [all_clocks]
-set shift_before [worst_slack -min]
+
+# Port loads that are set again are timed wrongly until the wires are
+# extracted again.
+extract_parasitics -for_timing
+set shift_before [shift_slack "before repair"]
 repair_routed_timing -rounds 1 -hold_margin $eco_hold_margin -skip_design \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -hold_args [list -max_buffer_percent $hold_buffer_percent]
-set shift_after [worst_slack -min]
+set shift_after [shift_slack "after repair"]
+
+# The tester budgets go with the clocks, and the rest of brx_shift.sdc is
+# common to both modes, so the functional constraints then stand exactly
+# as they did before the shift repair.
+delete_clock -all
 unset_case_analysis [get_ports scan_en]
-read_sdc constraints/brx_func.sdc
-set_propagated_clock [all_clocks]
+read_sdc $stage_dir/func.sdc
 set_dont_use $hold_cells
 
 write_db $stage_dir/brx.odb
@@ -81,8 +117,15 @@ foreach corner $timing_corners {
     puts $figures [format "%-28s %12.1f" hold_wns_${corner}_ps [worst_slack -min -scene $corner]]
     puts $figures [format "%-28s %12.1f" hold_tns_${corner}_ps [total_negative_slack -min -scene $corner]]
 }
-puts $figures [format "%-28s %12.1f" hold_wns_shift_before_ps $shift_before]
-puts $figures [format "%-28s %12.1f" hold_wns_shift_ps $shift_after]
+foreach {suffix slack} [list _before $shift_before "" $shift_after] {
+    dict for {name value} $slack {
+        puts $figures [format "%-28s %12.1f" shift_$name${suffix}_ps $value]
+    }
+}
+puts $figures [format "%-28s %12.1f" hold_wns_shift_before_ps \
+    [tcl::mathfunc::min [dict get $shift_before hold_wns_ss] [dict get $shift_before hold_wns_ff]]]
+puts $figures [format "%-28s %12.1f" hold_wns_shift_ps \
+    [tcl::mathfunc::min [dict get $shift_after hold_wns_ss] [dict get $shift_after hold_wns_ff]]]
 puts $figures [format "%-28s %12d" cells_added [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $figures [format "%-28s %12d" drc_violations $violations]
 puts $figures [format "%-28s %12d" wiring_faults $faults]

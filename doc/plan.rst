@@ -861,10 +861,11 @@ IRQ_STATUS[5] (overrun, write 1 to clear) and IRQ_ENABLE[5] are added, and
 irq is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set, bit 5 included.
 ID reads 0x4252_5803. Every other register, port, latency and cycle count is
 that of release 2.0, which reads 0 in bit 5 of both registers and ignores
-writes to it. The RTL and testbench of release 2.0 stay as they are in
-``rtl/`` and ``tb/``. The changes are patches in ``eco/`` that make applies to
-a copy, and the layout change is a script on the routed database of
-release 2.0.
+writes to it. The changes are patches in ``eco/`` to the RTL and testbench of
+release 2.0, and the layout change is a script on the routed database of
+release 2.0. Release 3.0 carries the patched RTL and testbench in ``rtl/`` and
+``tb/`` (section 14), so the files of ``eco/`` are outside the build. They run
+at commit 9518f8a.
 
 13.2 Condition
 --------------

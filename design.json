@@ -5,6 +5,7 @@
     "rtl/brx_aligner.v",
     "rtl/brx_alignment_buffer.v",
     "rtl/brx_axi_slave.v",
+    "rtl/brx_burst_queue.v",
     "rtl/brx_check_lane.v",
     "rtl/brx_clock_gate.v",
     "rtl/brx_code_rom.v",

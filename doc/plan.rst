@@ -188,12 +188,22 @@ before the next iteration's first read, because the schedule leaves at least
 4.6 Backlog rule
 ----------------
 
-When both codeword slots behind the decoder are loaded, the codeword in decode
-stops at the end of its current iteration, and its status says so. A backlog
-then drains at about one iteration a codeword, so slow codewords alone never
-overflow the alignment buffer. If the MAC holds mac_ready low long enough that
-the buffer would still overflow, the loader discards whole codewords, never
-parts of one (section 5.4).
+When neither codeword slot behind the decoder is free, because one is loaded
+and the loader is writing the other or both are loaded, the codeword in decode
+stops at the end of its current iteration, and its status says so.
+
+While the decoder runs, the loader writes a posterior bank only in cycles that
+the decoder leaves idle, so a load then takes about four iterations, a little
+less than a codeword's arrival at the line rate (section 9.1). The loader
+starts each load as soon as the one before has ended and a slot is free. Under
+the rule, the codeword in decode stops within one iteration of the start of a
+load into the last free slot, and its slot is free again long before that load
+ends. With mac_ready high the loader therefore never waits for a slot and keeps
+pace with the input, so slow codewords alone never overflow the alignment
+buffer. A backlog of slow codewords settles at about four iterations a
+codeword. If the MAC holds mac_ready low long enough that the buffer would
+still overflow, the loader discards whole codewords, never parts of one
+(section 5.4).
 
 4.7 Schedule
 ------------
@@ -241,8 +251,42 @@ before its preamble arrives. The burst's settings (delimiter, window,
 thresholds, iteration limit and early termination) are captured when the
 descriptor is accepted, and the burst is completed with them even if the AXI
 domain is reset or the receiver disabled meanwhile. A burst carries whole
-codewords only. After its last codeword the aligner returns to idle, and a new
-descriptor can be accepted (review item R4).
+codewords only. A burst is in progress until its last LLR has been received, or
+until its window closes with no candidate. The aligner hands each burst, once
+its window is decided, to a queue of nine burst items in front of the loader,
+so it returns to idle at the end of the burst and a new descriptor can be
+accepted (review item R4). The aligner waits for the loader only while this
+queue is full.
+
+With room in the queue, mac_burst_ready is high again after the delays below,
+counted from the clk edge that receives the word.
+
+==========================================  ====================================
+Last word received                          mac_burst_ready high
+==========================================  ====================================
+Last LLR of a found burst                   4 edges later
+Last word of a window with no candidate     9 edges later
+==========================================  ====================================
+
+A burst of one codeword with two candidates is an exception. Its choice waits
+for candidate 1's syndrome weight (section 5.3), so mac_burst_ready is high at
+most 26 edges after candidate 1's codeword has been received, and candidate 2
+may end up to the window's span earlier.
+
+The loader takes the next item once every codeword of its burst has been loaded
+or discarded. With mac_ready high it keeps pace with the input at or below the
+line rate (section 4.6) and finishes each burst within a few hundred cycles of
+its last LLR, so the queue fills only in two cases. In the first, more than
+nine bursts close their windows with no candidate within that time. In the
+second, mac_ready is low long enough that both output regions, the three slots
+and the packer's 16 status entries are in use. The loader then stops at the
+first codeword of a new burst, because the discards of one burst share a status
+entry only with each other, and nine more bursts wait in the queue. With
+mac_ready low from the start and bursts back to back at the line rate, every
+burst is received, and its codewords decoded or discarded, for a stall of up to
+about 57,000 cycles with bursts of one codeword and of at least 95,000 cycles
+with bursts of three. A longer stall holds mac_burst_ready low until mac_ready
+returns.
 
 5.2 Search window and candidates
 --------------------------------
@@ -463,6 +507,8 @@ Iteration            220 blocks x 2 cycles = 440 cycles, plus at most 160 stall
                      cycles: 600 cycles
 Codeword             3 iterations plus at most 158 cycles of overhead:
                      1,958 cycles
+Load while decoding  about 1,920 cycles a codeword, in the bank cycles that
+                     the decoder leaves idle, below 1,958 cycles (section 4.6)
 Layer turnaround     at most 12 cycles (section 4.4)
 ===================  ==========================================================
 

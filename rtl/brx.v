@@ -97,6 +97,17 @@ module brx (
     wire         syndrome_done;
     wire         aligner_busy;
 
+    wire         item_valid;
+    wire         item_missing;
+    wire [7:0]   item_count;
+    wire [23:0]  item_position;
+    wire [7:0]   item_word;
+    wire [6:0]   item_offset;
+    wire         item_second;
+    wire [2:0]   item_limit;
+    wire         item_early_termination;
+    wire         item_ready;
+
     wire         burst_valid;
     wire         burst_missing;
     wire [7:0]   burst_count;
@@ -299,17 +310,42 @@ module brx (
         .syndrome_last           (syndrome_last),
         .syndrome_weight         (syndrome_weight),
         .syndrome_done           (syndrome_done),
-        .burst_valid             (burst_valid),
-        .burst_missing           (burst_missing),
-        .burst_count             (burst_count),
-        .burst_position          (burst_position),
-        .burst_word              (burst_word),
-        .burst_offset            (burst_offset),
-        .burst_second            (burst_second),
-        .burst_limit             (burst_limit),
-        .burst_early_termination (burst_early_termination),
-        .burst_ready             (burst_ready),
+        .burst_valid             (item_valid),
+        .burst_missing           (item_missing),
+        .burst_count             (item_count),
+        .burst_position          (item_position),
+        .burst_word              (item_word),
+        .burst_offset            (item_offset),
+        .burst_second            (item_second),
+        .burst_limit             (item_limit),
+        .burst_early_termination (item_early_termination),
+        .burst_ready             (item_ready),
         .aligner_busy            (aligner_busy)
+    );
+
+    brx_burst_queue u_burst_queue (
+        .clk                   (clk),
+        .reset                 (core_reset),
+        .in_valid              (item_valid),
+        .in_missing            (item_missing),
+        .in_count              (item_count),
+        .in_position           (item_position),
+        .in_word               (item_word),
+        .in_offset             (item_offset),
+        .in_second             (item_second),
+        .in_limit              (item_limit),
+        .in_early_termination  (item_early_termination),
+        .in_ready              (item_ready),
+        .out_valid             (burst_valid),
+        .out_missing           (burst_missing),
+        .out_count             (burst_count),
+        .out_position          (burst_position),
+        .out_word              (burst_word),
+        .out_offset            (burst_offset),
+        .out_second            (burst_second),
+        .out_limit             (burst_limit),
+        .out_early_termination (burst_early_termination),
+        .out_ready             (burst_ready)
     );
 
     brx_syndrome u_syndrome (

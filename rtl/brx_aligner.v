@@ -118,11 +118,11 @@ module brx_aligner (
     end
 
     // The valid reaches the ready flop beside its port register, because
-    // mac_burst_ready must fall on the edge that takes a descriptor. The
-    // loader's queue is not waited for. A burst item waits in this unit
-    // instead, to avoid holding the next descriptor back past its window.
-    // mac_burst_ready drives only its port, and a copy of it takes the
-    // descriptor.
+    // mac_burst_ready must fall on the edge that takes a descriptor. A burst
+    // item goes to the burst queue as soon as its window is decided, and the
+    // unit waits for the loader only while that queue is full, so the next
+    // descriptor is not held back past its window. mac_burst_ready drives
+    // only its port, and a copy of it takes the descriptor.
     wire burst_taken = descriptor_ready & mac_burst_valid;
     wire ready_next  = enable & (state == STATE_IDLE) & ~accept_port & ~burst_taken;
 

@@ -876,9 +876,15 @@ module brx_layer_sequencer (
     wire       region_0_free_next = region_state_next[1:0] == REGION_FREE;
     wire       region_1_free_next = region_state_next[3:2] == REGION_FREE;
     wire       start_ready_next   = head_loaded_next & (region_0_free_next | region_1_free_next);
-    wire [1:0] loaded_count_next  = {1'b0, slot_state_next[1:0] == SLOT_LOADED}
-                                  + {1'b0, slot_state_next[3:2] == SLOT_LOADED}
-                                  + {1'b0, slot_state_next[5:4] == SLOT_LOADED};
+
+    // A slot is taken from its load start until it decodes. Two taken slots
+    // leave none free behind the codeword in decode.
+    wire [2:0] slot_taken_next    = {(slot_state_next[5:4] == SLOT_LOADING) | (slot_state_next[5:4] == SLOT_LOADED),
+                                     (slot_state_next[3:2] == SLOT_LOADING) | (slot_state_next[3:2] == SLOT_LOADED),
+                                     (slot_state_next[1:0] == SLOT_LOADING) | (slot_state_next[1:0] == SLOT_LOADED)};
+    wire       slots_taken_next   = (slot_taken_next[0] & slot_taken_next[1])
+                                  | (slot_taken_next[0] & slot_taken_next[2])
+                                  | (slot_taken_next[1] & slot_taken_next[2]);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -890,7 +896,7 @@ module brx_layer_sequencer (
             start_ready     <= start_ready_next;
             rom_start_ready <= start_ready_next;
             start_region    <= ~region_0_free_next;
-            backlog_stop    <= loaded_count_next == 2'd2;
+            backlog_stop    <= slots_taken_next;
         end
     end
 

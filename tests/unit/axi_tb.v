@@ -506,7 +506,7 @@ module axi_tb;
         release_resets;
 
         // Reset values
-        expect_read(12'h000, 32'h4252_5802, OKAY, "ID");
+        expect_read(12'h000, 32'h4252_5803, OKAY, "ID");
         expect_read(12'h004, 32'h0000_0062, OKAY, "CTRL reset value");
         expect_read(12'h008, 32'hB2C5_0FA1, OKAY, "DELIMITER_LO reset value");
         expect_read(12'h00C, 32'h5AE3_C1D6, OKAY, "DELIMITER_HI reset value");
@@ -703,7 +703,7 @@ module axi_tb;
         wait_axi(16);
         axi_rst_n = 1'b1;
         @(negedge axi_reset);
-        expect_read(12'h000, 32'h4252_5802, OKAY, "read in the first cycle after AXI reset");
+        expect_read(12'h000, 32'h4252_5803, OKAY, "read in the first cycle after AXI reset");
         rst_n = 1'b0;
         wait_axi(16);
         rst_n = 1'b1;

@@ -378,14 +378,15 @@ module sequencer_tb;
         end
     endfunction
 
-    function integer loaded_count;
+    // Slots loading or loaded, none of them free behind the decoder
+    function integer taken_count;
         input dummy;
         integer slot;
         begin
-            loaded_count = 0;
+            taken_count = 0;
             for (slot = 0; slot < 3; slot = slot + 1)
-                if (mirror_slot[slot] == LOADED)
-                    loaded_count = loaded_count + 1;
+                if (mirror_slot[slot] == LOADING || mirror_slot[slot] == LOADED)
+                    taken_count = taken_count + 1;
         end
     endfunction
 
@@ -523,7 +524,7 @@ module sequencer_tb;
         integer address;
         begin
             passed        = frame_iteration >= plan_converge[frame_codeword];
-            backlog       = loaded_count(0) == 2;
+            backlog       = taken_count(0) == 2;
             limit_reached = frame_iteration >= plan_limit[frame_codeword];
             if ((plan_et[frame_codeword] && passed) || limit_reached || backlog) begin
                 expect_output(frame_final_write + 1, G_DONE, {frame_region[0], frame_iteration[2:0], passed[0],

@@ -362,3 +362,98 @@ and the test or run that covers it.
      - Sign-off times every path. The run record gives the slack of the
        tapped nets before and after.
      - Sign-off timing; run record.
+
+4. Release 3.0 review
+=====================
+
+The changed sections 4.6, 5.1 and 9.1 of the plan (backlog rule, burst queue,
+load rate) were reviewed by reading them against the requirements, after the
+RTL change had been written, with cases worked through cycle by cycle. Each
+row below gives the failing case, its severity, the fix now in the plan or
+the reason for none, and the test or run that covers it.
+
+.. list-table:: Release 3.0 review findings
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - W1
+     - The load time while decoding (about four iterations, 1,920 cycles)
+       was stated without a derivation. A tighter schedule with fewer idle
+       bank cycles would starve the loader and discard slow codewords.
+     - High
+     - Section 4.6 derives the load time from the schedule's idle bank
+       cycles (42 on bank E and 58 on bank O an iteration), about 820
+       cycles with the LLRs buffered. A load at the line rate follows the
+       input.
+     - make schedule-check prints the idle cycles. Bench runs of slow
+       codewords at the line rate and at 90% of it.
+   * - W2
+     - After a load starts near the discard distance only 768 LLRs remain,
+       and no rule bounded how long the decoder may keep a bank busy.
+     - High
+     - Section 4.6 bounds it by the schedule's longest busy run, 72 cycles
+       or 640 LLRs at the line rate.
+     - make schedule-check prints the run. The loader's overwrite assertion
+       is on in every bench run. No run starts a load at the discard
+       distance.
+   * - W3
+     - A one-codeword burst whose later candidate 2 is chosen ends after
+       the 26-edge bound, so that bound and the 4-edge bound conflict.
+     - Medium
+     - mac_burst_ready rises at the later of the two (plan section 5.1,
+       interface specification section 3).
+     - None. No bench run has a chosen candidate 2 after candidate 1 in a
+       one-codeword burst.
+   * - W4
+     - With bursts waiting in the queue, the plan gave no item fields, and
+       the AXI reset was said to complete only the burst in progress.
+     - Medium
+     - Section 5.1 lists the item fields, each burst keeps its own limit
+       and early termination, and every burst taken completes under an AXI
+       reset (section 7.2, interface specification section 6).
+     - The resets run takes an AXI reset during a burst. No run has bursts
+       waiting in the queue at the reset.
+   * - W5
+     - A mac_ready stall longer than 2^23 LLRs of input wraps the 24-bit
+       distance of a waiting codeword, which is then loaded from later
+       input instead of being discarded.
+     - Medium
+     - None in the RTL, since release 3.0 changes only the three repairs.
+       The interface specification (section 3) bounds a stall to about
+       950,000 cycles at the line rate.
+     - None.
+   * - W6
+     - The stall lengths of section 5.1 depend on how the packer's status
+       entries are shared, which the plan did not state.
+     - Low
+     - The figures are given as measured in simulation, with bursts back to
+       back at the line rate.
+     - Simulation of the stall cases (run record of release 3.0).
+   * - W7
+     - "Finishes each burst within a few hundred cycles" and "never waits
+       for a slot" do not hold while the loader lags.
+     - Low
+     - Both sentences are replaced. Section 5.1 argues the queue bound from
+       the input that a found burst brings.
+     - None beyond the bench runs of W1.
+   * - W8
+     - The cycle at which the backlog condition is taken, and the backlog
+       bit when early termination or the limit stops the codeword at the
+       same iteration, were not given.
+     - Low
+     - Section 4.6 gives both. The bit is set only when neither of the
+       other rules stops the codeword.
+     - Unit testbench of the sequencer (backlog stops), and the bench's
+       check of each status against the model.
+   * - W9
+     - The outcome of a descriptor with count 0 was not defined in the plan.
+     - Low
+     - The interface specification (section 3) gives it, and mac_burst_ready
+       is high again two edges later.
+     - The registers run sends a count-0 descriptor and checks that no
+       burst starts. The two-edge return is not checked.

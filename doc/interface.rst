@@ -114,9 +114,23 @@ no other effect, and mac_burst_ready is high again two edges later.
 
 mac_burst_ready is high when the core is out of reset, CTRL.enable is 1 and no
 burst is in progress. A burst is in progress from its descriptor until its
-last LLR has been received, or until its window closes with no candidate. A
-burst found in its window then waits in the aligner until the loader takes it,
-so a descriptor for the next burst can be taken at once.
+last LLR has been received, or until its window closes with no candidate. The
+burst then waits for the loader in a queue of up to nine bursts, so a
+descriptor for the next burst can be taken at once. mac_burst_ready is high
+again at most 4 clk cycles after the edge that receives a burst's last LLR, and
+at most 9 cycles after the edge that receives the last word of a window that
+closes with no candidate. A burst of one codeword with two candidates is the
+exception, because its choice waits for the syndrome weight of candidate 1.
+mac_burst_ready is then high at the later of 26 cycles after the edge that
+receives the last LLR of candidate 1's codeword and 4 cycles after the edge
+that receives the burst's last LLR.
+
+While nine bursts wait, mac_burst_ready stays low until the loader takes one.
+With mac_ready high this needs more than nine bursts in a row to end with no
+candidate while the loader is still on one burst. With mac_ready held low and
+bursts of one codeword back to back at the line rate, it happens after about
+57,000 cycles. mac_ready must not stay low for longer than the input takes to
+bring 2^23 LLRs, about 950,000 cycles at the line rate.
 
 The search window opens WINDOW.delay valid words after the descriptor is taken
 and lasts WINDOW.length valid words. The first valid word after the edge that
@@ -216,14 +230,18 @@ write. The counters, STATUS[4:2] and the performance registers read 0 while the
 core is in reset, and the COMMAND clears the counters and the performance
 registers.
 
-The table gives release 2.1. The earlier releases differ from it as the table
+The table gives release 3.0. The earlier releases differ from it as the table
 below gives, and in nothing else at the ports or registers.
 
 =======  ===========  ==============================================================
-Release  ID           Difference from release 2.1
+Release  ID           Difference from release 3.0
 =======  ===========  ==============================================================
-2.0      0x4252_5802  bit 5 of IRQ_STATUS and IRQ_ENABLE reads 0 and ignores
-                      writes, and no overrun is reported
+2.1      0x4252_5803  a burst waits in the aligner, with mac_burst_ready low, until
+                      the loader has finished the burst before it, and the backlog
+                      rule stops a codeword only when both slots behind it are
+                      loaded
+2.0      0x4252_5802  as release 2.1, and bit 5 of IRQ_STATUS and IRQ_ENABLE reads
+                      0 and ignores writes, and no overrun is reported
 1.1      0x4252_5802  as release 2.0, which changes only clocking and layout
 1.0      0x4252_5801  as release 2.0, and BACKLOG_COUNT is missing, so a read or
                       write of 0x050 answers SLVERR with read data 0, and bit 4 of
@@ -281,11 +299,11 @@ rst_n alone                every codeword and buffered LLR is dropped and the co
 axi_rst_n alone            every s_axi ready and valid output and irq are low; the
                            registers return to their reset values, which disable the
                            receiver, so no new descriptor is taken; the core completes
-                           the burst in progress with its captured settings and sends
-                           its codewords; no event or command is raised by the reset
-                           itself; a COMMAND write whose response has not been sent
-                           when the reset takes effect may or may not clear the
-                           counters and the performance registers
+                           every burst that it has taken with its captured settings
+                           and sends its codewords; no event or command is raised by
+                           the reset itself; a COMMAND write whose response has not
+                           been sent when the reset takes effect may or may not clear
+                           the counters and the performance registers
 both                       the block returns to its reset state
 =========================  ============================================================
 

@@ -192,18 +192,29 @@ When neither codeword slot behind the decoder is free, because one is loaded
 and the loader is writing the other or both are loaded, the codeword in decode
 stops at the end of its current iteration, and its status says so.
 
-While the decoder runs, the loader writes a posterior bank only in cycles that
-the decoder leaves idle, so a load then takes about four iterations, a little
-less than a codeword's arrival at the line rate (section 9.1). The loader
-starts each load as soon as the one before has ended and a slot is free. Under
-the rule, the codeword in decode stops within one iteration of the start of a
-load into the last free slot, and its slot is free again long before that load
-ends. With mac_ready high the loader therefore never waits for a slot and keeps
-pace with the input, so slow codewords alone never overflow the alignment
-buffer. A backlog of slow codewords settles at about four iterations a
-codeword. If the MAC holds mac_ready low long enough that the buffer would
-still overflow, the loader discards whole codewords, never parts of one
-(section 5.4).
+The condition is taken at the stop decision of each iteration (section 4.5),
+and the backlog bit is set only when neither early termination nor the
+iteration limit stops the codeword there.
+
+The loader writes a posterior bank only in cycles that the decoder leaves idle.
+The schedule leaves bank E idle in 42 cycles of each 490-cycle iteration and
+bank O in 58, and its longest run of busy cycles is 72 on bank E
+(``make schedule-check``). A load of 70 half words into bank E and 68 into
+bank O therefore takes about 820 cycles when its LLRs are already in the
+buffer, and follows the input at the line rate, one codeword in 1,958 cycles,
+when they are not. Under the rule, the codeword in decode stops within one
+iteration of the start of a load into the last free slot, and its slot is free
+again before the load behind it ends. With mac_ready high the loader's lag
+behind the input therefore stays far below the discard distance, so slow
+codewords alone never overflow the alignment buffer. A backlog of slow
+codewords settles at three or four iterations a codeword. If the MAC holds
+mac_ready low long enough that the buffer would still overflow, the loader
+discards whole codewords, never parts of one (section 5.4).
+
+Once a load has started, the loader must keep within 768 LLRs of the input
+(section 9.2). The longest busy run of 72 cycles brings at most 40 valid
+words, 640 LLRs, at the line rate, so a load never falls behind by more
+than that.
 
 4.7 Schedule
 ------------
@@ -256,7 +267,9 @@ until its window closes with no candidate. The aligner hands each burst, once
 its window is decided, to a queue of nine burst items in front of the loader,
 so it returns to idle at the end of the burst and a new descriptor can be
 accepted (review item R4). The aligner waits for the loader only while this
-queue is full.
+queue is full. An item holds the count, the missing flag, the chosen position,
+buffer word and offset, the candidate, and the burst's iteration limit and
+early termination, so every burst is decoded with its own settings.
 
 With room in the queue, mac_burst_ready is high again after the delays below,
 counted from the clk edge that receives the word.
@@ -270,23 +283,29 @@ Last word of a window with no candidate     9 edges later
 
 A burst of one codeword with two candidates is an exception. Its choice waits
 for candidate 1's syndrome weight (section 5.3), so mac_burst_ready is high at
-most 26 edges after candidate 1's codeword has been received, and candidate 2
-may end up to the window's span earlier.
+the later of 26 edges after candidate 1's codeword has been received and 4
+edges after the chosen candidate's last LLR.
 
 The loader takes the next item once every codeword of its burst has been loaded
 or discarded. With mac_ready high it keeps pace with the input at or below the
-line rate (section 4.6) and finishes each burst within a few hundred cycles of
-its last LLR, so the queue fills only in two cases. In the first, more than
-nine bursts close their windows with no candidate within that time. In the
-second, mac_ready is low long enough that both output regions, the three slots
+line rate (section 4.6). A found burst brings at least one codeword of input,
+so at most about two found bursts wait, and the queue fills only in two cases.
+In the first, more than nine bursts close their windows with no candidate
+while the loader is still on one burst. In the second, mac_ready is low long enough that both output regions, the three slots
 and the packer's 16 status entries are in use. The loader then stops at the
 first codeword of a new burst, because the discards of one burst share a status
 entry only with each other, and nine more bursts wait in the queue. With
 mac_ready low from the start and bursts back to back at the line rate, every
 burst is received, and its codewords decoded or discarded, for a stall of up to
 about 57,000 cycles with bursts of one codeword and of at least 95,000 cycles
-with bursts of three. A longer stall holds mac_burst_ready low until mac_ready
-returns.
+with bursts of three, as measured in simulation. A longer stall holds
+mac_burst_ready low until mac_ready returns.
+
+The distance from a waiting codeword to the input is kept in 24 bits. A stall
+of mac_ready longer than 2^23 LLRs of input, about 950,000 cycles at the line
+rate, wraps it, and the codewords that wait then are loaded from later input
+instead of being discarded. The interface specification therefore bounds a
+stall of mac_ready to that length.
 
 5.2 Search window and candidates
 --------------------------------
@@ -414,8 +433,8 @@ leaves a wide margin over both.
 The outcome of each reset alone and of both together is given in the interface
 specification (section 6). In short, rst_n alone drops every codeword and
 buffered LLR and keeps the configuration, axi_rst_n alone returns the
-configuration to its reset values while the core completes the burst in
-progress, and both together return the block to its reset state.
+configuration to its reset values while the core completes every burst that
+it has taken, and both together return the block to its reset state.
 
 7.3 Modes
 ---------
@@ -1092,3 +1111,33 @@ interrupt and the clear, and every other run checks that the flag stays 0. A
 unit testbench of the flag logic covers set, clear, set and clear in the same
 cycle, each reset alone and the crossing at each phase, with broken copies
 that it must catch.
+
+14. Release 3.0, repairs in a new layout
+========================================
+
+Release 3.0 is a new layout from synthesis on the outline, pins, floorplan
+and flow of release 2.0. Its RTL and testbench are those of release 2.1 with
+the overrun flag of section 13, and ID still reads 0x4252_5803. Three faults
+of release 2.1 are mended, as the table below gives.
+
+==========================  ==============================================  ==============================================
+Fault                       Release 2.1                                     Release 3.0
+==========================  ==============================================  ==============================================
+Descriptor after a burst    a burst waits in the aligner until the loader   the burst waits in a queue of nine items, and
+                            has finished the burst before it, and           mac_burst_ready is high 4 cycles after its
+                            mac_burst_ready stays low meanwhile, so the     last LLR or 9 cycles after a window with no
+                            next burst can be lost as missing               candidate (section 5.1)
+Backlog rule                the decoder stops only when both slots behind   the decoder stops when neither slot behind it
+                            it are loaded, and slow codewords at the line   is free, loaded or loading (section 4.6)
+                            rate overflow the alignment buffer
+Shift-mode slack            the routed-layout gate reads functional slack   the gate reads both modes at both corners, and
+                            alone, and the shift-mode hold repair runs      the repair runs under the shift constraints
+                            under the functional constraints as well, so    alone, with the functional ones written out
+                            the paths to scan_out are never repaired        before and read back after it
+==========================  ==============================================  ==============================================
+
+The four flops of the overrun flag and the 490 flops of the burst queue are
+stitched into the scan chains like every other flop. The chains are built
+again from the new placement, so the scan patterns of release 2.1 do not
+apply. The ECO of release 2.1 in ``eco/`` is outside the build, and runs at
+commit 9518f8a.

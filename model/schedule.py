@@ -553,6 +553,24 @@ def turnaround(schedule):
     return worst
 
 
+def bank_idle(schedule):
+    """Idle cycles and longest busy run of each posterior bank in one period."""
+    period = schedule.period
+    busy = {0: [False] * period, 1: [False] * period}
+    for edge in schedule.reads:
+        busy[edge.column % 2][edge.cycle % period] = True
+    for edge in schedule.writes:
+        busy[edge.column % 2][(edge.cycle + 5) % period] = True
+    figures = {}
+    for bank, cycles in busy.items():
+        longest = run = 0
+        for value in cycles + cycles:
+            run = run + 1 if value else 0
+            longest = max(longest, run)
+        figures[bank] = (cycles.count(False), min(longest, period))
+    return figures
+
+
 def break_rule_2(schedule, blocks):
     """Return a copy in which layer L + 2 reads a column before layer L writes it.
 
@@ -853,6 +871,8 @@ def main():
     print(f"iteration cycles {schedule.period}")
     if not any(rule == 0 for rule, _ in errors):
         print(f"layer turnaround {turnaround(schedule)}")
+        for bank, (idle, longest) in bank_idle(schedule).items():
+            print(f"posterior bank {'EO'[bank]}: {idle} idle cycles, longest busy run {longest}")
     for rule, text in errors:
         print(f"rule {rule}: {text}")
     if errors:

@@ -27,6 +27,7 @@ IDLE_SIGMA = 0.5
 CLEAN_SIGMA = 0.25
 PREAMBLE_LLRS = 256
 SECOND_DELIMITER = 0x9D3A_6C1E_47B2_F085
+NOISE_CODEWORDS = 14
 
 
 @dataclasses.dataclass
@@ -170,6 +171,18 @@ def case_failing(code, seed):
     return Case("failing", finish(builder), builder.sent, [(descriptor, 5)], settings)
 
 
+def case_noise_codewords(code, seed):
+    """Codewords of pure noise, word-aligned and ending the stream, for the bench to copy."""
+    builder = model.StreamBuilder(np.random.default_rng(seed))
+    descriptor = builder.word()
+    builder.preamble(PREAMBLE_LLRS, CLEAN_SIGMA)
+    builder.delimiter(model.DELIMITER, CLEAN_SIGMA)
+    for _ in range(NOISE_CODEWORDS):
+        builder.idle(model.SENT_BITS, IDLE_SIGMA)
+    settings = model.Settings(window_length=64, early_termination=False, limit=6)
+    return Case("noise_codewords", builder.stream(), builder.sent, [(descriptor, NOISE_CODEWORDS)], settings)
+
+
 def case_slow_fast(code, seed):
     builder = model.StreamBuilder(np.random.default_rng(seed))
     descriptor = lead_in(builder, 12)
@@ -209,6 +222,9 @@ def intended(case):
             and all(beat.converged for beat in beats)
     if case.name == "failing":
         return all(not any(result.passed for result in beat.results) for beat in beats)
+    if case.name == "noise_codewords":
+        return len(beats) == NOISE_CODEWORDS and first.start % WORD == 0 \
+            and all(not any(result.passed for result in beat.results) for beat in beats)
     if case.name == "slow_fast":
         return beats[0].converged and beats[0].iterations == 6 \
             and all(beat.converged and beat.iterations <= 2 for beat in beats[1:])
@@ -216,7 +232,7 @@ def intended(case):
 
 
 BUILDERS = [case_basic, case_workload, case_second_candidate, case_near_limit, case_two_bursts,
-            case_no_delimiter, case_failing, case_slow_fast]
+            case_no_delimiter, case_failing, case_slow_fast, case_noise_codewords]
 
 
 def correct(case):

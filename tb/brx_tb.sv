@@ -48,10 +48,13 @@ localparam int          LINES_PER_SET         = 115;
 localparam int          LINES_PER_RECORD      = 1 + 6 * LINES_PER_SET;
 localparam int          STREAM_CAPACITY       = 1 << 17;
 localparam int          EXPECT_CAPACITY       = 1 << 17;
-localparam int          BURST_CAPACITY        = 16;
+localparam int          BURST_CAPACITY        = 24;
 localparam int          LINE_RATE_WORDS       = 1080;
 localparam int          LINE_RATE_CYCLES      = 1958;
 localparam int          MINIMUM_ITERATION     = 440;
+// mac_burst_ready after a burst, interface specification section 3
+localparam int          BURST_READY_CYCLES    = 4;
+localparam int          WINDOW_READY_CYCLES   = 9;
 
 // ----------------------------------------------------------------------------
 // Ports of the design
@@ -233,7 +236,7 @@ end
 // ----------------------------------------------------------------------------
 
 logic [63:0]  stream_memory [0:STREAM_CAPACITY-1];
-logic [63:0]  case_memory   [0:63];
+logic [63:0]  case_memory   [0:127];
 logic [127:0] expect_memory [0:EXPECT_CAPACITY-1];
 
 string        case_name        = "";
@@ -267,7 +270,7 @@ task automatic load_case(input string name);
         finish_bench();
     end
 
-    for (int i = 0; i < 64; i++)
+    for (int i = 0; i < 128; i++)
         case_memory[i] = 64'd0;
     $readmemh({folder, "case.hex"}, case_memory);
 
@@ -318,6 +321,7 @@ endtask
 `include "tb/brx_tb_traffic.svh"
 `include "tb/brx_tb_data_runs.svh"
 `include "tb/brx_tb_control_runs.svh"
+`include "tb/brx_tb_line_runs.svh"
 
 // ----------------------------------------------------------------------------
 // Run selection
@@ -335,9 +339,9 @@ initial begin : main
         "workload":         watchdog_cycles = 45000;
         "second_candidate": watchdog_cycles = 20000;
         "near_limit":       watchdog_cycles = 16000;
-        "bursts":           watchdog_cycles = 60000;
-        "failing":          watchdog_cycles = 50000;
-        "ready_low":        watchdog_cycles = 90000;
+        "bursts":           watchdog_cycles = 180000;
+        "failing":          watchdog_cycles = 1150000;
+        "ready_low":        watchdog_cycles = 250000;
         "ready_drops":      watchdog_cycles = 15000;
         "registers":        watchdog_cycles = 15000;
         "alignment":        watchdog_cycles = 100000;
@@ -345,6 +349,9 @@ initial begin : main
         "backlog":          watchdog_cycles = 630000;
         "backlog_fullrate": watchdog_cycles = 60000;
         "overrun":          watchdog_cycles = 130000;
+        "burst_gap":        watchdog_cycles = 120000;
+        "stall_bursts":     watchdog_cycles = 200000;
+        "slow_line":        watchdog_cycles = 1100000;
         default:            watchdog_cycles = 1000;
     endcase
 
@@ -354,9 +361,9 @@ initial begin : main
         "second_candidate": run_single_case("second_candidate", SECOND_CANDIDATE_WEIGHT);
         "near_limit":       run_single_case("near_limit", NEAR_LIMIT_WEIGHT);
         "alignment":        run_alignment();
-        "bursts":           run_bursts();
-        "failing":          run_failing();
-        "ready_low":        run_ready_low();
+        "bursts", "burst_gap":         run_bursts();
+        "failing", "slow_line":        run_failing();
+        "ready_low", "stall_bursts":   run_ready_low();
         "ready_drops":      run_ready_drops();
         "registers":        run_registers();
         "resets":           run_resets();
@@ -370,6 +377,8 @@ initial begin : main
             fail($sformatf("unknown run %s", test_name));
         end
     endcase
+    if (line_plan_kind.size() > 0)
+        run_line_plan();
 
     finish_bench();
 end

@@ -70,7 +70,7 @@ task automatic poll_status();
             status_max_slots = int'(value[4:2]);
         if (value[1])
             status_busy_seen = 1'b1;
-        if (value[4:2] == 3'd3)
+        if (value[4:2] >= 3'd2)
             slots_full_word = words_sent;
         repeat (2)
             axi_tick();
@@ -254,16 +254,20 @@ task automatic captured_settings();
     write_register(ADDR_CTRL, case_ctrl | 32'd1);
 endtask
 
+// Run burst_gap sends the line streams alone.
 task automatic run_bursts();
     start_up(1'b0);
-    decode_case("two_bursts", 1, 1);
-    wait_quiet(100);
-    captured_settings();
-    wait_quiet(100);
-    decode_case("no_delimiter", 1, 1);
-    finish_case("bursts");
-    if (model_missing == 0)
-        fail("case no_delimiter reported no missing codeword");
+    if (test_name == "bursts") begin
+        decode_case("two_bursts", 1, 1);
+        wait_quiet(100);
+        captured_settings();
+        wait_quiet(100);
+        decode_case("no_delimiter", 1, 1);
+        if (model_missing == 0)
+            fail("case no_delimiter reported no missing codeword");
+        wait_quiet(100);
+    end
+    plan_burst_gap();
 endtask
 
 // ----------------------------------------------------------------------------
@@ -298,19 +302,23 @@ task automatic run_workload();
     end
 endtask
 
+// Run slow_line sends the line streams alone.
 task automatic run_failing();
     start_up(1'b0);
-    load_case("failing");
-    if (case_ctrl[6:4] != 3'd6)
-        fail($sformatf("case failing: CTRL %08h, the run needs limit 6", case_ctrl));
-    configure(case_ctrl);
-    for (int r = 0; r < case_beats; r++)
-        expect_codeword(r, case_ctrl);
-    start_stream(0, LINE_RATE_WORDS, LINE_RATE_CYCLES, 0);
-    wait_case(case_timeout(LINE_RATE_WORDS, LINE_RATE_CYCLES), "case failing");
-    finish_case("failing");
-    if (backlog_beats == 0)
-        fail("failing: no codeword reported a backlog stop");
+    if (test_name == "failing") begin
+        load_case("failing");
+        if (case_ctrl[6:4] != 3'd6)
+            fail($sformatf("case failing: CTRL %08h, the run needs limit 6", case_ctrl));
+        configure(case_ctrl);
+        for (int r = 0; r < case_beats; r++)
+            expect_codeword(r, case_ctrl);
+        start_stream(0, LINE_RATE_WORDS, LINE_RATE_CYCLES, 0);
+        wait_case(case_timeout(LINE_RATE_WORDS, LINE_RATE_CYCLES), "case failing");
+        if (backlog_beats == 0)
+            fail("failing: no codeword reported a backlog stop");
+        wait_quiet(100);
+    end
+    plan_slow_line();
 endtask
 
 // Bench streams. LLRs of 7 and -7 spell delimiter bits 0 and 1, and the
@@ -396,23 +404,27 @@ endtask
 // mac_ready stays low from the first beat for a long stretch. With the four
 // codewords of slow_fast it then rises in one cycle out of four, and a
 // stretch of low ready behind a full queue follows.
+// Run stall_bursts sends the line stream alone.
 task automatic run_ready_low();
     start_up(1'b0);
     drops_allowed = 1'b1;
-    load_case("slow_fast");
-    configure(case_ctrl);
-    for (int r = 0; r < case_beats; r++)
-        expect_codeword(r, case_ctrl);
-    stretch_cycles  = 4 * LINE_RATE_CYCLES;
-    slow_period     = 4;
-    stretch_started = 1'b0;
-    ready_mode      = READY_STRETCH;
-    start_stream(0, LINE_RATE_WORDS, LINE_RATE_CYCLES, 0);
-    wait_case(case_timeout(LINE_RATE_WORDS, LINE_RATE_CYCLES) + stretch_cycles, "case slow_fast");
-    wait_quiet(100);
+    if (test_name == "ready_low") begin
+        load_case("slow_fast");
+        configure(case_ctrl);
+        for (int r = 0; r < case_beats; r++)
+            expect_codeword(r, case_ctrl);
+        stretch_cycles  = 4 * LINE_RATE_CYCLES;
+        slow_period     = 4;
+        stretch_started = 1'b0;
+        ready_mode      = READY_STRETCH;
+        start_stream(0, LINE_RATE_WORDS, LINE_RATE_CYCLES, 0);
+        wait_case(case_timeout(LINE_RATE_WORDS, LINE_RATE_CYCLES) + stretch_cycles, "case slow_fast");
+        wait_quiet(100);
 
-    queue_discards();
-    finish_case("ready_low");
+        queue_discards();
+        wait_quiet(100);
+    end
+    plan_stall_bursts();
 endtask
 
 // ----------------------------------------------------------------------------

@@ -40,6 +40,14 @@ int built_span           = 0;     // 0 from the case, -1 count x 1,080 words
 int words_sent           = 0;
 bit hold_on_accept       = 1'b0;
 bit stream_hold          = 1'b0;
+bit line_descriptors     = 1'b0;
+int burst_last   [0:BURST_CAPACITY-1];
+int burst_window [0:BURST_CAPACITY-1];
+int burst_end_word       = -1;
+int burst_end_edge       = 0;
+bit burst_end_window     = 1'b0;
+int descriptor_edge      = -1;
+bit descriptor_late      = 1'b0;
 
 function automatic bit duty_step();
     duty_accumulator += duty_numerator;
@@ -85,6 +93,69 @@ function automatic void stream_cycle();
     end
 endfunction
 
+// On the line the stream never waits for a descriptor. A burst ends with
+// the word that holds its last LLR, or with the last word of its window
+// when it has no delimiter, and a descriptor that is waiting then must be
+// taken within BURST_READY_CYCLES or WINDOW_READY_CYCLES edges. A burst
+// whose descriptor is taken late may be lost, so it is then held busy for
+// its window only.
+function automatic void line_cycle();
+    int current_edge;
+    int start;
+    int ready_cycles;
+
+    current_edge = clk_cycle + 1;
+    ready_cycles = burst_end_window ? WINDOW_READY_CYCLES : BURST_READY_CYCLES;
+    if (duty_step()) begin
+        llr_valid = 1'b1;
+        llr_data  = stream_memory[stream_position];
+        if (stream_position == burst_end_word) begin
+            burst_end_word = -1;
+            burst_end_edge = current_edge;
+        end
+        stream_position++;
+        words_sent++;
+        busy_seen++;
+    end
+
+    if (burst_next < burst_total && stream_position >= burst_word[burst_next]) begin
+        mac_burst_valid = 1'b1;
+        mac_burst_count = burst_count[burst_next][7:0];
+        if (descriptor_edge < 0)
+            descriptor_edge = current_edge;
+        start = descriptor_edge > burst_end_edge ? descriptor_edge : burst_end_edge;
+        if (mac_burst_ready) begin
+            if (descriptor_late)
+                note($sformatf("case %s: descriptor of burst %0d taken at edge %0d, %0d cycles after edge %0d",
+                               case_name, burst_next, current_edge, current_edge - start, start));
+            burst_end_word   = burst_last[burst_next];
+            burst_end_window = burst_end_word < stream_position;
+            if (burst_end_window)
+                burst_end_word = stream_position + burst_window[burst_next] - 1;
+            busy_words = burst_end_word - stream_position + 1;
+            if (descriptor_late && busy_words > burst_window[burst_next])
+                busy_words = burst_window[burst_next];
+            busy_seen = 0;
+            descriptor_taken(burst_count[burst_next]);
+            burst_next++;
+            descriptor_edge = -1;
+            descriptor_late = 1'b0;
+        end else if (burst_end_word < 0 && !descriptor_late && int'(clk_cycle) - start >= ready_cycles) begin
+            fail($sformatf("case %s: descriptor of burst %0d not taken within %0d cycles of edge %0d (burst before ended at edge %0d, descriptor valid from edge %0d)",
+                           case_name, burst_next, ready_cycles, start, burst_end_edge, descriptor_edge));
+            descriptor_late = 1'b1;
+        end
+    end
+
+    if (stream_position >= stream_stop) begin
+        if (burst_next < burst_total)
+            fail($sformatf("case %s: stream ended with the descriptor of burst %0d not taken", case_name,
+                           burst_next));
+        llr_mode    = LLR_IDLE;
+        stream_done = 1'b1;
+    end
+endfunction
+
 // Noise words are all zero, so every candidate scores the number of zero
 // bits of the delimiter, far below any threshold the runs program.
 function automatic void noise_cycle();
@@ -119,7 +190,7 @@ initial begin : llr_driver
         llr_valid       = 1'b0;
         llr_data        = {$urandom, $urandom};
         case (llr_mode)
-            LLR_STREAM: stream_cycle();
+            LLR_STREAM: if (line_descriptors) line_cycle(); else stream_cycle();
             LLR_NOISE:  noise_cycle();
             LLR_RANDOM: llr_valid = $urandom_range(0, 1) == 1;
             default:    ;
@@ -147,6 +218,8 @@ int expected_number     [$];
 int expected_iterations [$];
 bit expected_second     [$];
 int expected_end        [$];
+int expected_index_at   [$];     // -1 takes the index from the record
+int popped_index        = -1;
 int expected_popped     = 0;
 int expected_assigned   = 0;
 bit drops_allowed       = 1'b0;
@@ -196,6 +269,7 @@ function automatic void push_expected(input int kind, input int number, input in
     expected_iterations.push_back(iterations);
     expected_second.push_back(second);
     expected_end.push_back(-1);
+    expected_index_at.push_back(-1);
 endfunction
 
 function automatic int pop_expected(output int number, output int iterations, output bit second);
@@ -205,6 +279,7 @@ function automatic int pop_expected(output int number, output int iterations, ou
     iterations = expected_iterations.pop_front();
     second     = expected_second.pop_front();
     void'(expected_end.pop_front());
+    popped_index = expected_index_at.pop_front();
     expected_popped++;
     return kind;
 endfunction
@@ -264,6 +339,7 @@ function automatic void clear_expected();
     expected_iterations.delete();
     expected_second.delete();
     expected_end.delete();
+    expected_index_at.delete();
     expected_popped   = 0;
     expected_assigned = 0;
 endfunction
@@ -331,30 +407,41 @@ function automatic bit choose_ready();
     endcase
 endfunction
 
-// A backlog stop needs two loaded codewords behind the one in decode, so
-// the second codeword with data after it must have arrived in full before
-// its first beat was offered. The three slots stay in use from the later
-// load to the end of the stopped codeword's writeback, so a STATUS poll in
-// that time must have shown them, where the run polls.
+// A backlog stop needs a loaded codeword behind the one in decode and a
+// second one at least in loading, so the first codeword with data after it
+// must have arrived in full, and the second must have begun, before its
+// first beat was offered. Two slots stay in use from the first of those
+// loads to the end of the stopped codeword's writeback, so a STATUS poll in
+// that time must have shown them, where the run polls. The check holds
+// whether the rule acts when the second slot has been loaded or when its
+// load starts.
 function automatic void check_backlog(input string where);
     int behind;
-    int arrived;
+    int first_end;
+    int second_end;
 
-    behind  = 0;
-    arrived = -1;
+    behind     = 0;
+    first_end  = -1;
+    second_end = -1;
     for (int i = 0; i < expected_kind.size() && behind < 2; i++) begin
         if (expected_kind[i] != EXPECT_MISSING) begin
             behind++;
-            arrived = expected_end[i];
+            if (behind == 1)
+                first_end = expected_end[i];
+            else
+                second_end = expected_end[i];
         end
     end
     if (behind < 2)
         fail($sformatf("%s: backlog stop with %0d codewords of the traffic behind it", where, behind));
-    else if (arrived < 0 || arrived > first_beat_word)
-        fail($sformatf("%s: backlog stop, but the second codeword behind it ends at word %0d or later and %0d words had been sent at its first beat",
-                       where, arrived < 0 ? words_sent + 1 : arrived, first_beat_word));
-    if (status_polled && (arrived < 0 || full_word_at_first_beat < arrived))
-        fail($sformatf("%s: backlog stop, but no STATUS poll between the arrival of the codewords behind it and its first beat showed three slots in use",
+    else if (first_end < 0 || first_end > first_beat_word)
+        fail($sformatf("%s: backlog stop, but the codeword behind it ends at word %0d or later and %0d words had been sent at its first beat",
+                       where, first_end < 0 ? words_sent + 1 : first_end, first_beat_word));
+    else if (second_end < 0 || second_end - LINE_RATE_WORDS > first_beat_word)
+        fail($sformatf("%s: backlog stop, but the second codeword behind it starts at word %0d or later and %0d words had been sent at its first beat",
+                       where, second_end < 0 ? words_sent + 1 : second_end - LINE_RATE_WORDS, first_beat_word));
+    if (status_polled && (first_end < 0 || full_word_at_first_beat < first_end))
+        fail($sformatf("%s: backlog stop, but no STATUS poll between the arrival of the codeword behind it and its first beat showed two slots in use",
                        where));
 endfunction
 
@@ -406,7 +493,7 @@ function automatic void check_status_beat();
             base           = number * LINES_PER_RECORD;
             header         = expect_memory[base];
             kind           = int'(header[7:0]);
-            expected_index = int'(header[15:8]);
+            expected_index = popped_index >= 0 ? popped_index : int'(header[15:8]);
         end
         EXPECT_MISSING: begin
             kind           = 1;
@@ -673,6 +760,11 @@ task automatic start_stream(input int first_word, input int numerator, input int
     duty_accumulator = 0;
     descriptor_wait  = 0;
     stream_hold      = 1'b0;
+    burst_end_word   = -1;
+    burst_end_edge   = 0;
+    burst_end_window = 1'b0;
+    descriptor_edge  = -1;
+    descriptor_late  = 1'b0;
     stream_done      = 1'b0;
     llr_mode         = LLR_STREAM;
 endtask

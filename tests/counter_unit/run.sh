@@ -152,7 +152,7 @@ mutant_spec() {
             expect=("IRQ_STATUS[4] stays set when its clear meets a backlog event") ;;
         rw1c_ignores_bit4)
             file=brx_registers.v
-            edit="s/? write_data\[4:0\] : 5'd0;/? {1'b0, write_data[3:0]} : 5'd0;/"
+            edit="s/? write_data\[5:0\] : 6'd0;/? {write_data[5], 1'b0, write_data[3:0]} : 6'd0;/"
             expect=("IRQ_STATUS[4] cleared by a write of 1") ;;
         irq_ignores_bit4)
             file=brx_registers.v
@@ -160,15 +160,15 @@ mutant_spec() {
             expect=("irq with IRQ_STATUS 0x10 and IRQ_ENABLE 0x10") ;;
         enable_bit4_dropped)
             file=brx_registers.v
-            edit="s/irq_enable <= write_data\[4:0\];/irq_enable <= {1'b0, write_data[3:0]};/"
-            expect=("IRQ_ENABLE holds bits 4:0") ;;
+            edit="s/irq_enable <= write_data\[5:0\];/irq_enable <= {write_data[5], 1'b0, write_data[3:0]};/"
+            expect=("IRQ_ENABLE holds bits 5:0") ;;
         backlog_write_accepted)
             file=brx_registers.v
             edit="/Write decode/,/endcase/ s/^\( *\)ADDRESS_COMMAND:/\1ADDRESS_COMMAND, ADDRESS_BACKLOG_COUNT:/"
             expect=("write to BACKLOG_COUNT refused") ;;
         old_id)
             file=brx_registers.v
-            edit="s/32'h4252_5802/32'h4252_5801/"
+            edit="s/32'h4252_5803/32'h4252_5802/"
             expect=("ID at") ;;
         irq_from_axi_reset)
             file=brx_registers.v

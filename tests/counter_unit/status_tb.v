@@ -243,7 +243,7 @@ module status_tb;
     localparam [11:0] ADDRESS_COMMAND    = 12'h024;
     localparam [11:0] ADDRESS_BACKLOG    = 12'h050;
 
-    localparam [31:0] BLOCK_ID = 32'h4252_5802;
+    localparam [31:0] BLOCK_ID = 32'h4252_5803;
 
     function [11:0] counter_address;
         input integer index;
@@ -639,7 +639,7 @@ module status_tb;
         expect_read(ADDRESS_IRQ_STATUS, 32'd0, "IRQ_STATUS reset value");
         expect_read(ADDRESS_IRQ_ENABLE, 32'd0, "IRQ_ENABLE reset value");
         expect_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, OKAY, "IRQ_ENABLE write");
-        expect_read(ADDRESS_IRQ_ENABLE, 32'h0000_001F, "IRQ_ENABLE holds bits 4:0");
+        expect_read(ADDRESS_IRQ_ENABLE, 32'h0000_003F, "IRQ_ENABLE holds bits 5:0");
         expect_write(ADDRESS_IRQ_ENABLE, 32'h0000_0000, OKAY, "IRQ_ENABLE off");
 
         // ====================================================================

@@ -1,19 +1,19 @@
 name,figure,value
 brx,bench_codeword_cycles,1507
 brx,bench_iteration_cycles,490
-brx,cell_area_um2,22397.7
+brx,cell_area_um2,23161.6
 brx,core_area_um2,115475
 brx,die_area_um2,118667
 brx,excepted_endpoints,32
 brx,exceptions,8
-brx,hold_slack_ns,0.003967
+brx,hold_slack_ns,0.005322
 brx,max_delays_ns,2.127
 brx,period_ns,0.709
-brx,power_mw,224.882
-brx,setup_slack_ns,0.014185
-brx,synth_cells,97296
-brx,timed_endpoints,137194
-brx,wire_length_um,1.67574e+06
+brx,power_mw,227.173
+brx,setup_slack_ns,0.011781
+brx,synth_cells,98669
+brx,timed_endpoints,139166
+brx,wire_length_um,1.69088e+06
 brx_backlog,bench_codeword_cycles,1507
 brx_backlog,bench_iteration_cycles,490
 brx_backlog,cell_area_um2,22350.2

@@ -673,7 +673,40 @@ The worst hold of release 2.1 is on an LLR input, whose budget sign-off counts
 from a register near the mean clk arrival, and that register moved when the
 new flop joined the clk tree. The same path read +4.0 ps in release 2.0.
 
-``make eco-final`` builds the layout from release 2.0's final database, and
-``make handoff`` collects its views into ``build/handoff/release-2.1`` beside
-release 2.0's. Software that reads ID 0x4252_5803 can enable the overrun
+At commit 9518f8a, ``make eco-final`` builds the layout from release 2.0's
+final database, and ``make handoff`` collects its views into
+``build/handoff/release-2.1`` beside release 2.0's. Software that reads ID 0x4252_5803 can enable the overrun
 interrupt. Release 2.0 reads 0 in bit 5 of both interrupt registers.
+
+16. Release 3.0
+===============
+
+Release 3.0 is a new layout from synthesis on the outline, pins and supply
+grid of release 2.0, with the registers and ID (0x4252_5803) of release 2.1.
+The LEF abstract's pins are unchanged. The MAC sees two changes. A
+descriptor for the next burst is taken 4 clk cycles after a burst's last LLR,
+or 9 cycles after a window that closes with no candidate, where release 2.1
+could hold mac_burst_ready low until the loader had finished the burst before
+(interface specification, section 3). Slow codewords at the line rate stop
+for the backlog after three or four iterations and are no longer discarded.
+Every flop, those of the overrun flag included, is on a scan chain, and the
+chains are new, so scan patterns must be generated again. The figures that
+the chip uses are given below against release 2.1's. Release 3.0's sign-off
+figures are those of run 44, on the layout that run 45 rebuilt (*Release 3.0
+repairs and new layout*, section 6).
+
+==========================================  ==================  ==================
+Figure                                      Release 2.1         Release 3.0
+==========================================  ==================  ==================
+Power, workload at 709 ps, TT               224.8 mW            227.2 mW
+Sign-off setup, worst, SS                   +14.2 ps            +11.8 ps
+Sign-off hold, worst, FF                    +2.2 ps             +5.3 ps
+Static IR drop, VDD / VSS                   0.76% (worst)       0.91% / 0.72%
+Clock skew, port skew                       67 ps, 28 ps        57 ps, 25 ps
+Scan chains 0 to 14 (clk), flops            2,091 to 2,092      2,123 to 2,124
+Scan chain 15 (axi_clk), flops              595                 598
+Spare cells                                 1,299 free          1,441 in 131 groups
+==========================================  ==================  ==================
+
+``make handoff`` collects the views of release 3.0 into
+``build/handoff/release-3.0``.

@@ -465,6 +465,61 @@ does not give.
      - 20,703
      - \-
      - ``release_2_1.rst``
+   * - 42
+     - defe291 with the scripts of 0d7c668, release 2.1's RTL, shift repair under the shift constraints alone
+     - final
+     - +6.4
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,833
+     - 0.820 (M4 0.906, fails)
+     - ``release_3_0.rst``
+   * - 43
+     - RTL of b26db20, the repairs of release 3.0
+     - final
+     - +5.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,967
+     - 0.900
+     - ``release_3_0.rst``
+   * - 44
+     - as 43, ``signoff run --record`` of size, placement, routing, power, slack and timing checks (8 passed)
+     - sign-off
+     - +11.8
+     - 0.0
+     - +5.3
+     - \-
+     - 0
+     - 20,967
+     - \-
+     - ``release_3_0.rst``
+   * - 45
+     - 45cae0b, ``make signoff`` on a clean checkout, release 3.0 (SIGNOFF PASS, 29 checks)
+     - final
+     - +5.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,967
+     - 0.900
+     - ``release_3_0.rst``
+   * - 46
+     - 45cae0b, the project's own checks on run 45's layout (all passed)
+     - final
+     - +5.6
+     - 0.0
+     - +6.1
+     - 0
+     - 0
+     - 20,967
+     - 0.900
+     - ``release_3_0.rst``
 
 2. Records
 ==========
@@ -509,18 +564,19 @@ release_2_1.rst         Release 2.1 overrun ECO in spare cells: runs 30 to 35,
                         spares used, layers changed (runs 38 to 40), timing,
                         power, sign-off (run 36) and ``make signoff`` of both
                         releases on a clean checkout (runs 37 and 41)
+release_3_0.rst         Release 3.0: the repairs in simulation and in the
+                        bench, the shift-mode gate and repair (run 42), the
+                        new layout (run 43), its recorded sign-off (run 44)
+                        and ``make signoff`` on a clean checkout (run 45)
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 41 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
-checkout of commit a2a46e5. It rebuilt release 2.0 (byte for byte run 29)
-and the release 2.1 ECO (byte for byte run 35), and gave SIGNOFF PASS with
-the release bars for both, one after the other, with every own check of
-both passed (*Release 2.1 overrun ECO in spare cells*, section 7). Run 35 is
-``make eco-final`` of release 2.1 on the final database of release 2.0, and
-run 36 its whole sign-off with the release bars, SIGNOFF PASS at commit
-2be8495. The ECO keeps every cell of release 2.0 in place and its
-timing in the flow (setup +7.6 ps at SS, hold +6.1 ps at FF). It runs no
-global route, so the rotate region's figures are release 2.0's (run 29).
+Run 45 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
+checkout of commit 45cae0b, release 3.0. It rebuilt the layout of run 43
+byte for byte and gave SIGNOFF PASS with the release bars, 29 checks, and the project's own checks
+passed on the same commit and layout (run 46, *Release 3.0 repairs and new
+layout*, section 6). Run 43 is the layout: setup +5.6 ps at SS and hold
++6.1 ps at FF in the flow, 0 router violations, and the rotate region's M2
+peak at 0.900 against the limit of 0.90.

@@ -260,7 +260,7 @@ write of CTRL with iteration limit 0 or 7                SLVERR
 write of WINDOW with length 0 or above 384               SLVERR
 write of THRESHOLD with score above 64                   SLVERR
 write of COMMAND while the core is in reset              SLVERR at once
-write of COMMAND with bit 0 clear                        as any other write
+write of COMMAND with bit 0 clear, core out of reset     as any other write
 write of COMMAND, core acknowledges                      OKAY when the core has acted
 write of COMMAND, core reset before it acknowledges      SLVERR when the reset is seen
 any other access                                         OKAY
@@ -274,10 +274,11 @@ the core, and no further write is taken until it has been sent.
 A write of any register but COMMAND acts at the axi_clk edge before the one at
 which s_axi_bvalid rises, which is the third axi_clk edge after its address and
 data have both been taken. irq follows at the edge at which s_axi_bvalid rises,
-and a descriptor taken at a later clk edge uses the new settings. An event
-that reaches an IRQ_STATUS bit before that edge is cleared by a write of 1 to
-the bit, although the write was taken earlier. A read returns the registers
-as they are in the axi_clk cycle before s_axi_rvalid rises.
+and a descriptor taken at a later clk edge uses the new settings. A descriptor
+can still be taken at the first clk edge after a write of CTRL.enable 0 acts.
+An event that reaches an IRQ_STATUS bit before that edge is cleared by a write
+of 1 to the bit, although the write was taken earlier. A read returns the
+registers as they are in the axi_clk cycle before s_axi_rvalid rises.
 
 6. Resets
 =========

@@ -106,6 +106,7 @@ module brx (
     wire         item_second;
     wire [2:0]   item_limit;
     wire         item_early_termination;
+    wire [2:0]   item_age;
     wire         item_ready;
 
     wire         burst_valid;
@@ -117,6 +118,7 @@ module brx (
     wire         burst_second;
     wire [2:0]   burst_limit;
     wire         burst_early_termination;
+    wire [2:0]   burst_age;
     wire         burst_ready;
 
     wire         buffer_read_request;
@@ -124,12 +126,14 @@ module brx (
     wire         buffer_read_grant;
     wire [383:0] buffer_read_data;
     wire [23:0]  written_position;
+    wire         position_step;
     wire [7:0]   buffer_write_address;
     wire         event_overrun;
     wire         overrun_events;
 
     // Loader, sequencer and posterior store
     wire         slot_free;
+    wire         slot_wanted;
     wire [1:0]   slot_id;
     wire         load_start;
     wire [2:0]   load_limit;
@@ -319,13 +323,16 @@ module brx (
         .burst_second            (item_second),
         .burst_limit             (item_limit),
         .burst_early_termination (item_early_termination),
+        .burst_age               (item_age),
         .burst_ready             (item_ready),
+        .position_step           (position_step),
         .aligner_busy            (aligner_busy)
     );
 
     brx_burst_queue u_burst_queue (
         .clk                   (clk),
         .reset                 (core_reset),
+        .position_step         (position_step),
         .in_valid              (item_valid),
         .in_missing            (item_missing),
         .in_count              (item_count),
@@ -335,6 +342,7 @@ module brx (
         .in_second             (item_second),
         .in_limit              (item_limit),
         .in_early_termination  (item_early_termination),
+        .in_age                (item_age),
         .in_ready              (item_ready),
         .out_valid             (burst_valid),
         .out_missing           (burst_missing),
@@ -345,6 +353,7 @@ module brx (
         .out_second            (burst_second),
         .out_limit             (burst_limit),
         .out_early_termination (burst_early_termination),
+        .out_age               (burst_age),
         .out_ready             (burst_ready)
     );
 
@@ -371,7 +380,8 @@ module brx (
         .read_grant       (buffer_read_grant),
         .read_data        (buffer_read_data),
         .write_address    (buffer_write_address),
-        .written_position (written_position)
+        .written_position (written_position),
+        .position_step    (position_step)
     );
 
     brx_loader u_loader (
@@ -387,6 +397,7 @@ module brx (
         .burst_second            (burst_second),
         .burst_limit             (burst_limit),
         .burst_early_termination (burst_early_termination),
+        .burst_age               (burst_age),
         .burst_ready             (burst_ready),
         .read_request            (buffer_read_request),
         .read_address            (buffer_read_address),
@@ -395,9 +406,11 @@ module brx (
         .written_position        (written_position),
         .buffer_write            (buffer_write),
         .buffer_write_address    (buffer_write_address),
+        .position_step           (position_step),
         .overrun_event           (event_overrun),
         .slot_free               (slot_free),
         .slot_id                 (slot_id),
+        .slot_wanted             (slot_wanted),
         .load_start              (load_start),
         .load_limit              (load_limit),
         .load_early_termination  (load_early_termination),
@@ -476,6 +489,7 @@ module brx (
         .load_early_termination  (load_early_termination),
         .load_done               (load_done),
         .load_done_slot          (load_done_slot),
+        .slot_wanted             (slot_wanted),
         .decode_done             (decode_done),
         .decode_region           (decode_region),
         .decode_iterations       (decode_iterations),

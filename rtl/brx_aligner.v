@@ -44,7 +44,9 @@ module brx_aligner (
     output reg          burst_second,
     output reg  [2:0]   burst_limit,
     output reg          burst_early_termination,
+    output reg  [2:0]   burst_age,
     input  wire         burst_ready,
+    input  wire         position_step,
 
     output wire         aligner_busy
 );
@@ -516,9 +518,21 @@ module brx_aligner (
     reg         end_reached;
     wire [23:0] end_distance = stream_position - end_position;
 
+    // Age of the chosen position in 2^20-LLR steps, saturating at 7. A burst
+    // spans at most 255 codewords, so its end has passed once the age is 7,
+    // which the modulo 2^24 distance cannot show after a long wait to push.
+    always @(posedge clk) begin
+        if (reset)
+            burst_age <= 3'd0;
+        else if (state == STATE_CHOOSE)
+            burst_age <= 3'd0;
+        else if (position_step && burst_age != 3'd7)
+            burst_age <= burst_age + 3'd1;
+    end
+
     // The burst ends when its last LLR has been received, in modulo 2^24
     always @(posedge clk) begin
-        end_reached <= (state == STATE_BUSY) & ~end_distance[23];
+        end_reached <= (state == STATE_BUSY) & (~end_distance[23] | (burst_age == 3'd7));
     end
 
     always @(posedge clk) begin

@@ -18,7 +18,8 @@ module brx_alignment_buffer (
     output reg  [383:0] read_data,
 
     output reg  [7:0]   write_address,
-    output reg  [23:0]  written_position
+    output reg  [23:0]  written_position,
+    output reg          position_step
 );
 
     // ------------------------------------------------------------------------
@@ -31,14 +32,26 @@ module brx_alignment_buffer (
     wire       macro_enable  = write_enable | read_request;
     wire [7:0] macro_address = write_enable ? write_address : read_address;
 
+    wire [23:0] next_position = written_position + 24'd96;
+
     always @(posedge clk) begin
         if (reset) begin
             write_address    <= 8'd0;
             written_position <= 24'd0;
         end else if (write_enable) begin
             write_address    <= write_address + 8'd1;
-            written_position <= written_position + 24'd96;
+            written_position <= next_position;
         end
+    end
+
+    // Age step of waiting positions
+    // A pulse for every 2^20 LLRs written. Positions are compared in modulo
+    // 2^24, so a position that waits for long counts these steps instead.
+    always @(posedge clk) begin
+        if (reset)
+            position_step <= 1'b0;
+        else
+            position_step <= write_enable & (next_position[20] ^ written_position[20]);
     end
 
     // ------------------------------------------------------------------------

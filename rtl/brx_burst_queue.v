@@ -7,6 +7,7 @@
 module brx_burst_queue (
     input  wire         clk,
     input  wire         reset,
+    input  wire         position_step,
 
     // Aligner side
     input  wire         in_valid,
@@ -18,6 +19,7 @@ module brx_burst_queue (
     input  wire         in_second,
     input  wire [2:0]   in_limit,
     input  wire         in_early_termination,
+    input  wire [2:0]   in_age,
     output wire         in_ready,
 
     // Loader side
@@ -30,6 +32,7 @@ module brx_burst_queue (
     output wire         out_second,
     output wire [2:0]   out_limit,
     output wire         out_early_termination,
+    output reg  [2:0]   out_age,
     input  wire         out_ready
 );
 
@@ -85,6 +88,39 @@ module brx_burst_queue (
 
     assign {out_missing, out_count, out_position, out_word, out_offset,
             out_second, out_limit, out_early_termination} = head_item;
+
+    // Item ages, counted on in the queue
+    reg  [2:0] ring_age [0:7];
+    integer    age_index;
+
+    function [2:0] age_next;
+        input [2:0] age;
+        begin
+            age_next = age + {2'd0, position_step & (age != 3'd7)};
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (reset) begin
+            out_age <= 3'd0;
+            for (age_index = 0; age_index < 8; age_index = age_index + 1)
+                ring_age[age_index] <= 3'd0;
+        end else begin
+            if (ring_pop)
+                out_age <= age_next(ring_age[ring_read]);
+            else if (bypass)
+                out_age <= age_next(in_age);
+            else
+                out_age <= age_next(out_age);
+
+            for (age_index = 0; age_index < 8; age_index = age_index + 1) begin
+                if (ring_push && ring_write == age_index[2:0])
+                    ring_age[age_index] <= age_next(in_age);
+                else
+                    ring_age[age_index] <= age_next(ring_age[age_index]);
+            end
+        end
+    end
 
 endmodule
 

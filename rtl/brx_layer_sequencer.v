@@ -72,6 +72,7 @@ module brx_layer_sequencer (
     input  wire        load_early_termination,
     input  wire        load_done,
     input  wire [1:0]  load_done_slot,
+    input  wire        slot_wanted,
 
     // Output packer
     output reg         decode_done,
@@ -877,8 +878,9 @@ module brx_layer_sequencer (
     wire       region_1_free_next = region_state_next[3:2] == REGION_FREE;
     wire       start_ready_next   = head_loaded_next & (region_0_free_next | region_1_free_next);
 
-    // A slot is taken from its load start until it decodes. Two taken slots
-    // leave none free behind the codeword in decode.
+    // Backlog: no slot is free behind the codeword in decode, and the loader
+    // will want one within an iteration. Two taken slots alone are the normal
+    // state at the line rate.
     wire [2:0] slot_taken_next    = {(slot_state_next[5:4] == SLOT_LOADING) | (slot_state_next[5:4] == SLOT_LOADED),
                                      (slot_state_next[3:2] == SLOT_LOADING) | (slot_state_next[3:2] == SLOT_LOADED),
                                      (slot_state_next[1:0] == SLOT_LOADING) | (slot_state_next[1:0] == SLOT_LOADED)};
@@ -896,7 +898,7 @@ module brx_layer_sequencer (
             start_ready     <= start_ready_next;
             rom_start_ready <= start_ready_next;
             start_region    <= ~region_0_free_next;
-            backlog_stop    <= slots_taken_next;
+            backlog_stop    <= slots_taken_next & slot_wanted;
         end
     end
 

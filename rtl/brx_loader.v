@@ -19,6 +19,7 @@ module brx_loader (
     input  wire         burst_second,
     input  wire [2:0]   burst_limit,
     input  wire         burst_early_termination,
+    input  wire [2:0]   burst_age,
     output reg          burst_ready,
 
     // Alignment buffer
@@ -29,11 +30,13 @@ module brx_loader (
     input  wire [23:0]  written_position,
     input  wire         buffer_write,
     input  wire [7:0]   buffer_write_address,
+    input  wire         position_step,
     output wire         overrun_event,
 
     // Sequencer
     input  wire         slot_free,
     input  wire [1:0]   slot_id,
+    output wire         slot_wanted,
     output reg          load_start,
     output reg  [2:0]   load_limit,
     output reg          load_early_termination,
@@ -73,9 +76,11 @@ module brx_loader (
     localparam [23:0] CODEWORD_LLRS    = 24'd17280;
     localparam [7:0]  CODEWORD_WORDS   = 8'd180;
     localparam [23:0] WORD_LLRS        = 24'd96;
+    localparam [23:0] WANT_DISTANCE    = 24'd11520;
     localparam [23:0] DROP_DISTANCE    = 24'd23808;
     localparam [23:0] OVERWRITE_MARGIN = 24'd24480;
     localparam [6:0]  COLUMNS          = 7'd69;
+    localparam [2:0]  AGE_STALE        = 3'd7;
 
     integer element;
 
@@ -131,9 +136,18 @@ module brx_loader (
     // The start distance is compared a cycle early, which keeps the 24-bit
     // compare out of the load decision. A new codeword waits one cycle for it.
     reg         overrun;
+    reg         begun;
+    reg         mostly_received;
     reg         distance_valid;
+    reg  [2:0]  age;
 
     wire [23:0] start_distance = prefix_sum(written_position, ~codeword_start, 1'b1);
+    wire        distance_ahead = start_distance[23];
+
+    // The burst's first codeword is at least 6 x 2^20 LLRs behind the input
+    // at age 7, so every codeword of the burst is past the discard distance,
+    // while the modulo 2^24 distance may already read it as not yet written.
+    wire        burst_stale    = age == AGE_STALE;
 
     wire        entry_open     = ~entry_valid | entry_ready;
     wire [7:0]  entry_end      = entry_index + entry_count;
@@ -148,14 +162,33 @@ module brx_loader (
     wire        burst_over     = codeword_over & (codeword_index + 8'd1 == codeword_total);
     wire        accept         = burst_ready & burst_valid;
 
+    // A slot is wanted once the input has begun a codeword that waits, or has
+    // brought two thirds of the codeword in load. The last third takes at
+    // least 651 cycles at the line rate, time for one more iteration.
+    assign slot_wanted = (waiting & begun) | ((state == STATE_LOAD) & mostly_received);
+
     always @(posedge clk) begin
         if (reset) begin
-            overrun        <= 1'b0;
-            distance_valid <= 1'b0;
+            overrun         <= 1'b0;
+            begun           <= 1'b0;
+            mostly_received <= 1'b0;
+            distance_valid  <= 1'b0;
         end else begin
-            overrun        <= ~start_distance[23] & (start_distance >= DROP_DISTANCE);
-            distance_valid <= (state == STATE_WAIT) & ~codeword_over & ~accept;
+            overrun         <= burst_stale | (~distance_ahead & (start_distance >= DROP_DISTANCE));
+            begun           <= burst_stale | ~distance_ahead;
+            mostly_received <= ~distance_ahead & (start_distance >= WANT_DISTANCE);
+            distance_valid  <= (state == STATE_WAIT) & ~codeword_over & ~accept;
         end
+    end
+
+    // Burst age, taken over from the queue and counted on
+    always @(posedge clk) begin
+        if (reset)
+            age <= 3'd0;
+        else if (accept)
+            age <= burst_age + {2'd0, position_step & (burst_age != AGE_STALE)};
+        else if (position_step && age != AGE_STALE)
+            age <= age + 3'd1;
     end
 
     always @(posedge clk) begin
@@ -308,8 +341,13 @@ module brx_loader (
     wire        opens_own    = (issue_chunk == 3'd0) & (issue_count != 2'd0);
     wire        opens_next   = issue_end > 4'd8;
 
+    // A load held for 6 x 2^20 LLRs of input has been overwritten many times,
+    // and the modulo 2^24 margin may read its next word as not yet written.
+    // Its words then count as written, so the load ends as after an overrun.
+    reg  [2:0]  load_age;
+
     wire [23:0] ready_margin = written_position - ready_position;
-    wire        word_written = ~ready_margin[23];
+    wire        word_written = ~ready_margin[23] | (load_age == AGE_STALE);
     wire [1:0]  bank_taken   = bank_flushing | bank_closing;
     wire        bank_room    = ~(opens_own & bank_taken[issue_bank]) & ~(opens_next & bank_taken[~issue_bank]);
     // Words are granted three cycles apart, and a word's data arrives three
@@ -346,6 +384,13 @@ module brx_loader (
         else if (accept)
             start_adjust <= WORD_LLRS[7:0] - {1'b0, burst_offset};
         ready_start <= prefix_sum(codeword_start, {{16{start_adjust[7]}}, start_adjust}, 1'b0);
+    end
+
+    always @(posedge clk) begin
+        if (reset || load_start)
+            load_age <= 3'd0;
+        else if (position_step && load_age != AGE_STALE)
+            load_age <= load_age + 3'd1;
     end
 
     always @(posedge clk) begin

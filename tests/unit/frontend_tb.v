@@ -62,6 +62,8 @@ module frontend_tb;
     wire         read_grant;
     wire [383:0] read_data;
     wire [23:0]  written_position;
+    wire         position_step;
+    wire [2:0]   burst_age;
 
     brx_aligner u_aligner (
         .clk                     (clk),
@@ -97,7 +99,9 @@ module frontend_tb;
         .burst_second            (burst_second),
         .burst_limit             (burst_limit),
         .burst_early_termination (burst_early_termination),
+        .burst_age               (burst_age),
         .burst_ready             (burst_ready),
+        .position_step           (position_step),
         .aligner_busy            (aligner_busy)
     );
 
@@ -123,7 +127,8 @@ module frontend_tb;
         .read_address     (read_address),
         .read_grant       (read_grant),
         .read_data        (read_data),
-        .written_position (written_position)
+        .written_position (written_position),
+        .position_step    (position_step)
     );
 
     // ------------------------------------------------------------------------

@@ -92,6 +92,7 @@ module sequencer_tb;
     reg         load_early_termination = 1'b0;
     reg         load_done = 1'b0;
     reg  [1:0]  load_done_slot = 2'd0;
+    reg         slot_wanted = 1'b1;
     wire        decode_done;
     wire        decode_region;
     wire [2:0]  decode_iterations;
@@ -163,6 +164,7 @@ module sequencer_tb;
         .load_early_termination  (load_early_termination),
         .load_done               (load_done),
         .load_done_slot          (load_done_slot),
+        .slot_wanted             (slot_wanted),
         .decode_done             (decode_done),
         .decode_region           (decode_region),
         .decode_iterations       (decode_iterations),
@@ -409,6 +411,7 @@ module sequencer_tb;
     integer    starts_from_parked = 0;
     integer    starts_at_boundary = 0;
     integer    backlog_stops = 0;
+    integer    wanted_before = 1;
     integer    et_stops = 0;
     integer    limit_stops = 0;
 
@@ -524,7 +527,7 @@ module sequencer_tb;
         integer address;
         begin
             passed        = frame_iteration >= plan_converge[frame_codeword];
-            backlog       = taken_count(0) == 2;
+            backlog       = taken_count(0) == 2 && wanted_before;
             limit_reached = frame_iteration >= plan_limit[frame_codeword];
             if ((plan_et[frame_codeword] && passed) || limit_reached || backlog) begin
                 expect_output(frame_final_write + 1, G_DONE, {frame_region[0], frame_iteration[2:0], passed[0],
@@ -771,6 +774,9 @@ module sequencer_tb;
             end
 
             // Next cycle's inputs
+            wanted_before = slot_wanted;
+            if ($urandom % 97 == 0)
+                slot_wanted <= ~slot_wanted;
             check_valid    <= expect_check[(now + 1) % RING];
             check_failed   <= expect_failed[(now + 1) % RING] && expect_check[(now + 1) % RING];
             load_start     <= 1'b0;

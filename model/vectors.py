@@ -28,6 +28,10 @@ CLEAN_SIGMA = 0.25
 PREAMBLE_LLRS = 256
 SECOND_DELIMITER = 0x9D3A_6C1E_47B2_F085
 NOISE_CODEWORDS = 14
+SLOW_LINE_GROUPS = 6
+SLOW_LINE_FAST = 5
+SLOW_FLIP_SHARE = 0.025
+FAST_SIGMA = 0.2
 
 
 @dataclasses.dataclass
@@ -78,6 +82,22 @@ def burst(builder, code, sigmas, delimiter=model.DELIMITER, delimiter_sigma=CLEA
     start = builder.length
     builder.codewords(code, sigmas)
     return start
+
+
+def slow_codeword(builder, code):
+    """A clean codeword with 2.5% of its LLRs given the wrong sign at magnitude 1 or 2."""
+    builder.codewords(code, [CLEAN_SIGMA])
+    _, _, mother = builder.sent[-1]
+    llrs = builder.llrs[-1]
+    flips = builder.rng.choice(len(llrs), int(SLOW_FLIP_SHARE * len(llrs)), replace=False)
+    wrong_sign = np.where(mother[model.PUNCTURED_BITS:][flips] == 1, 1, -1)
+    llrs[flips] = wrong_sign * builder.rng.integers(1, 3, len(flips))
+
+
+def slow_line_pattern():
+    """True for the slow codewords of case slow_line."""
+    pattern = ([False] * SLOW_LINE_FAST + [True]) * SLOW_LINE_GROUPS
+    return pattern + [False] * 2
 
 
 def finish(builder, guard_words=8):
@@ -191,6 +211,22 @@ def case_slow_fast(code, seed):
     return Case("slow_fast", finish(builder), builder.sent, [(descriptor, 4)], settings)
 
 
+def case_slow_line(code, seed):
+    """Error-free codewords with one slow codeword in every six, behind a delimiter in word 7."""
+    builder = model.StreamBuilder(np.random.default_rng(seed))
+    descriptor = builder.word()
+    builder.preamble(64, CLEAN_SIGMA)
+    builder.delimiter(model.DELIMITER, CLEAN_SIGMA)
+    for slow in slow_line_pattern():
+        if slow:
+            slow_codeword(builder, code)
+        else:
+            builder.codewords(code, [FAST_SIGMA])
+    settings = model.Settings(window_delay=4, window_length=8)
+    count = len(slow_line_pattern())
+    return Case("slow_line", finish(builder), builder.sent, [(descriptor, count)], settings)
+
+
 # ----------------------------------------------------------------------------
 # Intended outcome of each case
 # ----------------------------------------------------------------------------
@@ -228,11 +264,15 @@ def intended(case):
     if case.name == "slow_fast":
         return beats[0].converged and beats[0].iterations == 6 \
             and all(beat.converged and beat.iterations <= 2 for beat in beats[1:])
+    if case.name == "slow_line":
+        return len(first.found) == 1 and first.start == 128 and len(beats) == len(slow_line_pattern()) \
+            and all(beat.converged and (beat.iterations >= 5 if slow else beat.iterations == 2)
+                    for beat, slow in zip(beats, slow_line_pattern()))
     return True
 
 
 BUILDERS = [case_basic, case_workload, case_second_candidate, case_near_limit, case_two_bursts,
-            case_no_delimiter, case_failing, case_slow_fast, case_noise_codewords]
+            case_no_delimiter, case_failing, case_slow_fast, case_noise_codewords, case_slow_line]
 
 
 def correct(case):

@@ -322,6 +322,7 @@ endtask
 `include "tb/brx_tb_data_runs.svh"
 `include "tb/brx_tb_control_runs.svh"
 `include "tb/brx_tb_line_runs.svh"
+`include "tb/brx_tb_long_runs.svh"
 
 // ----------------------------------------------------------------------------
 // Run selection
@@ -340,18 +341,20 @@ initial begin : main
         "second_candidate": watchdog_cycles = 20000;
         "near_limit":       watchdog_cycles = 16000;
         "bursts":           watchdog_cycles = 180000;
-        "failing":          watchdog_cycles = 1150000;
+        "failing":          watchdog_cycles = 1350000;
         "ready_low":        watchdog_cycles = 250000;
         "ready_drops":      watchdog_cycles = 15000;
         "registers":        watchdog_cycles = 15000;
         "alignment":        watchdog_cycles = 100000;
         "resets":           watchdog_cycles = 170000;
-        "backlog":          watchdog_cycles = 630000;
+        "backlog":          watchdog_cycles = 1000000;
         "backlog_fullrate": watchdog_cycles = 60000;
         "overrun":          watchdog_cycles = 130000;
         "burst_gap":        watchdog_cycles = 120000;
         "stall_bursts":     watchdog_cycles = 200000;
-        "slow_line":        watchdog_cycles = 1100000;
+        "noise_line":       watchdog_cycles = 1100000;
+        "slow_line":        watchdog_cycles = 250000;
+        "long_stall":       watchdog_cycles = 3300000;
         default:            watchdog_cycles = 1000;
     endcase
 
@@ -361,9 +364,9 @@ initial begin : main
         "second_candidate": run_single_case("second_candidate", SECOND_CANDIDATE_WEIGHT);
         "near_limit":       run_single_case("near_limit", NEAR_LIMIT_WEIGHT);
         "alignment":        run_alignment();
-        "bursts", "burst_gap":         run_bursts();
-        "failing", "slow_line":        run_failing();
-        "ready_low", "stall_bursts":   run_ready_low();
+        "bursts", "burst_gap":                run_bursts();
+        "failing", "noise_line", "slow_line": run_failing();
+        "ready_low", "stall_bursts":          run_ready_low();
         "ready_drops":      run_ready_drops();
         "registers":        run_registers();
         "resets":           run_resets();
@@ -373,6 +376,7 @@ initial begin : main
         end
         "backlog_fullrate": run_backlog_fullrate();
         "overrun":          run_overrun();
+        "long_stall":       run_long_stall();
         default: begin
             fail($sformatf("unknown run %s", test_name));
         end

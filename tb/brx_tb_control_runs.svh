@@ -421,7 +421,7 @@ task automatic hold_event_beat(input bit backlog);
     backlog_held        = 1'b0;
     if (backlog) begin
         ready_mode = READY_BACKLOG;
-        backlog_burst(BACKLOG_CODEWORDS);
+        backlog_burst(STOP_CODEWORDS);
     end else begin
         ready_mode = READY_HOLD;
         noise_burst(1);
@@ -430,7 +430,7 @@ task automatic hold_event_beat(input bit backlog);
     do begin
         axi_tick();
         ticks++;
-    end while (!(mac_valid && (!backlog || (mac_last && mac_status[4]))) && ticks < 10000);
+    end while (!(mac_valid && (!backlog || (mac_last && mac_status[4]))) && ticks < 20000);
 endtask
 
 task automatic w1c_trial(input int event_bit, input int offset, output int rise, output int accept,
@@ -976,14 +976,15 @@ endtask
 // ----------------------------------------------------------------------------
 
 // Zero codewords behind the reset delimiter at line rate, with early
-// termination off and limit 6. Six iterations take longer than a codeword's
-// arrival, so the decoder falls behind, and in a burst of five codeword 2
-// alone stops for the backlog (each further codeword adds a stop). The
-// delimiter ends in word 3, inside the noise window. Bursts are sent at line
-// rate, because at the full input rate a burst of five fails the loader's
-// overwrite assertion.
+// termination off and limit 6. Six iterations take about 1,000 cycles longer
+// than a codeword's arrival, so the decoder falls behind by that much with
+// every codeword. A stop needs two thirds of the second codeword behind the
+// one in decode, which first happens at codeword 1 of a burst, and the
+// bursts that must stop carry nine codewords. The delimiter ends in word 3,
+// inside the noise window. The full-rate bursts keep five codewords.
 localparam logic [31:0] BACKLOG_CTRL      = 32'h0000_0061;
 localparam int          BACKLOG_CODEWORDS = 5;
+localparam int          STOP_CODEWORDS    = 9;
 localparam int          BACKLOG_TAIL      = 5;
 
 task automatic configure_backlog();
@@ -1025,7 +1026,7 @@ endtask
 // Stops set IRQ_STATUS[4], which alone drives irq when only its enable is set.
 task automatic check_backlog_interrupt();
     write_register(ADDR_IRQ_ENABLE, 32'h0000_0010);
-    backlog_case(7, "backlog burst of seven");
+    backlog_case(STOP_CODEWORDS, "backlog burst of nine");
     repeat (4)
         axi_tick();
     if (!irq)
@@ -1150,7 +1151,7 @@ task automatic backlog_core_reset();
 
     write_register(ADDR_IRQ_ENABLE, 32'h0000_0010);
     stops = backlog_beats;
-    backlog_burst(BACKLOG_CODEWORDS);
+    backlog_burst(STOP_CODEWORDS);
     start = clk_cycle;
     while (backlog_beats == stops && clk_cycle - start < 30000)
         clk_tick();
@@ -1191,7 +1192,7 @@ task automatic backlog_core_reset();
     read_expect(ADDR_IRQ_STATUS, {26'd0, irq_model}, 32'h0000_003F, OKAY, "IRQ_STATUS after a core reset");
     settle_core("backlog core reset");
 
-    backlog_case(BACKLOG_CODEWORDS, "backlog burst after a core reset");
+    backlog_case(STOP_CODEWORDS, "backlog burst after a core reset");
     write_register(ADDR_IRQ_ENABLE, 32'd0);
     write_register(ADDR_IRQ_STATUS, 32'h0000_001F);
     irq_model = 6'd0;
@@ -1435,5 +1436,5 @@ task automatic run_overrun();
     drops_allowed = 1'b0;
     configure_backlog();
     clear_counters("line-rate burst after the overruns");
-    backlog_case(BACKLOG_CODEWORDS, "line-rate burst after the overruns");
+    backlog_case(STOP_CODEWORDS, "line-rate burst after the overruns");
 endtask

@@ -302,7 +302,9 @@ task automatic run_workload();
     end
 endtask
 
-// Run slow_line sends the line streams alone.
+// Runs noise_line and slow_line send their streams alone. The five
+// codewords of case failing are too few for a backlog stop, so the stops
+// of this run come from the noise_line streams.
 task automatic run_failing();
     start_up(1'b0);
     if (test_name == "failing") begin
@@ -314,11 +316,19 @@ task automatic run_failing();
             expect_codeword(r, case_ctrl);
         start_stream(0, LINE_RATE_WORDS, LINE_RATE_CYCLES, 0);
         wait_case(case_timeout(LINE_RATE_WORDS, LINE_RATE_CYCLES), "case failing");
-        if (backlog_beats == 0)
-            fail("failing: no codeword reported a backlog stop");
         wait_quiet(100);
     end
-    plan_slow_line();
+    plan_failing_lines();
+endtask
+
+// Case slow_line at line rate. Its mean of 2.5 iterations a codeword keeps
+// the decoder far from a codeword behind, so no codeword may stop for the
+// backlog, and the slow ones must run the iterations they need.
+task automatic slow_line_case();
+    backlog_allowed = 1'b0;
+    decode_case("slow_line", LINE_RATE_WORDS, LINE_RATE_CYCLES);
+    wait_quiet(100);
+    backlog_allowed = 1'b1;
 endtask
 
 // Bench streams. LLRs of 7 and -7 spell delimiter bits 0 and 1, and the

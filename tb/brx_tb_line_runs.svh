@@ -130,7 +130,8 @@ typedef enum int {
     LINE_EMPTY_WINDOW,
     LINE_SHORT_BURSTS,
     LINE_STALL,
-    LINE_RATE
+    LINE_RATE,
+    LINE_SLOW_CASE
 } line_kind_t;
 
 line_kind_t line_plan_kind    [$];
@@ -155,6 +156,8 @@ endfunction
 // LINE_RATE: six bursts of fourteen codewords that run to the limit of 6.
 // The decoder keeps up only by the backlog rule, and nothing may be
 // discarded, since mac_ready stays high.
+// LINE_SLOW_CASE: case slow_line, which is a case of its own and not a
+// line stream.
 localparam int SHORT_BURSTS = 20;
 localparam int STALL_BURSTS = 12;
 localparam int STALL_CYCLES = 60000;
@@ -166,6 +169,11 @@ task automatic line_sequence(input line_kind_t kind, input int percent);
     int    dropped;
     int    stops;
     int    extra_cycles;
+
+    if (kind == LINE_SLOW_CASE) begin
+        slow_line_case();
+        return;
+    end
 
     load_noise_codewords();
     configure_line();
@@ -235,17 +243,21 @@ function automatic void plan_stall_bursts();
     line_plan(LINE_STALL, 100);
 endfunction
 
-// Queued by the failing run (and slow_line alone). +percent=N sends the
-// bursts at N% of line rate alone.
-function automatic void plan_slow_line();
+// Queued by the failing run (and noise_line or slow_line alone).
+// +percent=N sends the noise_line bursts at N% of line rate alone.
+function automatic void plan_failing_lines();
     int percent;
 
-    if ($value$plusargs("percent=%d", percent)) begin
-        line_plan(LINE_RATE, percent);
-    end else begin
-        line_plan(LINE_RATE, 100);
-        line_plan(LINE_RATE, 90);
+    if (test_name != "slow_line") begin
+        if ($value$plusargs("percent=%d", percent)) begin
+            line_plan(LINE_RATE, percent);
+        end else begin
+            line_plan(LINE_RATE, 100);
+            line_plan(LINE_RATE, 90);
+        end
     end
+    if (test_name != "noise_line")
+        line_plan(LINE_SLOW_CASE, 100);
 endfunction
 
 // The queued sequences, then the checks at the end of the run

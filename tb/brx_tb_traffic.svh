@@ -6,12 +6,14 @@ localparam int LLR_IDLE      = 0;
 localparam int LLR_STREAM    = 1;
 localparam int LLR_NOISE     = 2;
 localparam int LLR_RANDOM    = 3;
+localparam int LLR_STALL     = 4;
 
 localparam int READY_HIGH    = 0;
 localparam int READY_DROPS   = 1;
 localparam int READY_STRETCH = 2;
 localparam int READY_HOLD    = 3;
 localparam int READY_BACKLOG = 4;
+localparam int READY_FROM    = 5;
 
 // ----------------------------------------------------------------------------
 // LLR input and burst descriptors
@@ -193,6 +195,7 @@ initial begin : llr_driver
             LLR_STREAM: if (line_descriptors) line_cycle(); else stream_cycle();
             LLR_NOISE:  noise_cycle();
             LLR_RANDOM: llr_valid = $urandom_range(0, 1) == 1;
+            LLR_STALL:  stall_cycle();
             default:    ;
         endcase
     end
@@ -202,17 +205,20 @@ end
 // Expected codewords and the counter model
 // ----------------------------------------------------------------------------
 
-localparam int EXPECT_RECORD  = 0;
-localparam int EXPECT_MISSING = 1;
-localparam int EXPECT_ZERO    = 2;
-localparam int EXPECT_OTHER   = 3;
-localparam int EXPECT_DROPPED = 4;
+localparam int EXPECT_RECORD      = 0;
+localparam int EXPECT_MISSING     = 1;
+localparam int EXPECT_ZERO        = 2;
+localparam int EXPECT_OTHER       = 3;
+localparam int EXPECT_DROPPED     = 4;
+localparam int EXPECT_OVERWRITTEN = 5;
 
 // A record is a codeword of expect.hex. A missing codeword comes from a
 // noise burst, and a zero codeword from a burst of all-zero LLRs, which
 // passes the early-termination check in every iteration and decodes to 0.
 // An other codeword is decoded from the candidate that the case does not
 // use, so only its status is known, and a dropped one must be discarded.
+// An overwritten codeword is a record whose LLRs the input overwrote before
+// it could be loaded, so it must be discarded too.
 int expected_kind       [$];
 int expected_number     [$];
 int expected_iterations [$];
@@ -223,6 +229,7 @@ int popped_index        = -1;
 int expected_popped     = 0;
 int expected_assigned   = 0;
 bit drops_allowed       = 1'b0;
+bit backlog_allowed     = 1'b1;
 bit overrun_seen        = 1'b0;
 int minimum_iterations  = 1;
 
@@ -402,19 +409,24 @@ function automatic bit choose_ready();
                 backlog_held = 1'b1;
             return !backlog_held || clk_cycle == ready_release_cycle;
         end
+        READY_FROM:
+            return clk_cycle >= ready_release_cycle;
         default:
             return 1'b1;
     endcase
 endfunction
 
-// A backlog stop needs a loaded codeword behind the one in decode and a
-// second one at least in loading, so the first codeword with data after it
-// must have arrived in full, and the second must have begun, before its
-// first beat was offered. Two slots stay in use from the first of those
-// loads to the end of the stopped codeword's writeback, so a STATUS poll in
-// that time must have shown them, where the run polls. The check holds
-// whether the rule acts when the second slot has been loaded or when its
-// load starts.
+// A codeword stops for the backlog only when both slots behind it are taken
+// and the loader wants a slot: two thirds of the codeword loading into the
+// last slot have been written, or the codeword after it has begun. So the
+// first codeword of the traffic behind it (missing ones do not count) must
+// have ended, and the second must have brought 720 of its 1,080 words,
+// before the stopped codeword's first beat was offered. Two slots stay in
+// use from the load of the first codeword behind it to the end of the
+// stopped codeword's writeback, so a STATUS poll in that time must have
+// shown them, where the run polls.
+localparam int WANTED_WORDS = 720;
+
 function automatic void check_backlog(input string where);
     int behind;
     int first_end;
@@ -433,13 +445,15 @@ function automatic void check_backlog(input string where);
         end
     end
     if (behind < 2)
-        fail($sformatf("%s: backlog stop with %0d codewords of the traffic behind it", where, behind));
+        fail($sformatf("%s: backlog stop with %0d codewords of the traffic behind it, the rule needs two",
+                       where, behind));
     else if (first_end < 0 || first_end > first_beat_word)
         fail($sformatf("%s: backlog stop, but the codeword behind it ends at word %0d or later and %0d words had been sent at its first beat",
                        where, first_end < 0 ? words_sent + 1 : first_end, first_beat_word));
-    else if (second_end < 0 || second_end - LINE_RATE_WORDS > first_beat_word)
-        fail($sformatf("%s: backlog stop, but the second codeword behind it starts at word %0d or later and %0d words had been sent at its first beat",
-                       where, second_end < 0 ? words_sent + 1 : second_end - LINE_RATE_WORDS, first_beat_word));
+    else if (second_end < 0 || second_end - LINE_RATE_WORDS + WANTED_WORDS > first_beat_word)
+        fail($sformatf("%s: backlog stop, but the second codeword behind it has brought %0d of %0d words at word %0d or later and %0d words had been sent at its first beat",
+                       where, WANTED_WORDS, LINE_RATE_WORDS,
+                       second_end < 0 ? words_sent + 1 : second_end - LINE_RATE_WORDS + WANTED_WORDS, first_beat_word));
     if (status_polled && (first_end < 0 || full_word_at_first_beat < first_end))
         fail($sformatf("%s: backlog stop, but no STATUS poll between the arrival of the codeword behind it and its first beat showed two slots in use",
                        where));
@@ -462,6 +476,7 @@ function automatic void check_status_beat();
     int           expected_index;
     bit           expected_second_bit;
     bit           expected_converged;
+    bit           from_record;
     int           wanted;
     int           base;
     int           mismatches;
@@ -486,10 +501,11 @@ function automatic void check_status_beat();
         fail({where, ": no codeword expected"});
         return;
     end
-    source = pop_expected(number, wanted, expected_second_bit);
-    base   = 0;
+    source      = pop_expected(number, wanted, expected_second_bit);
+    from_record = source == EXPECT_RECORD || source == EXPECT_OVERWRITTEN;
+    base        = 0;
     case (source)
-        EXPECT_RECORD: begin
+        EXPECT_RECORD, EXPECT_OVERWRITTEN: begin
             base           = number * LINES_PER_RECORD;
             header         = expect_memory[base];
             kind           = int'(header[7:0]);
@@ -526,11 +542,13 @@ function automatic void check_status_beat();
         fail($sformatf("%s: missing bit %0d, expected %0d", where, missing, kind == 1));
     if (source == EXPECT_DROPPED && !dropped)
         fail({where, ": codeword sent where it must have been dropped"});
+    if (source == EXPECT_OVERWRITTEN && !dropped)
+        fail({where, ": codeword sent decoded, but the input overwrote its LLRs before it could be loaded"});
 
     if (kind == 1 || dropped) begin
         if (dropped && kind == 1)
             fail({where, ": dropped in place of a missing codeword"});
-        if (dropped && !drops_allowed && source != EXPECT_DROPPED)
+        if (dropped && !drops_allowed && source != EXPECT_DROPPED && source != EXPECT_OVERWRITTEN)
             fail({where, ": codeword dropped in a run that must not drop"});
         if (backlog || converged)
             fail({where, ": backlog or converged bit on a codeword without data"});
@@ -558,6 +576,8 @@ function automatic void check_status_beat();
     end
     if (backlog) begin
         backlog_beats++;
+        if (!backlog_allowed)
+            fail({where, ": backlog stop in a run in which the decoder never falls a codeword behind"});
         check_backlog(where);
         if (iterations >= wanted)
             fail($sformatf("%s: backlog stop after %0d iterations, expected fewer than %0d", where,
@@ -569,7 +589,7 @@ function automatic void check_status_beat();
         fail($sformatf("%s: %0d iterations, the run needs at least %0d", where, iterations, minimum_iterations));
 
     if (source != EXPECT_OTHER) begin
-        expected_converged = source == EXPECT_RECORD ? converged_after(number, iterations) : 1'b1;
+        expected_converged = from_record ? converged_after(number, iterations) : 1'b1;
         if (converged != expected_converged)
             fail($sformatf("%s: converged %0d, the model gives %0d after %0d iterations", where, converged,
                            expected_converged, iterations));
@@ -578,7 +598,7 @@ function automatic void check_status_beat();
         first_mismatch = -1;
         base           = base + 2 + (iterations - 1) * LINES_PER_SET;
         for (int w = 0; w < WORDS_PER_CODEWORD && w < beats_in_codeword; w++) begin
-            wanted_word = source == EXPECT_RECORD ? expect_memory[base + w] : 128'd0;
+            wanted_word = from_record ? expect_memory[base + w] : 128'd0;
             if (codeword_words[w] != wanted_word) begin
                 mismatches++;
                 if (first_mismatch < 0)
@@ -589,7 +609,7 @@ function automatic void check_status_beat();
             fail($sformatf("%s: %0d of %0d words differ after %0d iterations, first word %0d is %h, expected %h",
                            where, mismatches, WORDS_PER_CODEWORD, iterations, first_mismatch,
                            codeword_words[first_mismatch],
-                           source == EXPECT_RECORD ? expect_memory[base + first_mismatch] : 128'd0));
+                           from_record ? expect_memory[base + first_mismatch] : 128'd0));
     end
 
     model_decoded++;

@@ -10,6 +10,10 @@ cd "$(dirname "$0")/.."
 mapfile -t runs < <(python3 -c \
     'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 
+# Long runs, kept out of that list because the sign-off also runs that list
+# on the netlists
+long_runs=("+test=long_stall")
+
 build=build/bench
 mkdir -p "$build"
 
@@ -46,7 +50,7 @@ run_one() {
 failed=0
 total_start=$(date +%s.%N)
 if [ "${1:-all}" = all ]; then
-    for args in "${runs[@]}"; do
+    for args in "${runs[@]}" "${long_runs[@]}"; do
         run_one "$args" || failed=1
     done
 else

@@ -423,10 +423,9 @@ the reason for none, and the test or run that covers it.
        distance of a waiting codeword, which is then loaded from later
        input instead of being discarded.
      - Medium
-     - None in the RTL, since release 3.0 changes only the three repairs.
-       The interface specification (section 3) bounds a stall to about
-       950,000 cycles at the line rate.
-     - None.
+     - Release 3.1 counts the age of every waiting position in steps of
+       2^20 LLRs, and a burst at 7 steps is discarded (section 5.1).
+     - Bench run long_stall, a stall of 1,000,000 cycles.
    * - W6
      - The stall lengths of section 5.1 depend on how the packer's status
        entries are shared, which the plan did not state.
@@ -457,3 +456,89 @@ the reason for none, and the test or run that covers it.
        is high again two edges later.
      - The registers run sends a count-0 descriptor and checks that no
        burst starts. The two-edge return is not checked.
+
+5. Release 3.1 review
+=====================
+
+The changed sections 4.6 and 5.1 of the plan (backlog rule, age of waiting
+positions) were reviewed by reading them, with the interface specification,
+against the requirements, after the RTL change had been written, with cases
+worked through cycle by cycle. Each row below gives the failing case, its
+severity, the fix now in the plan or the reason for none, and the test or
+run that covers it.
+
+.. list-table:: Release 3.1 review findings
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - X1
+     - In a burst of four slow codewords with nothing after it, codeword 1
+       is stopped after five iterations for a slot that no later codeword
+       needs.
+     - Medium
+     - None. The loader cannot know whether a descriptor follows, and a
+       wait at each burst's end would add to its lag behind the input.
+       Section 4.6 states the case.
+     - None.
+   * - X2
+     - The loader's lag bound of 640 LLRs rests on the idle count and the
+       longest busy run, which a different idle pattern could meet while
+       starving the loader, and a candidate-2 load near the discard distance
+       has less margin than 768 LLRs.
+     - Medium
+     - None in this release. The schedule is fixed, and its own pattern is
+       what the bench runs.
+     - The loader's overwrite assertion in every bench run. No run starts a
+       load at the discard distance (W2).
+   * - X3
+     - The step count must be exact where a burst passes from aligner to
+       queue to loader. One lost step lets a distance pass 2^23, and extra
+       steps discard live codewords of a long burst.
+     - Medium
+     - Each holder adds the step of the cycle in which it takes the burst
+       (section 5.1), as the RTL does.
+     - Bench run long_stall. No run places a step in the cycle of a
+       hand-over, and the count is not asserted.
+   * - X4
+     - The last third of a codeword arrives in 651 cycles at the input
+       bound, not 653, and a slot is free 41 cycles after the decision, not
+       30.
+     - Low
+     - Section 4.6 gives both, and the margin of 10 cycles at the 600-cycle
+       budget.
+     - Bench run failing (no codeword dropped). That the loader never waits
+       for a slot is not asserted.
+   * - X5
+     - The claims of section 4.6 hold for the schedule's 490-cycle
+       iteration, not for every iteration within the 600-cycle budget.
+     - Low
+     - Section 4.6 names the 490-cycle iteration.
+     - make schedule-check prints the iteration length.
+   * - X6
+     - Section 9.1 gives about 1,920 cycles for a load while decoding, and
+       section 4.6 about 820.
+     - Low
+     - None in this release. Neither figure has been measured.
+     - None.
+   * - X7
+     - Under the new rule a burst of five slow codewords with llr_valid high
+       in every cycle might no longer overrun the alignment buffer, so the
+       example of the interface specification (section 2) would be wrong.
+     - Low
+     - None needed. The full-rate bursts of the bench still overrun, flag
+       the overrun and discard a codeword.
+     - Bench run backlog (full-rate bursts) and the listed miss
+       backlog_fullrate of make bench-misses.
+   * - X8
+     - mac_burst_ready is said to be high when no burst is in progress,
+       which a burst waiting in the aligner for room in the queue contradicts.
+     - Low
+     - The interface specification (section 3) names that case.
+     - Bench run long_stall checks that mac_burst_ready stays low while the
+       queue is full.
+

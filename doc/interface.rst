@@ -112,25 +112,24 @@ mac_burst_count gives the burst's codewords (1 to 255). mac_burst_ready falls at
 the edge that takes any descriptor. A descriptor with count 0 is taken and has
 no other effect, and mac_burst_ready is high again two edges later.
 
-mac_burst_ready is high when the core is out of reset, CTRL.enable is 1 and no
-burst is in progress. A burst is in progress from its descriptor until its
-last LLR has been received, or until its window closes with no candidate. The
-burst then waits for the loader in a queue of up to nine bursts, so a
-descriptor for the next burst can be taken at once. mac_burst_ready is high
-again at most 4 clk cycles after the edge that receives a burst's last LLR, and
-at most 9 cycles after the edge that receives the last word of a window that
-closes with no candidate. A burst of one codeword with two candidates is the
-exception, because its choice waits for the syndrome weight of candidate 1.
-mac_burst_ready is then high at the later of 26 cycles after the edge that
-receives the last LLR of candidate 1's codeword and 4 cycles after the edge
-that receives the burst's last LLR.
+mac_burst_ready is high when the core is out of reset, CTRL.enable is 1, no
+burst is in progress and no burst waits for room in the queue. A burst is in
+progress from its descriptor until its last LLR has been received, or until its
+window closes with no candidate. The burst then waits for the loader in a queue
+of up to nine bursts, so a descriptor for the next burst can be taken at once.
+mac_burst_ready is high again at most 4 clk cycles after the edge that receives
+a burst's last LLR, and at most 9 cycles after the edge that receives the last
+word of a window that closes with no candidate. A burst of one codeword with
+two candidates is the exception, because its choice waits for the syndrome
+weight of candidate 1. mac_burst_ready is then high at the later of 26 cycles
+after the edge that receives the last LLR of candidate 1's codeword and 4
+cycles after the edge that receives the burst's last LLR.
 
 While nine bursts wait, mac_burst_ready stays low until the loader takes one.
 With mac_ready high this needs more than nine bursts in a row to end with no
 candidate while the loader is still on one burst. With mac_ready held low and
 bursts of one codeword back to back at the line rate, it happens after about
-57,000 cycles. mac_ready must not stay low for longer than the input takes to
-bring 2^23 LLRs, about 950,000 cycles at the line rate.
+57,000 cycles.
 
 The search window opens WINDOW.delay valid words after the descriptor is taken
 and lasts WINDOW.length valid words. The first valid word after the edge that
@@ -230,12 +229,16 @@ write. The counters, STATUS[4:2] and the performance registers read 0 while the
 core is in reset, and the COMMAND clears the counters and the performance
 registers.
 
-The table gives release 3.0. The earlier releases differ from it as the table
+The table gives release 3.1. The earlier releases differ from it as the table
 below gives, and in nothing else at the ports or registers.
 
 =======  ===========  ==============================================================
-Release  ID           Difference from release 3.0
+Release  ID           Difference from the release above
 =======  ===========  ==============================================================
+3.0      0x4252_5803  the backlog rule stops a codeword once neither slot behind it
+                      is free, one loaded and one in loading, and after a mac_ready
+                      stall longer than 2^23 LLRs of input the codewords that wait
+                      are loaded from later input instead of being discarded
 2.1      0x4252_5803  a burst waits in the aligner, with mac_burst_ready low, until
                       the loader has finished the burst before it, and the backlog
                       rule stops a codeword only when both slots behind it are

@@ -188,9 +188,18 @@ before the next iteration's first read, because the schedule leaves at least
 4.6 Backlog rule
 ----------------
 
-When neither codeword slot behind the decoder is free, because one is loaded
-and the loader is writing the other or both are loaded, the codeword in decode
-stops at the end of its current iteration, and its status says so.
+When neither codeword slot behind the decoder is free and the loader will want
+a slot within one iteration, the codeword in decode stops at the end of its
+current iteration, and its status says so. The loader wants a slot once the
+buffer words written hold two thirds (11,520 LLRs) of the codeword that it
+loads into the last free slot, or hold the start of a codeword that waits for
+a slot. At the line rate a codeword starts decoding within one 490-cycle
+period after it has been received, and two thirds of the codeword two behind
+it have arrived 3,263 cycles after that, later than its fifth stop decision.
+A slow codeword therefore uses the time that faster codewords around it
+leave, and one that needs five or six iterations among codewords of two or
+three runs them all. The third-last codeword of a burst of slow codewords can
+still be stopped, because the loader cannot know whether a burst follows.
 
 The condition is taken at the stop decision of each iteration (section 4.5),
 and the backlog bit is set only when neither early termination nor the
@@ -202,14 +211,21 @@ bank O in 58, and its longest run of busy cycles is 72 on bank E
 (``make schedule-check``). A load of 70 half words into bank E and 68 into
 bank O therefore takes about 820 cycles when its LLRs are already in the
 buffer, and follows the input at the line rate, one codeword in 1,958 cycles,
-when they are not. Under the rule, the codeword in decode stops within one
-iteration of the start of a load into the last free slot, and its slot is free
-again before the load behind it ends. With mac_ready high the loader's lag
-behind the input therefore stays far below the discard distance, so slow
-codewords alone never overflow the alignment buffer. A backlog of slow
-codewords settles at three or four iterations a codeword. If the MAC holds
-mac_ready low long enough that the buffer would still overflow, the loader
-discards whole codewords, never parts of one (section 5.4).
+when they are not.
+
+The last third of a codeword, 5,760 LLRs, takes at least 651 cycles to
+arrive within the input bound of the interface specification (section 2). The
+codeword in decode stops at the end of its iteration, at most 490 cycles
+later, and its slot is free 41 cycles after that decision, so a slot is free
+before the load into the last one ends. With the budget's iteration of 600
+cycles the margin would be 10 cycles. Behind a backlog of slow
+codewords the loader therefore never waits for a slot, its lag behind the
+input stays that of a load that follows the input, and slow codewords alone
+never overflow the alignment buffer. Such a backlog settles at about four
+iterations a codeword, the 1,958 cycles of the line over iterations of 490.
+If the MAC holds mac_ready low long enough that the buffer would still
+overflow, the loader discards whole codewords, never parts of one (section
+5.4).
 
 Once a load has started, the loader must keep within 768 LLRs of the input
 (section 9.2). The longest busy run of 72 cycles brings at most 40 valid
@@ -301,11 +317,21 @@ about 57,000 cycles with bursts of one codeword and of at least 95,000 cycles
 with bursts of three, as measured in simulation. A longer stall holds
 mac_burst_ready low until mac_ready returns.
 
-The distance from a waiting codeword to the input is kept in 24 bits. A stall
-of mac_ready longer than 2^23 LLRs of input, about 950,000 cycles at the line
-rate, wraps it, and the codewords that wait then are loaded from later input
-instead of being discarded. The interface specification therefore bounds a
-stall of mac_ready to that length.
+Stream positions are counted in 24 bits, and a distance between two of them
+is exact while it is below 2^23 LLRs. A burst's position therefore also
+counts the steps of its age, each a crossing of a multiple of 2^20 by the
+written position after the position was chosen, up to 7. The count moves
+with the burst from the aligner to the queue and the loader, each of which
+adds the step of the cycle in which it takes the burst. A burst at 7 steps
+lies more than 6 x 2^20 LLRs behind the input, which is more than its 255
+codewords and the discard distance together. Its end has then passed, and
+the loader discards every codeword of it. Below 7 steps its distance is less
+than 7 x 2^20 plus the 23,744 LLRs of a candidate 2, within the exact range.
+A load is never held that long, since each iteration leaves each bank idle,
+but one held for 7 steps would take its words as written, as after an
+overrun, instead of waiting for the count to come round. A
+stall of mac_ready of any length thus ends with one beat for every codeword
+of every descriptor taken, decoded or discarded, unless the core is reset.
 
 5.2 Search window and candidates
 --------------------------------
@@ -1128,7 +1154,7 @@ Descriptor after a burst    a burst waits in the aligner until the loader   the 
                             mac_burst_ready stays low meanwhile, so the     last LLR or 9 cycles after a window with no
                             next burst can be lost as missing               candidate (section 5.1)
 Backlog rule                the decoder stops only when both slots behind   the decoder stops when neither slot behind it
-                            it are loaded, and slow codewords at the line   is free, loaded or loading (section 4.6)
+                            it are loaded, and slow codewords at the line   is free, loaded or loading
                             rate overflow the alignment buffer
 Shift-mode slack            the routed-layout gate reads functional slack   the gate reads both modes at both corners, and
                             alone, and the shift-mode hold repair runs      the repair runs under the shift constraints
@@ -1141,3 +1167,27 @@ stitched into the scan chains like every other flop. The chains are built
 again from the new placement, so the scan patterns of release 2.1 do not
 apply. The ECO of release 2.1 in ``eco/`` is outside the build, and runs at
 commit 9518f8a.
+
+15. Release 3.1, backlog rule and long stalls
+=============================================
+
+Release 3.1 is a new layout from synthesis on the outline, pins, floorplan
+and flow of release 3.0, and ID still reads 0x4252_5803. Two faults of release
+3.0 are mended, as the table below gives.
+
+==========================  ==============================================  ==============================================
+Fault                       Release 3.0                                     Release 3.1
+==========================  ==============================================  ==============================================
+Backlog rule                the decoder stops when neither slot behind it   the decoder stops when neither slot is free
+                            is free, which is the normal state at the line  and the loader will want one within an
+                            rate, so a slow codeword is stopped about       iteration, so a slow codeword among faster
+                            1,958 cycles after it starts                    ones runs all its iterations (section 4.6)
+Long mac_ready stall        a waiting position more than 2^23 LLRs behind   every waiting position counts 2^20-LLR steps,
+                            the input reads as not yet written, and its     and a burst at 7 steps is discarded whole
+                            codewords are loaded from later input           (section 5.1)
+==========================  ==============================================  ==============================================
+
+The step counts and the new loader conditions add 38 flops, and they are
+stitched into the scan chains like every other flop. The chains are built
+again from the new placement, so the scan patterns of release 3.0 do not
+apply.

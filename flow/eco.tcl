@@ -23,15 +23,107 @@ set before [list [worst_slack -max -scene ss] [total_negative_slack -max -scene 
 set cells_before [llength [$block getInsts]]
 
 # ------------------------------------------------------------------
+# Late paths through the repairs of global route
+# ------------------------------------------------------------------
+
+# The hold repair at global route priced the clock tree by estimate, and
+# on the routed design some of its buffers and slower cells sit on late
+# paths whose hold slack no longer needs them. Such cells first take the
+# SLVT master of the same footprint, which keeps every wire, and hold
+# buffers whose delay the hold slack still covers are then removed and
+# their nets routed again. The repair rounds below mend any hold miss that
+# this leaves.
+set eco_hold_keep  25    ;# ps of hold slack that a path keeps through a swap or removal
+set eco_late_paths 3000  ;# late endpoints searched
+
+proc late_path_pins {} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay max -scene ss -group_path_count $::eco_late_paths \
+                          -endpoint_path_count 1 -slack_max 0.0] {
+        set path_pins {}
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] == "output" && [get_cells -quiet -of_objects $pin] != ""} {
+                lappend path_pins $pin
+            }
+        }
+        lappend pins $path_pins
+    }
+    return $pins
+}
+
+# Earliest arrival over both transitions, at the fast corner
+proc min_arrival {pin} {
+    set arrivals {}
+    foreach property {arrival_min_rise arrival_min_fall} {
+        set value [get_property $pin $property]
+        if {$value != "" && abs($value) < 1e20} {
+            lappend arrivals $value
+        }
+    }
+    return [tcl::mathfunc::min {*}$arrivals]
+}
+
+set cells_swapped 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    set swaps 0
+    foreach path_pins [late_path_pins] {
+        foreach pin $path_pins {
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^(.*)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} {
+                continue
+            }
+            set fast [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+            if {$fast != "" && [get_property $pin slack_min] >= $eco_hold_keep} {
+                replace_cell $cell $fast
+                incr swaps
+            }
+        }
+    }
+    incr cells_swapped $swaps
+    if {$swaps == 0} {
+        break
+    }
+}
+
+# Each path spends its hold slack once, on the buffers taken out of it
+set removed {}
+foreach path_pins [late_path_pins] {
+    set spent 0.0
+    foreach pin $path_pins {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {![string match hold* $name] || [lsearch -exact $removed $name] >= 0} {
+            continue
+        }
+        set delay [expr {[min_arrival $pin] - [min_arrival [get_pins $name/A]]}]
+        if {[get_property $pin slack_min] - $spent - $delay >= $eco_hold_keep} {
+            set spent [expr {$spent + $delay}]
+            lappend removed $name
+        }
+    }
+}
+if {[llength $removed] > 0} {
+    global_route -start_incremental
+    remove_buffers {*}$removed
+    global_route -end_incremental
+    set_routing_layers -signal $routing_layers
+    detailed_route -droute_end_iter $route_iterations \
+        -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_signal_layer
+    extract_parasitics -for_timing
+}
+set swap_figures [list $cells_swapped [llength $removed] [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+
+# ------------------------------------------------------------------
 # Rounds of repair, route and extraction
 # ------------------------------------------------------------------
 
 # Each round repairs on extracted wires, routes the touched nets again
 # and is taken back if it loses. The hold cells are freed as in the
-# earlier repairs.
+# earlier repairs. A round is kept for any gain, because the miss left
+# after the step above is a narrow one.
 unset_dont_use $hold_cells
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -all_gains -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -hold_args [list -max_buffer_percent $hold_buffer_percent]
 
 # ------------------------------------------------------------------
@@ -73,7 +165,12 @@ set_propagated_clock [all_clocks]
 # extracted again.
 extract_parasitics -for_timing
 set shift_before [shift_slack "before repair"]
-repair_routed_timing -rounds 1 -hold_margin $eco_hold_margin -skip_design \
+
+# Scan paths are short, and after fill the final extraction read one of
+# them 6.5 ps worse than this round did, a hold miss of 0.3 ps at FF. The
+# round therefore aims 6 ps higher than the functional one.
+set shift_hold_margin [expr {$eco_hold_margin + 6}]
+repair_routed_timing -rounds 1 -hold_margin $shift_hold_margin -skip_design \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -hold_args [list -max_buffer_percent $hold_buffer_percent]
 set shift_after [shift_slack "after repair"]
@@ -126,6 +223,10 @@ puts $figures [format "%-28s %12.1f" hold_wns_shift_before_ps \
     [tcl::mathfunc::min [dict get $shift_before hold_wns_ss] [dict get $shift_before hold_wns_ff]]]
 puts $figures [format "%-28s %12.1f" hold_wns_shift_ps \
     [tcl::mathfunc::min [dict get $shift_after hold_wns_ss] [dict get $shift_after hold_wns_ff]]]
+puts $figures [format "%-28s %12d" cells_swapped_to_slvt [lindex $swap_figures 0]]
+puts $figures [format "%-28s %12d" hold_buffers_removed [lindex $swap_figures 1]]
+puts $figures [format "%-28s %12.1f" setup_wns_ss_after_swap_ps [lindex $swap_figures 2]]
+puts $figures [format "%-28s %12.1f" hold_wns_ff_after_swap_ps [lindex $swap_figures 3]]
 puts $figures [format "%-28s %12d" cells_added [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $figures [format "%-28s %12d" drc_violations $violations]
 puts $figures [format "%-28s %12d" wiring_faults $faults]

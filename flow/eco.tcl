@@ -18,6 +18,14 @@ set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 
 extract_parasitics -for_timing
+
+# Port budgets count from the mean register arrival at the time they are
+# read, and the extracted wires have moved it. They are read again, as
+# sign-off reads them, and the loads that they set need the wires
+# extracted again.
+read_sdc constraints/brx_func.sdc
+set_propagated_clock [all_clocks]
+extract_parasitics -for_timing
 set before [list [worst_slack -max -scene ss] [total_negative_slack -max -scene ss] \
                  [worst_slack -min -scene ff] [worst_slack -min -scene ss]]
 set cells_before [llength [$block getInsts]]

@@ -14,7 +14,7 @@ module loader_tb;
     localparam integer CODEWORD_LLRS = 17280;
     localparam integer DROP_DISTANCE = 23808;
     localparam integer BASE_WORD     = 174348;
-    localparam integer TIMEOUT       = 400000;
+    localparam integer TIMEOUT       = 1000000;
 
     // ------------------------------------------------------------------------
     // Clock, reset and unit
@@ -84,7 +84,7 @@ module loader_tb;
         .read_grant              (read_grant),
         .read_data               (read_data),
         .written_position        (written_position),
-        .position_step           (1'b0),
+        .position_step           (position_step),
         .slot_free               (slot_free & ~slots_blocked),
         .slot_id                 (slot_id),
         .load_start              (load_start),
@@ -180,6 +180,13 @@ module loader_tb;
         written_position = written_real[23:0];
     end
 
+    // Age step, as the buffer gives it
+    reg          position_step = 1'b0;
+
+    always @(posedge clk) begin
+        position_step <= buffer_write && (((written_real + 96) ^ written_real) & 32'h0010_0000) != 0;
+    end
+
     // ------------------------------------------------------------------------
     // Slot model of the sequencer
     // ------------------------------------------------------------------------
@@ -238,12 +245,12 @@ module loader_tb;
     // Bursts sent, and expected codewords
     // ------------------------------------------------------------------------
 
-    reg  [31:0] burst_start [0:15];
-    reg  [7:0]  burst_size [0:15];
-    reg         burst_is_missing [0:15];
-    reg         burst_is_second [0:15];
-    reg  [2:0]  burst_iteration_limit [0:15];
-    reg         burst_et [0:15];
+    reg  [31:0] burst_start [0:31];
+    reg  [7:0]  burst_size [0:31];
+    reg         burst_is_missing [0:31];
+    reg         burst_is_second [0:31];
+    reg  [2:0]  burst_iteration_limit [0:31];
+    reg         burst_et [0:31];
     integer     bursts_sent = 0;
 
     // ------------------------------------------------------------------------
@@ -255,6 +262,7 @@ module loader_tb;
     integer     drops_seen = 0;
     integer     merged_entries = 0;
     integer     grants_withheld = 0;
+    reg         overwrite_expected = 1'b0;
 
     // Loader view
     integer     load_burst = -1;
@@ -325,7 +333,7 @@ module loader_tb;
             end else begin
                 for (lane = 0; lane < 128; lane = lane + 1)
                     expected[6 * lane +: 6] = posterior_at(load_position, 256 * column + 2 * lane + half);
-                if (load_data !== expected) begin
+                if (load_data !== expected && !overwrite_expected) begin
                     report("load data differs from the reference");
                     if (errors <= 3) begin
                         $display("  codeword %0d column %0d half %0d", load_codeword, column, half);
@@ -477,6 +485,9 @@ module loader_tb;
     endtask
 
     integer seed_value;
+    integer held_loads;
+    integer held_cycles;
+    reg  [31:0] held_from;
     integer edge_index;
     integer edge_offsets [0:9];
 
@@ -541,6 +552,40 @@ module loader_tb;
         $display("drops: %0d codewords dropped, %0d merged entries, %0d loaded in all", drops_seen, merged_entries, loads_checked);
         if (drops_seen == 0 || merged_entries == 0)
             report("drop case not reached");
+
+        // A load held while the input writes more than 2^23 LLRs, which the
+        // modulo 2^24 margin reads as not yet written, must end once the
+        // decoder's banks are free again. Its words are overwritten.
+        while (!slot_free)
+            @(negedge clk);
+        held_loads    = loads_checked;
+        busy_percent  = 100;
+        next_start    = written_real + 200;
+        stream_burst(1);
+        while (load_burst != bursts_sent - 1)
+            @(negedge clk);
+        held_from     = written_real;
+        overwrite_expected = 1'b1;
+        write_percent = 60;
+        while (written_real < held_from + 32'h0080_0000 + 32'h0020_0000)
+            @(negedge clk);
+        if (loads_checked != held_loads)
+            report("held load ended while no bank was free");
+        write_percent = 12;
+        busy_percent  = 70;
+        held_cycles   = 0;
+        while (loads_checked == held_loads && held_cycles < 30000) begin
+            @(negedge clk);
+            held_cycles = held_cycles + 1;
+        end
+        if (loads_checked == held_loads)
+            report("held load did not end after the banks were freed");
+        wait_idle;
+        overwrite_expected = 1'b0;
+        next_start = written_real + 200;
+        stream_burst(2);
+        wait_idle;
+        $display("held load: ended %0d cycles after release, %0d loaded in all", held_cycles, loads_checked);
         if (errors != 0)
             $fatal(1, "FAIL loader_tb: %0d errors", errors);
         $display("PASS loader_tb");

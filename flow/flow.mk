@@ -173,7 +173,7 @@ define collect_views
 endef
 
 handoff: $(FINAL_DONE)
-	$(call collect_views,$(FLOW_DIR)/final,build/handoff/release-3.0)
+	$(call collect_views,$(FLOW_DIR)/final,build/handoff/release-3.1)
 
 # ------------------------------------------------------------------
 # Checks

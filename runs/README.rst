@@ -520,6 +520,72 @@ does not give.
      - 20,967
      - 0.900
      - ``release_3_0.rst``
+   * - 47
+     - working tree on 855c03e, a first backlog rule (a whole codeword waiting), dropped
+     - final
+     - +5.4
+     - 0.0
+     - +6.2
+     - 0
+     - 0
+     - 21,104
+     - 0.858
+     - ``release_3_1.rst``
+   * - 48
+     - b276cdb, the repairs of release 3.1
+     - final
+     - -65.7
+     - -2,790.0
+     - +6.2
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
+   * - 49
+     - ECO stage trials on run 48's routed database, up to 531238f (shift hold at FF -0.3, then +3.5; interface check failed)
+     - final
+     - +5.4
+     - 0.0
+     - +6.8
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
+   * - 50
+     - 1e9ce9a, ECO budgets read after extraction, release 3.1
+     - final
+     - +5.4
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
+   * - 51
+     - 1e9ce9a, ``make signoff`` release 3.1 (SIGNOFF FAIL on the power goal alone, 230.28 mW; 28 checks passed)
+     - sign-off
+     - +14.7
+     - 0.0
+     - +4.9
+     - \-
+     - 0
+     - 21,136
+     - \-
+     - ``release_3_1.rst``
+   * - 52
+     - 1e9ce9a, the project's own checks on run 50's layout (all passed)
+     - final
+     - +5.4
+     - 0.0
+     - +0.6
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
 
 2. Records
 ==========
@@ -568,6 +634,9 @@ release_3_0.rst         Release 3.0: the repairs in simulation and in the
                         bench, the shift-mode gate and repair (run 42), the
                         new layout (run 43), its recorded sign-off (run 44)
                         and ``make signoff`` on a clean checkout (run 45)
+release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
+                        late paths of run 48 and the ECO stage that mends
+                        them (runs 47 to 50), and ``make signoff`` (run 51)
 ======================  =======================================================
 
 3. Latest run

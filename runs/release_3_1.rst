@@ -1,0 +1,225 @@
+..
+   --------------------------------------------------------------------------
+   release_3_1.rst  Release 3.1 repairs, layout and sign-off
+   --------------------------------------------------------------------------
+
+=====================================
+Release 3.1 repairs and new layout
+=====================================
+
+1. Change
+=========
+
+Release 3.1 is a new layout from synthesis with two faults of release 3.0
+mended in the RTL (commit b276cdb, *brx specification*, section 15).
+
+- The backlog rule stopped the codeword in decode once neither slot behind
+  it was free. At the line rate that is the normal state, so a slow codeword
+  among fast ones was stopped about 1,958 cycles after it started and sent
+  unconverged with the backlog bit. The rule now also needs the loader to
+  want a slot within one iteration: two thirds of the codeword loading into
+  the last slot written, or a codeword waiting with its start written.
+- After a mac_ready stall longer than 2^23 LLRs of input the 24-bit
+  distances read a waiting burst as not yet written. The loader waited for
+  about 937,000 cycles and then loaded later input, and the aligner stayed
+  busy as long. Every waiting burst position now counts 2^20-LLR age steps,
+  from the aligner through the queue to the loader, and a burst at 7 steps
+  is discarded whole and its end taken as passed.
+
+A first version of the backlog rule waited until the codeword after the two
+behind had been received in full. On it the bench's failing run dropped 14
+codewords of its six bursts of 14 slow codewords at the line rate, because
+the loader then waits for a slot, its lag behind the input grows with each
+wait, and a load while the decoder runs barely gains on the input. The rule
+was changed to act before the loader needs the slot.
+
+2. Bench checks
+===============
+
+The checks are in the top-level bench (*brx testbench*, section 2). The
+lines below are the first failures on the RTL of release 3.0 (commit
+1fd6ac6). Those of slow_line and long_stall come from the bench before its
+backlog check followed the rule as built, that of the failing run from the
+bench of commit 6674587.
+
+===========  ========================================  =====================================================
+Run          Sequence                                  First failure on the RTL of release 3.0
+===========  ========================================  =====================================================
+slow_line    38 codewords at the line rate, six slow   status beat 5 (status 0515 after 114 beats): backlog
+(in failing) ones of 5 or 6 iterations among fast      stop in a run in which the decoder never falls a
+             ones of 2, early termination on           codeword behind
+long_stall   bursts of one codeword back to back,      no status beat for 20000 cycles from edge 1002951
+             mac_ready low for 1,000,000 cycles        with mac_ready high; status beat 18 (status 0003)
+                                                       at cycle 1940364: codeword sent decoded, but the
+                                                       input overwrote its LLRs
+failing      six bursts of 14 noise codewords          status beat 0 (status 0015): backlog stop, but the
+                                                       second codeword behind it has brought 720 of 1080
+                                                       words at word 2884 or later
+===========  ========================================  =====================================================
+
+The backlog check of every run now follows the rule as built: at the first
+beat of a stopped codeword the first codeword behind it has been received
+in full and the second has brought 720 of its 1,080 words. On the RTL of
+release 3.0 it fails in the failing, backlog, bursts and ready_low runs, as
+the last row shows. On the RTL of b276cdb the twelve sign-off runs pass in
+48 s and long_stall in 27 s (``make bench``), with ``FIGURE iteration_cycles
+490`` and ``FIGURE codeword_cycles 1507``. In the failing run 163 of 173
+codewords stop for the backlog and none is dropped. The listed miss
+backlog_fullrate still fails as listed (``make bench-misses``), and the
+backlog run's full-rate bursts still overrun and discard a codeword.
+
+long_stall is not among the sign-off runs, because sign-off also runs those
+on the netlists, so the age counts are outside sign-off's gate-level
+simulation, coverage and mutants.
+
+3. Review
+=========
+
+The changed plan sections were reviewed by reading, with cases worked
+cycle by cycle (*brx plan review*, section 5). Of the eight findings, X4,
+X5 and X8 changed the plan's text, X7 was shown not to hold by the bench's
+full-rate bursts, and X1, X2, X3 and X6 stand without a run.
+
+4. Layout runs 47 to 50
+=======================
+
+Run 47 is ``make final`` on the first version of the rule, at four threads.
+It closed at +5.4 ps setup at SS and +6.2 ps hold at FF with no router
+violation, but its rule was dropped for the reason of section 1.
+
+Run 48 is ``make final`` on commit b276cdb. Detailed routing left setup at
+-65.7 ps at SS (TNS -2,790 ps), and the ECO stage's repair rounds did not
+start on a miss that far. The worst paths end at the posterior registers of
+lane group 1 and at mac_ready's input registers.
+
+.. code-block:: text
+
+   _150648_/Y (AO32x1_ASAP7_75t_SL)          35.5  934.3
+   hold49225/Y (HB3xp67_ASAP7_75t_L)         64.2  998.5
+   hold59712/Y (HB4xp67_ASAP7_75t_L)         86.1 1084.6
+   u_lane_array.g_lane[12].u_lane.posterior_inverted[5]$_DFF_P_/D
+                                             -65.7   slack (VIOLATED)
+
+The two hold buffers came from the hold repair at global route, which timed
+the clock tree on estimated wires. On the routed layout the same endpoint
+had 98 ps of hold slack at FF. The ECO stage now takes such cells back
+before its repair rounds: LVT cells on late paths with 25 ps of hold slack
+to spare take the SLVT master of the same footprint, which keeps every wire,
+and hold buffers whose delay the hold slack still covers are removed and
+their nets routed again. A trial on run 48's routed database gave the
+figures below.
+
+=========================================  ==========  ==========  ==========
+Step                                       Setup SS    TNS SS      Hold FF
+=========================================  ==========  ==========  ==========
+Routed (run 48)                            -65.7       -2,790      -0.9
+173 cells swapped to SLVT                  -35.5       -1,061      -0.9
+69 hold buffers removed, nets routed       +0.4        0.0         -10.8
+Repair rounds, any gain kept               +5.4        0.0         +6.0
+=========================================  ==========  ==========  ==========
+
+Run 49 is the flow with that stage. Its final report read shift-mode hold
+at FF as -0.3 ps on one scan-in path, which the ECO's own shift round had
+seen 6.5 ps better. Pricing every net exactly in that round left the miss,
+so the shift round now aims 6 ps above the functional margin, after which
+shift hold at FF read +3.5 ps. The interface check of that layout then
+failed: its flat timing missed the budget from mac_ready to the output
+packer's clock-gate enable by 1.5 ps at SS, where the ECO had seen the path
+met, because the ECO resolved the port budgets before extraction. The ECO
+now reads the functional constraints again after extraction, as sign-off
+does. Run 50 is ``make final`` on commit 1e9ce9a, the layout of release 3.1.
+
+The figures of run 50 are given below against run 43 of release 3.0.
+
+======================================  ==============  ==============
+Figure                                  Run 43          Run 50
+======================================  ==============  ==============
+Synthesized cells                       98,689          98,687
+Setup, func, SS / FF (flow)             +5.6 / +138.3   +5.4 / +147.9
+Hold, func, SS / FF (flow)              +8.4 / +6.1     +14.6 / +0.6
+Hold, shift, SS / FF (flow)             +8.4 / +6.1     +7.9 / +0.6
+Router violations                       0               0
+Rotate peak usage, M2 / M3 / M4 / M5    0.900, 0.552,   0.808, 0.568,
+                                        0.860, 0.599    0.859, 0.650
+SLVT share, utilization (final)         13.8%, 62.8%    21.3%, 63.2%
+======================================  ==============  ==============
+
+The flow's final report resolves the port budgets when it reads the
+constraints, so its hold at FF (+0.6 ps on mac_ready's input register)
+differs from the ECO's own +6.8 ps, which counts them as sign-off does.
+
+5. Sign-off, runs 51 and 52
+===========================
+
+Run 51 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clone of commit
+1e9ce9a under the project's folder, so that sign-off's lock check applied.
+The clone had built its flow stages up to the detailed route at commit
+b276cdb, whose inputs to those stages are the same, so ``make`` ran the ECO,
+fill and final stages again from their content keys. The final DEF and
+netlist are byte for byte those of run 50. The sign-off gave the lines below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3047 s
+   PASS  power        4 of 4 items passed, 5115 s
+   PASS  slack        42 of 42 items passed, 6003 s
+   PASS  ir           2 of 2 items passed, 6215 s
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail power_mw: 230.28 (at most 230)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL brx (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 3.1 is therefore not signed off, and the miss stands in
+``signoff/pending``. Every other check passed with the release bars. The
+figures are given below against run 45 of release 3.0.
+
+======================================  ==============  ==============
+Figure                                  Run 45          Run 51
+======================================  ==============  ==============
+Setup, func, SS / FF                    +11.8 / +126.3  +14.7 / +127.8
+Hold, func, SS / FF                     +11.9 / +5.3    +16.7 / +4.9
+Hold, shift, SS / FF                    +11.9 / +5.3    +16.7 / +4.9
+Power, workload, TT (goal 230 mW)       227.2 mW        230.3 mW
+Combinational / leakage power           37.2 / 2.9 mW   40.5 / 3.1 mW
+Cell area                               23,162 um2      23,525 um2
+Static IR drop, VDD / VSS               0.91% / 0.72%   0.63% / 0.76%
+Clock skew, port skew                   57 ps, 25 ps    87 ps, 24 ps
+Mutants caught, all and control         93%, 85%        90%, 90%
+Coverage, lines and branches            99.7%, 99.4%    99.7%, 99.4%
+Synthesized cells                       98,669          98,667
+======================================  ==============  ==============
+
+The power rose by 3.1 mW, 3.3 mW of it combinational, with 363 um2 more cell
+area. The ECO stage added 1,548 cells in run 50, most of them hold buffers
+on port paths once it read the port budgets after extraction, against 116
+in run 48. A Vt or buffer recovery of about 0.3 mW in the ECO stage, such as
+recovering power on paths with setup slack to spare, is the next step; none
+was tried. The equivalence of the routed netlist with the RTL is not a full
+proof at 227 of 102,007 compare points in the aligner, which rest on 20,000
+random cycles. Five mutants survive (*brx testbench*, section 6), one of them
+in the new load age count, which is equivalent. The bench note reads "the
+runs took 55 s in all; over 40 s makes gatesim and mutants slow". The
+sign-off took about 8,500 s.
+
+Run 52 is the project's own checks on a second clone of the same commit,
+whose layout is byte for byte run 50's, made while run 51 was running. All
+passed: check-targets of the final layout (SLVT 21.3%, utilization 63.2%),
+check-floorplan (16 chains, core chains of 2,126 and 2,127 flops, AXI chain
+598), check-congestion, check-route (both modes at both corners), interface-timing,
+schedule-check, counter-unit (18 broken copies failed), overrun-unit (17
+caught), xcheck, scan-shift (16 chains, 4,286 edges) and bench-misses.
+Run 51's own ``make`` sequence after the sign-off command (xcheck, scan-shift
+and the rest) was still running when this record was written, and its
+outcome is not recorded here.
+
+6. Open
+=======
+
+- The power goal is missed by 0.28 mW (230.28 mW against 230 mW, run 51), so
+  release 3.1 is not signed off. No recovery was tried.
+- The review's findings X1, X2, X3 and X6 have no run (*brx plan review*,
+  section 5).
+- long_stall runs only in ``make bench``, outside sign-off's runs.
+- The flow's final report and the ECO stage resolve the port budgets at
+  different times, so their hold figures at FF differ by 6 ps on mac_ready's
+  input register.

@@ -207,7 +207,8 @@ passed: check-targets of the final layout (SLVT 21.3%, utilization 63.2%),
 check-floorplan (16 chains, core chains of 2,126 and 2,127 flops, AXI chain
 598), check-congestion, check-route (both modes at both corners), interface-timing,
 schedule-check, counter-unit (18 broken copies failed), overrun-unit (17
-caught), xcheck, scan-shift (16 chains, 4,286 edges) and bench-misses.
+caught), xcheck, scan-shift (16 chains, 4,286 edges) and bench-misses. ``make
+equiv`` on the same layout gave synthesis and final EQUIVALENT.
 Run 51's own ``make`` sequence after the sign-off command (xcheck, scan-shift
 and the rest) was still running when this record was written, and its
 outcome is not recorded here.

@@ -209,9 +209,9 @@ check-floorplan (16 chains, core chains of 2,126 and 2,127 flops, AXI chain
 schedule-check, counter-unit (18 broken copies failed), overrun-unit (17
 caught), xcheck, scan-shift (16 chains, 4,286 edges) and bench-misses. ``make
 equiv`` on the same layout gave synthesis and final EQUIVALENT.
-Run 51's own ``make`` sequence after the sign-off command (xcheck, scan-shift
-and the rest) was still running when this record was written, and its
-outcome is not recorded here.
+Run 51's own ``make`` sequence after the sign-off command then passed every
+own check, and ``make signoff`` ended with ``make signoff: failed: signoff
+run brx``, the power goal alone. Its whole run took 3 hours 29 minutes.
 
 6. Open
 =======

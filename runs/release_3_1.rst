@@ -211,7 +211,7 @@ caught), xcheck, scan-shift (16 chains, 4,286 edges) and bench-misses. ``make
 equiv`` on the same layout gave synthesis and final EQUIVALENT.
 Run 51's own ``make`` sequence after the sign-off command then passed every
 own check, and ``make signoff`` ended with ``make signoff: failed: signoff
-run brx``, the power goal alone. Its whole run took 3 hours 29 minutes.
+run brx``, the power goal alone. Its whole run took 3 hours 27 minutes.
 
 6. Open
 =======

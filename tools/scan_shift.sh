@@ -36,10 +36,13 @@ python3 tests/scan/prepare.py --netlist "$netlist" --chains "$chains" --kit "$ki
 
 # Simulation
 # Zero delay with the specify blocks off, and four states from an unknown
-# start, so an unknown that reaches a scan output is seen.
+# start, so an unknown that reaches a scan output is seen. Alone the run
+# takes about 520 to 540 s; beside the mutant runs of CI it took over
+# 600 s, so the limit, which only ends a run that hangs, is 1,800 s.
+limit=${SCAN_LIMIT:-1800}
 start=$(date +%s)
 status=0
-timeout 600 poppy sim --top scan_shift_tb --timescale 1ns/1ps -nospecify \
+timeout "$limit" poppy sim --top scan_shift_tb --timescale 1ns/1ps -nospecify \
     --threads 4 --build-threads 4 --seed "$seed" +seed="$seed" \
     +incdir+"$out/work" \
     tests/scan/scan_shift_tb.sv "$out/work/netlist.v" "$out/work/cells.v" tb/models/fakeram*.v \
@@ -50,7 +53,7 @@ seconds=$(( $(date +%s) - start ))
 sed -n '/^chain  clock/,/^SCAN SHIFT/p' "$out/sim.log"
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN SHIFT PASS ' "$out/sim.log" \
         || grep -qE 'SCAN SHIFT FAIL|^ERROR|[Ee]rror:' "$out/sim.log"; then
-    echo "scan-shift: FAIL (exit $status, ${seconds} s), see $out/sim.log"
+    echo "scan-shift: FAIL (exit $status, ${seconds} s, limit ${limit} s), see $out/sim.log"
     exit 1
 fi
 echo "scan-shift: PASS, $netlist, ${seconds} s"

@@ -122,6 +122,43 @@ if {[llength $removed] > 0} {
 set swap_figures [list $cells_swapped [llength $removed] [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
 
 # ------------------------------------------------------------------
+# Power recovery on paths with setup slack to spare
+# ------------------------------------------------------------------
+
+# The setup repairs of the earlier stages sized and buffered for the
+# estimated wires, and on the extracted ones many of their cells sit on
+# paths with slack to spare. Cells on paths with more than the recovery
+# margin of setup slack take smaller sizes or the LVT master, down to that
+# margin, and the touched nets are routed again. The repair rounds below
+# mend any setup or hold miss that this leaves. The power figures use one
+# activity on every input and are only a measure of the change.
+set eco_recover_margin 20   ;# ps of setup slack that a recovered path keeps
+
+# Total power in mW at SS with every input at the same activity
+proc uniform_power {file} {
+    set_power_activity -global -activity 0.1
+    report_power -scene ss > $file
+    set report [open $file]
+    set text [read $report]
+    close $report
+    if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> watts]} {
+        error "eco: no total in $file"
+    }
+    return [expr {$watts * 1e3}]
+}
+set power_before [uniform_power $stage_dir/power_before_recovery.txt]
+set area_before [expr {[rsz::design_area] * 1e12}]
+global_route -start_incremental
+repair_timing -recover_power 100 -setup_margin $eco_recover_margin
+global_route -end_incremental
+set_routing_layers -signal $routing_layers
+detailed_route -droute_end_iter $route_iterations \
+    -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_signal_layer
+extract_parasitics -for_timing
+set recover_figures [list $power_before [uniform_power $stage_dir/power_after_recovery.txt] $area_before [expr {[rsz::design_area] * 1e12}] \
+                         [worst_slack -max -scene ss] [worst_slack -min -scene ff]]
+
+# ------------------------------------------------------------------
 # Rounds of repair, route and extraction
 # ------------------------------------------------------------------
 
@@ -174,6 +211,28 @@ set_propagated_clock [all_clocks]
 extract_parasitics -for_timing
 set shift_before [shift_slack "before repair"]
 
+# Paths from registers to D pins are timed alike in both modes, and the
+# functional rounds have already repaired their hold. The shift round
+# leaves them out, so that its higher aim below spends delay only on the
+# scan paths and on the paths of ports, whose budgets differ between the
+# modes. Aimed at all ends (run 50), it added most of the 542 hold buffers
+# that D pins gained between the routed design and the ECO, and of the 520
+# in chains behind them, which cost setup slack and power in function.
+set register_d_pins [get_pins -of_objects [all_registers] -filter "name == D"]
+
+# Worst hold slack at FF from a register to a D pin, or "" if none is timed
+proc register_d_hold {} {
+    set paths [find_timing_paths -path_delay min -scene ff -from [all_registers -clock_pins] \
+                   -to $::register_d_pins -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+puts "shift register-to-D hold at FF before repair: [register_d_hold] ps"
+set_false_path -hold -from [all_registers -clock_pins] -to $register_d_pins
+puts "shift register-to-D hold at FF, left out of the repair: [register_d_hold]"
+
 # Scan paths are short, and after fill the final extraction read one of
 # them 6.5 ps worse than this round did, a hold miss of 0.3 ps at FF. The
 # round therefore aims 6 ps higher than the functional one.
@@ -181,6 +240,12 @@ set shift_hold_margin [expr {$eco_hold_margin + 6}]
 repair_routed_timing -rounds 1 -hold_margin $shift_hold_margin -skip_design \
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -hold_args [list -max_buffer_percent $hold_buffer_percent]
+unset_path_exceptions -hold -from [all_registers -clock_pins] -to $register_d_pins
+set d_hold_after [register_d_hold]
+if {$d_hold_after == ""} {
+    error "eco: the paths from registers to D pins are still left out after the shift repair"
+}
+puts "shift register-to-D hold at FF after repair: $d_hold_after ps"
 set shift_after [shift_slack "after repair"]
 
 # The tester budgets go with the clocks, and the rest of brx_shift.sdc is
@@ -235,6 +300,12 @@ puts $figures [format "%-28s %12d" cells_swapped_to_slvt [lindex $swap_figures 0
 puts $figures [format "%-28s %12d" hold_buffers_removed [lindex $swap_figures 1]]
 puts $figures [format "%-28s %12.1f" setup_wns_ss_after_swap_ps [lindex $swap_figures 2]]
 puts $figures [format "%-28s %12.1f" hold_wns_ff_after_swap_ps [lindex $swap_figures 3]]
+puts $figures [format "%-28s %12.2f" uniform_power_before_recovery_mw [lindex $recover_figures 0]]
+puts $figures [format "%-28s %12.2f" uniform_power_after_recovery_mw [lindex $recover_figures 1]]
+puts $figures [format "%-28s %12.1f" design_area_before_recovery_um2 [lindex $recover_figures 2]]
+puts $figures [format "%-28s %12.1f" design_area_after_recovery_um2 [lindex $recover_figures 3]]
+puts $figures [format "%-28s %12.1f" setup_wns_ss_after_recovery_ps [lindex $recover_figures 4]]
+puts $figures [format "%-28s %12.1f" hold_wns_ff_after_recovery_ps [lindex $recover_figures 5]]
 puts $figures [format "%-28s %12d" cells_added [expr {[llength [$block getInsts]] - $cells_before}]]
 puts $figures [format "%-28s %12d" drc_violations $violations]
 puts $figures [format "%-28s %12d" wiring_faults $faults]

@@ -723,21 +723,22 @@ descriptor taken yields one beat, the overwritten ones with the dropped
 status (interface specification, sections 3 and 4). The scan chains are
 built again from the new placement, so scan patterns must be generated
 again. The figures that the chip uses are given below against release
-3.0's. Release 3.1's sign-off figures are those of run 51 (*Release 3.1
-repairs and new layout*, section 5).
+3.0's. Release 3.1's sign-off figures are those of run 55, on the layout
+with power recovered in the ECO stage (*Release 3.1 repairs and new
+layout*, section 6).
 
-==========================================  ==================  ==================
-Figure                                      Release 3.0         Release 3.1
-==========================================  ==================  ==================
-Power, workload at 709 ps, TT               227.2 mW            230.3 mW
-Sign-off setup, worst, SS                   +11.8 ps            +14.7 ps
-Sign-off hold, worst, FF                    +5.3 ps             +4.9 ps
-Static IR drop, VDD / VSS                   0.91% / 0.72%       0.63% / 0.76%
-Clock skew, port skew                       57 ps, 25 ps        87 ps, 24 ps
-Scan chains 0 to 14 (clk), flops            2,123 to 2,124      2,126 to 2,127
-Scan chain 15 (axi_clk), flops              598                 598
-Spare cells                                 1,441 in 131 groups 1,463 in 133 groups
-==========================================  ==================  ==================
+==========================================  ===================  ===================
+Figure                                      Release 3.0          Release 3.1
+==========================================  ===================  ===================
+Power, workload at 709 ps, TT               227.2 mW             226.9 mW
+Sign-off setup, worst, SS                   +11.8 ps             +13.8 ps
+Sign-off hold, worst, FF                    +5.3 ps              +5.7 ps
+Static IR drop, VDD / VSS                   0.91% / 0.72%        0.63% / 0.75%
+Clock skew, port skew                       57 ps, 25 ps         87 ps, 24 ps
+Scan chains 0 to 14 (clk), flops            2,123 to 2,124       2,126 to 2,127
+Scan chain 15 (axi_clk), flops              598                  598
+Spare cells                                 1,441 in 131 groups  1,463 in 133 groups
+==========================================  ===================  ===================
 
 ``make handoff`` collects the views of release 3.1 into
 ``build/handoff/release-3.1``.

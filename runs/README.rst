@@ -586,6 +586,50 @@ does not give.
      - 21,136
      - 0.808
      - ``release_3_1.rst``
+   * - 53
+     - working tree on c010df6, ECO power recovery alone (setup -0.3 ps at SS, a shift-round hold buffer on a late path)
+     - final
+     - -0.3
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
+   * - 54
+     - 345c59c, ECO power recovery, shift hold round without register-to-D paths, release 3.1
+     - final
+     - +5.7
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
+   * - 55
+     - 345c59c, ``make signoff`` (every check and the power goal passed at 226.91 mW; SIGNOFF FAIL on the pending row alone)
+     - sign-off
+     - +13.8
+     - 0.0
+     - +5.7
+     - \-
+     - 0
+     - 21,136
+     - \-
+     - ``release_3_1.rst``
+   * - 56
+     - c403c6c, ``signoff run --release`` on run 54's layout (not finished when recorded)
+     - sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,136
+     - \-
+     - ``release_3_1.rst``
 
 2. Records
 ==========
@@ -636,16 +680,22 @@ release_3_0.rst         Release 3.0: the repairs in simulation and in the
                         and ``make signoff`` on a clean checkout (run 45)
 release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
                         late paths of run 48 and the ECO stage that mends
-                        them (runs 47 to 50), and ``make signoff`` (run 51)
+                        them (runs 47 to 50), ``make signoff`` of that layout
+                        (run 51), the power recovery of the ECO stage (runs
+                        53 and 54) and the sign-off of its layout (runs 55
+                        and 56)
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 45 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean
-checkout of commit 45cae0b, release 3.0. It rebuilt the layout of run 43
-byte for byte and gave SIGNOFF PASS with the release bars, 29 checks, and the project's own checks
-passed on the same commit and layout (run 46, *Release 3.0 repairs and new
-layout*, section 6). Run 43 is the layout: setup +5.6 ps at SS and hold
-+6.1 ps at FF in the flow, 0 router violations, and the rotate region's M2
-peak at 0.900 against the limit of 0.90.
+Run 55 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clone of
+commit 345c59c, release 3.1, with run 54's layout. Every check passed with
+the release bars, the power goal among them at 226.91 mW, and so did the
+project's own checks, but the sign-off gave SIGNOFF FAIL because
+``signoff/pending`` still listed the power miss of run 51 (*Release 3.1
+repairs and new layout*, section 6). Commit c403c6c removes the row. Run 56
+is the sign-off of that commit; it had not finished when this record was
+written. Run 54 is the layout: setup +5.7 ps at SS and hold +5.5 ps at FF in
+the flow, 0 router violations, and the rotate region's M2 peak at 0.808
+against the limit of 0.90. The last signed-off release is 3.0 (run 45).

@@ -42,20 +42,20 @@ lines below are the first failures on the RTL of release 3.0 (commit
 backlog check followed the rule as built, that of the failing run from the
 bench of commit 6674587.
 
-===========  ========================================  =====================================================
-Run          Sequence                                  First failure on the RTL of release 3.0
-===========  ========================================  =====================================================
-slow_line    38 codewords at the line rate, six slow   status beat 5 (status 0515 after 114 beats): backlog
-(in failing) ones of 5 or 6 iterations among fast      stop in a run in which the decoder never falls a
-             ones of 2, early termination on           codeword behind
-long_stall   bursts of one codeword back to back,      no status beat for 20000 cycles from edge 1002951
-             mac_ready low for 1,000,000 cycles        with mac_ready high; status beat 18 (status 0003)
-                                                       at cycle 1940364: codeword sent decoded, but the
-                                                       input overwrote its LLRs
-failing      six bursts of 14 noise codewords          status beat 0 (status 0015): backlog stop, but the
-                                                       second codeword behind it has brought 720 of 1080
-                                                       words at word 2884 or later
-===========  ========================================  =====================================================
+============  ========================================  =====================================================
+Run           Sequence                                  First failure on the RTL of release 3.0
+============  ========================================  =====================================================
+slow_line     38 codewords at the line rate, six slow   status beat 5 (status 0515 after 114 beats): backlog
+(in failing)  ones of 5 or 6 iterations among fast      stop in a run in which the decoder never falls a
+              ones of 2, early termination on           codeword behind
+long_stall    bursts of one codeword back to back,      no status beat for 20000 cycles from edge 1002951
+              mac_ready low for 1,000,000 cycles        with mac_ready high; status beat 18 (status 0003)
+                                                        at cycle 1940364: codeword sent decoded, but the
+                                                        input overwrote its LLRs
+failing       six bursts of 14 noise codewords          status beat 0 (status 0015): backlog stop, but the
+                                                        second codeword behind it has brought 720 of 1080
+                                                        words at word 2884 or later
+============  ========================================  =====================================================
 
 The backlog check of every run now follows the rule as built: at the first
 beat of a stopped codeword the first codeword behind it has been received
@@ -169,7 +169,7 @@ netlist are byte for byte those of run 50. The sign-off gave the lines below.
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF FAIL brx (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 3.1 is therefore not signed off, and the miss stands in
+Run 50's layout was therefore not signed off, and the miss was listed in
 ``signoff/pending``. Every other check passed with the release bars. The
 figures are given below against run 45 of release 3.0.
 
@@ -190,11 +190,7 @@ Synthesized cells                       98,669          98,667
 ======================================  ==============  ==============
 
 The power rose by 3.1 mW, 3.3 mW of it combinational, with 363 um2 more cell
-area. The ECO stage added 1,548 cells in run 50, most of them hold buffers
-on port paths once it read the port budgets after extraction, against 116
-in run 48. A Vt or buffer recovery of about 0.3 mW in the ECO stage, such as
-recovering power on paths with setup slack to spare, is the next step; none
-was tried. The equivalence of the routed netlist with the RTL is not a full
+area. Section 6 gives its cause and the recovery. The equivalence of the routed netlist with the RTL is not a full
 proof at 227 of 102,007 compare points in the aligner, which rest on 20,000
 random cycles. Five mutants survive (*brx testbench*, section 6), one of them
 in the new load age count, which is equivalent. The bench note reads "the
@@ -213,11 +209,111 @@ Run 51's own ``make`` sequence after the sign-off command then passed every
 own check, and ``make signoff`` ended with ``make signoff: failed: signoff
 run brx``, the power goal alone. Its whole run took 3 hours 27 minutes.
 
-6. Open
+6. Power recovery, runs 53 to 56
+================================
+
+Sign-off's power check writes the power of every instance. That of run 51
+was compared with that of run 45 (release 3.0) by the prefix that names who
+put each cell in. The rise is in the cells of the setup repairs, not in the
+hold buffers: the 23,570 cells named ``hold`` take 2.1 mW in run 51 as in run
+45, about 0.09 uW each.
+
+======================================  ==================  ==================
+Cells with power, by name prefix        Run 45              Run 51
+======================================  ==================  ==================
+Buffers of the repairs (``rebuffer``)   14,919, 16.4 mW     15,850, 18.5 mW
+Logic rebuilt by the repairs            1,236, 0.4 mW       2,799, 1.0 mW
+Synthesized logic                       64,228, 17.4 mW     63,405, 18.0 mW
+Clock tree buffers                      2,635, 17.2 mW      2,690, 17.2 mW
+Hold buffers (``hold``)                 25,663, 2.1 mW      23,570, 2.1 mW
+======================================  ==================  ==================
+
+The setup repair after the detailed route of run 48 closed a miss of
+-65.7 ps, and on the extracted layout many of the cells that it and the
+earlier repairs sized up sit on paths with slack to spare. The ECO stage
+(commit 345c59c) now recovers power after its SLVT swap and buffer removal:
+``repair_timing -recover_power 100`` with a setup margin of 20 ps gives
+smaller sizes or LVT masters to cells on paths with more slack than that,
+the touched nets are routed again, and the repair rounds after it mend any
+miss. Trials on run 50's ECO database took recovery margins of 2, 5, 10 and
+20 ps. The repair itself took back the first three, as they cost slack
+(worst slack 1.3, 3.4 and 4.7 ps against 5.4 ps before). At 20 ps it
+changed 22,258 cells, and after routing setup read +9.4 ps at SS and hold
++4.9 ps at FF. The ECO log gives power with one activity of 0.1 on every
+input, as a measure of the change only: 190.0 mW before and 187.0 mW after.
+
+Run 53 is the flow from the ECO stage with the recovery. Its final setup
+slack at SS was -0.3 ps, on a path to a lane register's posterior bit that
+ended in a hold buffer of the shift-mode round. That round aims 6 ps above
+the functional one (section 4) and timed every end, register-to-D paths
+too, although both modes time these alike and the functional rounds have
+repaired them. It now leaves them out, by a hold false path that it takes
+back after the round, and the stage stops if the paths are still left out.
+The round still adds 1,457 hold buffers, on the scan, port and SRAM input
+paths.
+
+Run 54 is ``make final`` from the ECO stage on commit 345c59c, at four
+threads, the layout of release 3.1. Its ECO stage changed 22,292 cells in
+the recovery (9,661 to a smaller size, 12,030 to LVT and 601 to a larger
+size; design area 61,065 to 60,692 um2) and added 1,503 cells.
+``make check-route``, ``make interface-timing`` and ``make check-targets
+CHECK_STAGE=final`` passed on it.
+
+Run 55 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clone of
+commit 345c59c, with the flow stages of run 54 linked into its build folder.
+Every check passed with the release bars, and the power goal with them, at
+226.91 mW. The sign-off failed only because ``signoff/pending`` still
+listed the power miss:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 8343 s
+   PASS  ir           2 of 2 items passed, 9246 s
+   PASS  routing      6 of 6 items passed, 9970 s
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail pending/power_mw: nothing fails under the pending row brx:goals:power_mw: remove the row
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL brx (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Commit c403c6c removes the row. make signoff's own checks after the
+sign-off command all passed on the same layout: xcheck, scan-shift (591 s),
+check-floorplan, check-targets, check-congestion, check-route,
+interface-timing, schedule-check, counter-unit, overrun-unit and
+bench-misses; ``make signoff`` ended with ``make signoff: failed: signoff run
+brx`` after 3 hours 30 minutes. Run 56 is ``signoff run signoff/brx.toml -j
+10 --release`` on a clone of commit c403c6c with run 54's layout; it had not
+finished when this record was written.
+
+======================================  ==============  ==============
+Figure                                  Run 51          Run 55
+======================================  ==============  ==============
+Power, workload, TT (goal 230 mW)       230.3 mW        226.9 mW
+Combinational / leakage power           40.5 / 3.1 mW   37.2 / 2.8 mW
+Cell area                               23,525 um2      23,149 um2
+Setup, func, SS / FF                    +14.7 / +127.8  +13.8 / +130.4
+Hold, func and shift, SS / FF           +16.7 / +4.9    +16.4 / +5.7
+Static IR drop, VDD / VSS               0.63% / 0.76%   0.63% / 0.75%
+Clock skew, port skew                   87 ps, 24 ps    87 ps, 24 ps
+Mutants caught, all and control         90%, 90%        90%, 90%
+Coverage, lines and branches            99.7%, 99.4%    99.7%, 99.4%
+SLVT share (final layout, flow)         21.3%           7.8%
+Utilization (final layout, flow)        63.2%           62.8%
+======================================  ==============  ==============
+
+Synthesis is the same as in run 50 (98,667 cells counted by sign-off). The
+equivalence of the routed netlist with the RTL is not a full proof at 224
+of 102,007 compare points in the aligner, which rest on random cycles. The
+bench note reads "the runs took 68 s in all; over 40 s makes gatesim and
+mutants slow". The flow's own figures of run 54: setup +5.7 ps at SS and
++148.5 ps at FF, hold +14.4 ps at SS and +5.5 ps at FF, shift hold +8.0
+and +4.9 ps.
+
+7. Open
 =======
 
-- The power goal is missed by 0.28 mW (230.28 mW against 230 mW, run 51), so
-  release 3.1 is not signed off. No recovery was tried.
+- Release 3.1 is not yet signed off: run 56 had not finished when this
+  record was written. Run 55 met every check and the power goal (226.91 mW)
+  and failed only on the pending row that commit c403c6c removes.
 - The review's findings X1, X2, X3 and X6 have no run (*brx plan review*,
   section 5).
 - long_stall runs only in ``make bench``, outside sign-off's runs.

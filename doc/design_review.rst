@@ -523,7 +523,8 @@ run that covers it.
      - Section 9.1 gives about 1,920 cycles for a load while decoding, and
        section 4.6 about 820.
      - Low
-     - None in this release. Neither figure has been measured.
+     - Section 9.1 no longer gives a figure and refers to the derivation
+       of section 4.6. The load time has not been measured.
      - None.
    * - X7
      - Under the new rule a burst of five slow codewords with llr_valid high

@@ -552,8 +552,9 @@ Iteration            220 blocks x 2 cycles = 440 cycles, plus at most 160 stall
                      cycles: 600 cycles
 Codeword             3 iterations plus at most 158 cycles of overhead:
                      1,958 cycles
-Load while decoding  about 1,920 cycles a codeword, in the bank cycles that
-                     the decoder leaves idle, below 1,958 cycles (section 4.6)
+Load while decoding  in the bank cycles that the decoder leaves idle, faster
+                     than the line when the LLRs are buffered, and following
+                     the input when they are not (section 4.6)
 Layer turnaround     at most 12 cycles (section 4.4)
 ===================  ==========================================================
 

@@ -620,13 +620,24 @@ does not give.
      - \-
      - ``release_3_1.rst``
    * - 56
-     - c403c6c, ``signoff run --release`` on run 54's layout (not finished when recorded)
+     - c403c6c, ``signoff run --release`` on run 54's layout (stopped before it ended)
      - sign-off
      - \-
      - \-
      - \-
      - \-
      - \-
+     - 21,136
+     - \-
+     - ``release_3_1.rst``
+   * - 57
+     - 5f8598c, ``signoff run --release`` on run 54's layout, SIGNOFF PASS, release 3.1
+     - sign-off
+     - +13.8
+     - 0.0
+     - +5.7
+     - \-
+     - 0
      - 21,136
      - \-
      - ``release_3_1.rst``
@@ -683,19 +694,19 @@ release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
                         them (runs 47 to 50), ``make signoff`` of that layout
                         (run 51), the power recovery of the ECO stage (runs
                         53 and 54) and the sign-off of its layout (runs 55
-                        and 56)
+                        to 57)
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 55 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clone of
-commit 345c59c, release 3.1, with run 54's layout. Every check passed with
-the release bars, the power goal among them at 226.91 mW, and so did the
-project's own checks, but the sign-off gave SIGNOFF FAIL because
-``signoff/pending`` still listed the power miss of run 51 (*Release 3.1
-repairs and new layout*, section 6). Commit c403c6c removes the row. Run 56
-is the sign-off of that commit; it had not finished when this record was
-written. Run 54 is the layout: setup +5.7 ps at SS and hold +5.5 ps at FF in
-the flow, 0 router violations, and the rotate region's M2 peak at 0.808
-against the limit of 0.90. The last signed-off release is 3.0 (run 45).
+Run 57 is ``signoff run signoff/brx.toml -j 10 --release`` on a clone of
+commit 5f8598c, release 3.1, with run 54's layout. It gave SIGNOFF PASS
+with the release bars, the power goal among them at 226.91 mW, and release
+3.1 is signed off (*Release 3.1 repairs and new layout*, section 6). Run 55,
+``make signoff`` on the same layout, had passed every check and the
+project's own checks, and failed only because ``signoff/pending`` still
+listed the power miss of run 51. Commit c403c6c removes the row. Run 54 is
+the layout: setup +5.7 ps at SS and hold +5.5 ps at FF in the flow, 0
+router violations, and the rotate region's M2 peak at 0.808 against the
+limit of 0.90.

@@ -209,7 +209,7 @@ Run 51's own ``make`` sequence after the sign-off command then passed every
 own check, and ``make signoff`` ended with ``make signoff: failed: signoff
 run brx``, the power goal alone. Its whole run took 3 hours 27 minutes.
 
-6. Power recovery, runs 53 to 56
+6. Power recovery, runs 53 to 57
 ================================
 
 Sign-off's power check writes the power of every instance. That of run 51
@@ -281,8 +281,24 @@ check-floorplan, check-targets, check-congestion, check-route,
 interface-timing, schedule-check, counter-unit, overrun-unit and
 bench-misses; ``make signoff`` ended with ``make signoff: failed: signoff run
 brx`` after 3 hours 30 minutes. Run 56 is ``signoff run signoff/brx.toml -j
-10 --release`` on a clone of commit c403c6c with run 54's layout; it had not
-finished when this record was written.
+10 --release`` on a clone of commit c403c6c with run 54's layout. It was
+stopped before it ended, with every check that it had reported passed.
+Run 57 is the same run on a clone of commit 5f8598c, which differs from
+c403c6c in records alone. It gave SIGNOFF PASS with the release bars:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 5718 s
+   PASS  ir           2 of 2 items passed, 8650 s
+   PASS  routing      6 of 6 items passed, 9456 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 57 took 9,497 s at ten jobs. Its figures equal those of run 55 in the
+table below: setup +13.8 ps at SS, hold +5.7 ps at FF, power 226.91 mW,
+IR drop 0.75% on VSS, mutants 90% and 90%, and coverage 99.7% and 99.4%.
+Its bench runs took 62 s. Release 3.1 is signed off by run 57.
 
 ======================================  ==============  ==============
 Figure                                  Run 51          Run 55
@@ -311,9 +327,6 @@ and +4.9 ps.
 7. Open
 =======
 
-- Release 3.1 is not yet signed off: run 56 had not finished when this
-  record was written. Run 55 met every check and the power goal (226.91 mW)
-  and failed only on the pending row that commit c403c6c removes.
 - The review's findings X1, X2, X3 and X6 have no run (*brx plan review*,
   section 5).
 - long_stall runs only in ``make bench``, outside sign-off's runs.

@@ -641,6 +641,17 @@ does not give.
      - 21,136
      - \-
      - ``release_3_1.rst``
+   * - 58
+     - 5f8598c, the own checks of ``make signoff`` on run 57's clone, all passed
+     - checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
 
 2. Records
 ==========
@@ -694,7 +705,7 @@ release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
                         them (runs 47 to 50), ``make signoff`` of that layout
                         (run 51), the power recovery of the ECO stage (runs
                         53 and 54) and the sign-off of its layout (runs 55
-                        to 57)
+                        to 58)
 ======================  =======================================================
 
 3. Latest run
@@ -703,7 +714,9 @@ release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
 Run 57 is ``signoff run signoff/brx.toml -j 10 --release`` on a clone of
 commit 5f8598c, release 3.1, with run 54's layout. It gave SIGNOFF PASS
 with the release bars, the power goal among them at 226.91 mW, and release
-3.1 is signed off (*Release 3.1 repairs and new layout*, section 6). Run 55,
+3.1 is signed off (*Release 3.1 repairs and new layout*, section 6). Run
+58 then ran the own checks of ``make signoff`` on the same clone, and all
+passed. Run 55,
 ``make signoff`` on the same layout, had passed every check and the
 project's own checks, and failed only because ``signoff/pending`` still
 listed the power miss of run 51. Commit c403c6c removes the row. Run 54 is

@@ -209,7 +209,7 @@ Run 51's own ``make`` sequence after the sign-off command then passed every
 own check, and ``make signoff`` ended with ``make signoff: failed: signoff
 run brx``, the power goal alone. Its whole run took 3 hours 27 minutes.
 
-6. Power recovery, runs 53 to 57
+6. Power recovery, runs 53 to 58
 ================================
 
 Sign-off's power check writes the power of every instance. That of run 51
@@ -298,7 +298,32 @@ c403c6c in records alone. It gave SIGNOFF PASS with the release bars:
 Run 57 took 9,497 s at ten jobs. Its figures equal those of run 55 in the
 table below: setup +13.8 ps at SS, hold +5.7 ps at FF, power 226.91 mW,
 IR drop 0.75% on VSS, mutants 90% and 90%, and coverage 99.7% and 99.4%.
-Its bench runs took 62 s. Release 3.1 is signed off by run 57.
+Its bench runs took 62 s.
+
+Run 58 ran the own checks that ``make signoff`` runs after the sign-off
+command, on the clone and layout of run 57, each by its own make target,
+since run 57 had started the sign-off command alone. All passed:
+
+======================  ======  ==============================================
+Check                   Time    Result
+======================  ======  ==============================================
+scan-shift              620 s   16 chains, 4,286 edges, on the final netlist
+xcheck                  1 s     PASS after 4,495 clk cycles, the run without
+                                reset fails as it must
+check-floorplan         3 s     chains 2,126 and 2,127 and 598, 1,463 spare
+                                cells (1.28%)
+check-targets           3 s     SLVT 7.84%, utilization 62.80%
+check-congestion        1 s     rotate peaks 0.808, 0.568, 0.859, 0.650
+check-route             3 s     0 failed, shift hold +8.0 / +4.9 ps
+interface-timing        19 s    no budget missed
+schedule-check          1 s     iteration 490 cycles, turnaround 12
+counter-unit            469 s   passed, all 18 broken copies failed
+overrun-unit            356 s   145,948 checks, all 17 broken copies caught
+bench-misses            1163 s  backlog_fullrate fails as listed
+======================  ======  ==============================================
+
+Release 3.1 is signed off by runs 57 and 58. They cover every step of
+``make signoff`` on commit 5f8598c, in two commands rather than one.
 
 ======================================  ==============  ==============
 Figure                                  Run 51          Run 55

@@ -712,11 +712,13 @@ release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
 =============
 
 Run 57 is ``signoff run signoff/brx.toml -j 10 --release`` on a clone of
-commit 5f8598c, release 3.1, with run 54's layout. It gave SIGNOFF PASS
-with the release bars, the power goal among them at 226.91 mW, and release
-3.1 is signed off (*Release 3.1 repairs and new layout*, section 6). Run
-58 then ran the own checks of ``make signoff`` on the same clone, and all
-passed. Run 55,
+commit 5f8598c, release 3.1, with run 54's layout hard-linked into its build
+folder. It gave SIGNOFF PASS with the release bars, the power goal among
+them at 226.91 mW (*Release 3.1 repairs and new layout*, section 6). Run 58
+then ran the own checks of ``make signoff`` on the same clone, and all
+passed. Neither run rebuilt the layout, so release 3.1 has no ``make
+signoff`` run from a clean checkout and is not signed off in that sense.
+Run 55,
 ``make signoff`` on the same layout, had passed every check and the
 project's own checks, and failed only because ``signoff/pending`` still
 listed the power miss of run 51. Commit c403c6c removes the row. Run 54 is

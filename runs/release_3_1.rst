@@ -322,8 +322,10 @@ overrun-unit            356 s   145,948 checks, all 17 broken copies caught
 bench-misses            1163 s  backlog_fullrate fails as listed
 ======================  ======  ==============================================
 
-Release 3.1 is signed off by runs 57 and 58. They cover every step of
-``make signoff`` on commit 5f8598c, in two commands rather than one.
+Runs 57 and 58 cover every step of ``make signoff`` on commit 5f8598c, in
+two commands rather than one, on run 54's layout. Neither rebuilt the
+layout from a clean checkout, so release 3.1 has no ``make signoff`` run of
+the kind that signs off a release.
 
 ======================================  ==============  ==============
 Figure                                  Run 51          Run 55
@@ -352,6 +354,7 @@ and +4.9 ps.
 7. Open
 =======
 
+- Release 3.1 has no ``make signoff`` run from a clean checkout.
 - The review's findings X1, X2, X3 and X6 have no run (*brx plan review*,
   section 5).
 - long_stall runs only in ``make bench``, outside sign-off's runs.

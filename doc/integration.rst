@@ -723,9 +723,9 @@ descriptor taken yields one beat, the overwritten ones with the dropped
 status (interface specification, sections 3 and 4). The scan chains are
 built again from the new placement, so scan patterns must be generated
 again. The figures that the chip uses are given below against release
-3.0's. Release 3.1's sign-off figures are those of run 55, on the layout
-with power recovered in the ECO stage, and run 57 gave the same figures
-with SIGNOFF PASS (*Release 3.1 repairs and new layout*, section 6).
+3.0's. Release 3.1's sign-off figures are those of run 59, ``make signoff``
+on a clean checkout of commit 386189b, which gave SIGNOFF PASS (*Release
+3.1 repairs and new layout*, section 7).
 
 ==========================================  ===================  ===================
 Figure                                      Release 3.0          Release 3.1

@@ -652,6 +652,17 @@ does not give.
      - 21,136
      - 0.808
      - ``release_3_1.rst``
+   * - 59
+     - 386189b, ``make signoff`` on a clean checkout, release 3.1 (SIGNOFF PASS, 29 checks, every own check passed)
+     - final
+     - +5.7
+     - 0.0
+     - +5.5
+     - 0
+     - 0
+     - 21,136
+     - 0.808
+     - ``release_3_1.rst``
 
 2. Records
 ==========
@@ -704,24 +715,19 @@ release_3_1.rst         Release 3.1: the bench checks of the two repairs, the
                         late paths of run 48 and the ECO stage that mends
                         them (runs 47 to 50), ``make signoff`` of that layout
                         (run 51), the power recovery of the ECO stage (runs
-                        53 and 54) and the sign-off of its layout (runs 55
-                        to 58)
+                        53 and 54), the sign-off of its layout (runs 55
+                        to 58) and ``make signoff`` on a clean checkout
+                        (run 59)
 ======================  =======================================================
 
 3. Latest run
 =============
 
-Run 57 is ``signoff run signoff/brx.toml -j 10 --release`` on a clone of
-commit 5f8598c, release 3.1, with run 54's layout hard-linked into its build
-folder. It gave SIGNOFF PASS with the release bars, the power goal among
-them at 226.91 mW (*Release 3.1 repairs and new layout*, section 6). Run 58
-then ran the own checks of ``make signoff`` on the same clone, and all
-passed. Neither run rebuilt the layout, so release 3.1 has no ``make
-signoff`` run from a clean checkout and is not signed off in that sense.
-Run 55,
-``make signoff`` on the same layout, had passed every check and the
-project's own checks, and failed only because ``signoff/pending`` still
-listed the power miss of run 51. Commit c403c6c removes the row. Run 54 is
-the layout: setup +5.7 ps at SS and hold +5.5 ps at FF in the flow, 0
-router violations, and the rotate region's M2 peak at 0.808 against the
-limit of 0.90.
+Run 59 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean clone
+of commit 386189b, release 3.1, with an empty build folder. It rebuilt run
+54's layout, gave SIGNOFF PASS with the release bars, the power goal among
+them at 226.91 mW, and passed every own check, so release 3.1 is signed off
+(*Release 3.1 repairs and new layout*, section 7). Run 54 is the layout:
+setup +5.7 ps at SS and hold +5.5 ps at FF in the flow, 0 router
+violations, and the rotate region's M2 peak at 0.808 against the limit of
+0.90.

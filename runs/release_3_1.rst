@@ -323,9 +323,8 @@ bench-misses            1163 s  backlog_fullrate fails as listed
 ======================  ======  ==============================================
 
 Runs 57 and 58 cover every step of ``make signoff`` on commit 5f8598c, in
-two commands rather than one, on run 54's layout. Neither rebuilt the
-layout from a clean checkout, so release 3.1 has no ``make signoff`` run of
-the kind that signs off a release.
+two commands rather than one, on run 54's layout, which neither rebuilt.
+Section 7 gives the run from a clean checkout.
 
 ======================================  ==============  ==============
 Figure                                  Run 51          Run 55
@@ -351,10 +350,66 @@ mutants slow". The flow's own figures of run 54: setup +5.7 ps at SS and
 +148.5 ps at FF, hold +14.4 ps at SS and +5.5 ps at FF, shift hold +8.0
 and +4.9 ps.
 
-7. Open
+7. Sign-off from a clean checkout, run 59
+=========================================
+
+Run 59 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean clone of
+commit 386189b under the project's folder, with an empty build folder and
+nothing else running on the machine. Commit 386189b differs from 5f8598c
+in records alone. Synthesis to GDS took 23 minutes. Every stage's key
+equals that of run 54, and the final DEF, netlist, SPEF, LEF and both
+Liberty views are byte for byte those of run 54. Both GDS files hold
+36,275,126 records, and they differ only in the dates of the 216 library
+and structure headers. The sign-off gave SIGNOFF PASS with the release bars
+in 6,992 s:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4700 s
+   PASS  slack        42 of 42 items passed, 5117 s
+   PASS  routing      6 of 6 items passed, 6992 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS brx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every item of its report has the text of run 57's, apart from the folder
+names, and its figures line is the same. Setup is +13.8 ps at SS and +130.4
+ps at FF, hold +16.4 ps at SS and +5.7 ps at FF, power 226.91 mW, static IR
+drop 0.63% on VDD and 0.75% on VSS, and port skew 24 ps. Mutants are 90% of
+all and of control, and coverage 99.7% of lines and 99.4% of branches. The
+bench note reads "the runs took 64 s in all; over 40 s makes gatesim and
+mutants slow".
+
+The own checks then ran in the same ``make signoff``, and the run ended with
+``make signoff: every step passed`` after 10,111 s. Their results are given
+below.
+
+======================  ==============================================
+Check                   Result
+======================  ==============================================
+xcheck                  PASS after 4,495 clk cycles, the run without
+                        reset fails as it must
+scan-shift              16 chains, 4,286 edges, on the final netlist,
+                        344 s
+check-floorplan         chains 2,126 and 2,127 and 598, 1,463 spare
+                        cells (1.28%)
+check-targets           SLVT 7.84%, utilization 62.80%
+check-congestion        rotate peaks 0.808, 0.568, 0.859, 0.650
+check-route             0 failed, shift hold +8.0 / +4.9 ps
+interface-timing        no budget missed
+schedule-check          iteration 490 cycles, turnaround 12
+counter-unit            3,244 checks, all 18 broken copies failed
+overrun-unit            145,948 checks, all 17 broken copies caught
+bench-misses            backlog_fullrate fails as listed
+======================  ==============================================
+
+Release 3.1 is signed off at commit 386189b by run 59. ``make handoff`` on
+the same clone then collected the views. Its LEF, netlist, SPEF and
+Liberty views have the checksums of run 54's final stage.
+
+8. Open
 =======
 
-- Release 3.1 has no ``make signoff`` run from a clean checkout.
 - The review's findings X1, X2, X3 and X6 have no run (*brx plan review*,
   section 5).
 - long_stall runs only in ``make bench``, outside sign-off's runs.

@@ -355,13 +355,13 @@ and +4.9 ps.
 
 Run 59 is ``make signoff SIGNOFF_ARGS="-j 8 --release"`` on a clean clone of
 commit 386189b under the project's folder, with an empty build folder and
-nothing else running on the machine. Commit 386189b differs from 5f8598c
+no other long run on the machine. Commit 386189b differs from 5f8598c
 in records alone. Synthesis to GDS took 23 minutes. Every stage's key
 equals that of run 54, and the final DEF, netlist, SPEF, LEF and both
 Liberty views are byte for byte those of run 54. Both GDS files hold
-36,275,126 records, and they differ only in the dates of the 216 library
-and structure headers. The sign-off gave SIGNOFF PASS with the release bars
-in 6,992 s:
+36,275,126 records, and compared record by record they differ only in the
+dates of the 216 library and structure headers. The sign-off gave SIGNOFF
+PASS with the release bars in 6,992 s:
 
 .. code-block:: text
 
